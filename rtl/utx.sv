@@ -118,6 +118,8 @@ module utx
   );
 
   // configuration
+  logic                          line_config_loaded;
+  logic                          client_config_loaded;
   logic                          cfg_line_enable;
   logic [7:0]                    cfg_sync_cycles;
   logic [31:0]                   cfg_grant_window;
@@ -178,6 +180,7 @@ module utx
   utx_queue_manager #(.LLID_COUNT(LLID_COUNT)) u_queue_manager (
     .clock                    (clk_client),
     .reset_n                  (client_reset_n),
+    .client_config_loaded     (client_config_loaded),
     .line_ready_client        (line_ready_client),
     .client_ready             (client_ready),
     .client_open              (client_open),
@@ -371,6 +374,7 @@ module utx
     .dsr_gate_force_report   (dsr_gate_force_report),
     .dsr_gate_ready          (dsr_gate_ready),
     .dsr_fit_done            (dsr_fit_done),
+    .line_config_loaded      (line_config_loaded),
     .client_ready_line       (client_ready_line),
     .line_ready              (line_ready),
     .line_flush              (line_flush),
@@ -517,30 +521,32 @@ module utx
     .LLID_COUNT (LLID_COUNT),
     .RING_NODE  (RING_NODE)
   ) u_ring_node (
-    .clk_ring            (clk_ring),
-    .clk_line            (clk_line),
-    .clk_client          (clk_client),
-    .ring_reset_n        (ring_reset_n),
-    .line_reset_n        (line_reset_n),
-    .client_reset_n      (client_reset_n),
-    .line_reset_ring_n   (line_reset_ring_n),
-    .client_reset_ring_n (client_reset_ring_n),
-    .scan_enable         (scan_en),
-    .ring_in_data        (ring_in_data),
-    .ring_in_valid       (ring_in_valid),
-    .ring_out_data       (ring_out_data),
-    .ring_out_valid      (ring_out_valid),
-    .cfg_line_enable     (cfg_line_enable),
-    .cfg_sync_cycles     (cfg_sync_cycles),
-    .cfg_grant_window    (cfg_grant_window),
-    .cfg_scrambler_seed  (cfg_scrambler_seed),
-    .cfg_mac_sa          (cfg_mac_sa),
-    .cfg_llid_value      (cfg_llid_value),
-    .cfg_threshold       (cfg_threshold),
-    .cfg_client_enable   (cfg_client_enable),
-    .cfg_page_quota      (cfg_page_quota),
-    .line_counters       (line_status),
-    .client_counters     (client_counters)
+    .clk_ring             (clk_ring),
+    .clk_line             (clk_line),
+    .clk_client           (clk_client),
+    .ring_reset_n         (ring_reset_n),
+    .line_reset_n         (line_reset_n),
+    .client_reset_n       (client_reset_n),
+    .line_reset_ring_n    (line_reset_ring_n),
+    .client_reset_ring_n  (client_reset_ring_n),
+    .scan_enable          (scan_en),
+    .ring_in_data         (ring_in_data),
+    .ring_in_valid        (ring_in_valid),
+    .ring_out_data        (ring_out_data),
+    .ring_out_valid       (ring_out_valid),
+    .cfg_line_enable      (cfg_line_enable),
+    .cfg_sync_cycles      (cfg_sync_cycles),
+    .cfg_grant_window     (cfg_grant_window),
+    .cfg_scrambler_seed   (cfg_scrambler_seed),
+    .cfg_mac_sa           (cfg_mac_sa),
+    .cfg_llid_value       (cfg_llid_value),
+    .cfg_threshold        (cfg_threshold),
+    .line_config_loaded   (line_config_loaded),
+    .cfg_client_enable    (cfg_client_enable),
+    .cfg_page_quota       (cfg_page_quota),
+    .client_config_loaded (client_config_loaded),
+    .line_counters        (line_status),
+    .client_counters      (client_counters)
   );
 
 endmodule

@@ -25,6 +25,7 @@ module utx_grant_scheduler
   output logic dsr_fit_done,
 
   // readiness
+  input  logic line_config_loaded,
   input  logic client_ready_line,
   output logic line_ready,
   output logic line_flush,
@@ -155,7 +156,7 @@ module utx_grant_scheduler
       line_flush <= 1'b0;
       sync_effective <= 8'(MIN_SYNC_CYCLES);
     end else begin
-      line_ready <= 1'b1;
+      line_ready <= line_config_loaded;
       line_flush <= !client_ready_line;
       sync_effective <= (cfg_sync_cycles < 8'(MIN_SYNC_CYCLES)) ? 8'(MIN_SYNC_CYCLES) : cfg_sync_cycles;
     end

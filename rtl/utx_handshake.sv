@@ -4,6 +4,7 @@
 // With FORWARD set the value travels with the request (a commit): it is held in the request
 // domain and copied in the response domain. Otherwise it travels back (a snapshot): the response
 // domain holds it and the request domain copies it when the acknowledge arrives.
+// response_taken rises in the response domain at its first take after its own reset.
 module utx_handshake #(
   parameter int               WIDTH = 1,
   parameter bit               FORWARD = 1'b1,
@@ -16,6 +17,7 @@ module utx_handshake #(
   output logic             request_busy,
   input  logic             response_clock,
   input  logic             response_reset_n,
+  output logic             response_taken,
   input  logic             scan_enable,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
@@ -61,10 +63,14 @@ module utx_handshake #(
   assign response_take = request_synchronized ^ acknowledge_toggle;
 
   always_ff @(posedge response_clock or negedge response_reset_n) begin
-    if (!response_reset_n)
+    if (!response_reset_n) begin
       acknowledge_toggle <= 1'b0;
-    else
+      response_taken <= 1'b0;
+    end else begin
       acknowledge_toggle <= request_synchronized;
+      if (response_take)
+        response_taken <= 1'b1;
+    end
   end
 
   // holding register and copy

@@ -11,6 +11,7 @@ module utx_queue_manager
 ) (
   input  logic                         clock,
   input  logic                         reset_n,
+  input  logic                         client_config_loaded,
   input  logic                         line_ready_client,
   output logic                         client_ready,
   output logic                         client_open,
@@ -67,12 +68,12 @@ module utx_queue_manager
     return number;
   endfunction
 
-  // ready flag
+  // ready flag, raised once the configuration has been committed again after reset
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n)
       client_ready <= 1'b0;
     else
-      client_ready <= 1'b1;
+      client_ready <= client_config_loaded;
   end
 
   assign client_open = client_ready && line_ready_client;

@@ -2,8 +2,9 @@
 // Every byte is taken into an input register and leaves from the output register one cycle later;
 // a read that names this node replaces data bytes 3 to 6 and a served request sets status bit 0.
 // A write lands in the shadow when the status byte arrives, so a packet cut short does nothing.
-// COMMIT copies the shadow into a holding register and hands it over by a toggle handshake whose
-// ring-side flops are reset only with the destination domain; SNAPSHOT fetches the counters back.
+// COMMIT, and the end of a destination domain's reset, copy the shadow into a holding register and
+// hand it over by a toggle handshake whose ring-side flops are reset only with the destination
+// domain; SNAPSHOT fetches the counters back.
 module utx_ring_node
   import utx_pkg::*;
 #(
@@ -33,8 +34,11 @@ module utx_ring_node
   output logic [16*LLID_COUNT-1:0]          cfg_llid_value,
   output logic [128*LLID_COUNT-1:0]         cfg_threshold,
 
+  output logic                              line_config_loaded,
+
   output logic                              cfg_client_enable,
   output logic [7*LLID_COUNT-1:0]           cfg_page_quota,
+  output logic                              client_config_loaded,
 
   input  logic [127:0]                      line_counters,
   input  logic [112+24*LLID_COUNT-1:0]      client_counters
@@ -358,6 +362,8 @@ module utx_ring_node
   logic client_commit_pending;
   logic line_commit_start;
   logic client_commit_start;
+  logic line_recommit;
+  logic client_recommit;
   logic commit_write;
   logic line_snapshot_busy;
   logic client_snapshot_busy;
@@ -365,8 +371,25 @@ module utx_ring_node
 
   assign commit_write = write_strobe && source == SOURCE_COMMIT;
   assign snapshot_write = write_strobe && source == SOURCE_SNAPSHOT;
-  assign line_commit_start = !line_commit_busy && (line_commit_pending || (commit_write && write_data[0]));
-  assign client_commit_start = !client_commit_busy && (client_commit_pending || (commit_write && write_data[1]));
+  assign line_commit_start = !line_commit_busy && (line_commit_pending || line_recommit || (commit_write && write_data[0]));
+  assign client_commit_start = !client_commit_busy && (client_commit_pending || client_recommit || (commit_write && write_data[1]));
+
+  // recommit after a destination reset
+  // Each flag is set by the destination's reset as seen in the ring domain and starts a commit at
+  // the first ring edge after it, when the handshake is idle. A ring reset does not touch it.
+  always_ff @(posedge clk_ring or negedge line_reset_ring_n) begin
+    if (!line_reset_ring_n)
+      line_recommit <= 1'b1;
+    else
+      line_recommit <= 1'b0;
+  end
+
+  always_ff @(posedge clk_ring or negedge client_reset_ring_n) begin
+    if (!client_reset_ring_n)
+      client_recommit <= 1'b1;
+    else
+      client_recommit <= 1'b0;
+  end
 
   always_ff @(posedge clk_ring or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
@@ -421,6 +444,7 @@ module utx_ring_node
     .request_busy         (line_commit_busy),
     .response_clock       (clk_line),
     .response_reset_n     (line_reset_n),
+    .response_taken       (line_config_loaded),
     .scan_enable          (scan_enable),
     .data_in              (line_config_shadow),
     .data_out             (line_config)
@@ -438,6 +462,7 @@ module utx_ring_node
     .request_busy         (client_commit_busy),
     .response_clock       (clk_client),
     .response_reset_n     (client_reset_n),
+    .response_taken       (client_config_loaded),
     .scan_enable          (scan_enable),
     .data_in              (client_config_shadow),
     .data_out             (client_config)
@@ -461,6 +486,7 @@ module utx_ring_node
     .request_busy         (line_snapshot_busy),
     .response_clock       (clk_line),
     .response_reset_n     (line_reset_n),
+    .response_taken       (),
     .scan_enable          (scan_enable),
     .data_in              (line_counters),
     .data_out             (line_snapshot)
@@ -478,6 +504,7 @@ module utx_ring_node
     .request_busy         (client_snapshot_busy),
     .response_clock       (clk_client),
     .response_reset_n     (client_reset_n),
+    .response_taken       (),
     .scan_enable          (scan_enable),
     .data_in              (client_counters),
     .data_out             (client_snapshot)
