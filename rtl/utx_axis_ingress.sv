@@ -2,8 +2,8 @@
 // skid buffer when the queue manager cannot take it at once, and reaches the queue manager through
 // an output register that adds the beat's place in its frame. s_axis_tready is a register that
 // stays high only while the skid buffer can still absorb the beats that are already under way.
-// After a reset, and after a flush that found a frame half taken, beats are discarded up to and
-// including the next tlast.
+// After a flush that found a frame half taken, beats are discarded up to and including the next
+// tlast.
 module utx_axis_ingress (
   input  logic         clock,
   input  logic         reset_n,
@@ -63,6 +63,8 @@ module utx_axis_ingress (
   end
 
   // frame tracking at the port and discard
+  // The frame flag runs through flushes but not through our own reset, because the DMA starts
+  // again with a first beat after a client reset.
   logic taken;
   logic port_in_frame;
   logic port_in_frame_next;
@@ -75,8 +77,8 @@ module utx_axis_ingress (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      port_in_frame <= 1'b1;
-      discard <= 1'b1;
+      port_in_frame <= 1'b0;
+      discard <= 1'b0;
     end else begin
       port_in_frame <= port_in_frame_next;
       if (!open)
