@@ -182,19 +182,26 @@ Client stream
 
 ``s_axis`` is AXI4-Stream. A beat is taken at a rising edge of ``clk_client`` with ``s_axis_tvalid``
 and ``s_axis_tready`` high. ``s_axis_tready`` may fall while ``tvalid`` is high, and the DMA must
-then hold the beat. ``s_axis_tready`` is low during a client or line reset and while either domain
-flushes, and it rises no earlier than the third rising edge of ``clk_client`` after ``rst_client_n``
-rises. Beats of a dropped frame are taken with ``s_axis_tready`` high. After a client reset, and
-after a flush that found a frame half taken, beats are taken and discarded up to and including the
-next beat with ``tlast``.
+then hold the beat. ``s_axis_tready`` is low during a client or line reset, after either reset
+until the ring node has committed the configuration of the reset domain again (see Commit), and
+while either domain flushes. It rises no earlier than the third rising edge of ``clk_client`` after
+``rst_client_n`` rises. Beats of a dropped frame are taken with ``s_axis_tready`` high.
+
+A line reset makes the client domain flush. If the ingress had taken the first beat of a frame but
+not its ``tlast`` when the flush started, the beats that follow are taken and discarded up to and
+including the next beat with ``tlast``. The DMA must start with the first beat of a frame after a
+client reset, abandoning any frame that the reset cut. The ingress then discards nothing and takes
+the first complete frame.
 
 Grants
 ------
 
 A grant is taken at a rising edge of ``clk_line`` with ``dsr_gate_valid`` and ``dsr_gate_ready``
 high. ``dsr_gate_ready`` is low in reset, during a flush and while the grant queue (4 grants) is
-full. Because it is a register, it can also be low in a cycle with three grants queued, where a
-grant taken in the cycle before would fill the queue. It rises no earlier than the third rising edge of ``clk_line`` after ``rst_line_n`` rises.
+full. After a line or client reset it stays low until the ring node has committed the
+configuration of the reset domain again (see Commit). Because it is a register, it can also be low
+in a cycle with three grants queued, where a grant taken in the cycle before would fill the queue.
+It rises no earlier than the third rising edge of ``clk_line`` after ``rst_line_n`` rises.
 A line whose committed ``CONTROL.line_enable`` is clear still takes grants and counts them in
 ``GRANTS_RANGE``.
 
@@ -255,8 +262,9 @@ Registers
 
 All registers are 32 bits at byte addresses that are multiples of 4. Reserved bits read as zero and
 ignore writes. Configuration registers are shadows in the ring domain. A commit copies them to the
-domain that uses them, and until then the function runs on the last committed copy (the reset
-values after that domain's reset). Reads return the shadow.
+domain that uses them, and until then the function runs on the last committed copy. A line or
+client reset clears that domain's copy to reset values, and the ring node commits the shadow to it
+again as the domain leaves reset. Reads return the shadow.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +408,15 @@ The holding register and the request toggle are reset only with the destination 
 reset during a commit therefore leaves it to complete with the values that were committed, and
 raises no new commit.
 
+When the line or client domain leaves reset, the ring node starts a commit to that domain by
+itself, at the third rising edge of ``clk_ring`` after ``rst_line_n`` or ``rst_client_n`` rises,
+with the shadow of that edge. The commit carries every write that reached the shadow before it,
+including writes made during the reset. It shows as busy in ``COMMIT`` like a written commit. The
+reset domain takes no grant and no frame until it has taken this copy: ``dsr_gate_ready`` and
+``s_axis_tready`` stay low until then. At the nominal clock periods both are high again within
+300 ns of the reset port's release, unless a full grant queue, a full ingress or a flush keeps
+them low. A ring reset alone starts no commit.
+
 Outcomes where requests meet
 ============================
 
@@ -415,6 +432,10 @@ Outcomes where requests meet
      - The commit is marked pending and starts, with the shadow of that moment, when the
        acknowledge returns. Further writes while one is pending add nothing. A ring reset clears a
        pending commit that has not started.
+   * - A configuration write, or ``COMMIT``, while the destination domain is in reset
+     - The write lands in the shadow. The commit that the ring node starts when the domain leaves
+       reset carries it. A ``COMMIT`` to the domain during its reset adds nothing, and one that
+       coincides with the start of that commit is merged into it.
    * - A grant taken while a burst is on
      - The grant is checked and fitted as usual. Its fit plans frames behind those of the burst in
        flight, and its burst follows when its start time comes.

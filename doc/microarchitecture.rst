@@ -19,9 +19,13 @@ brought into the ring domain (``line_reset_ring_n``, ``client_reset_ring_n``) fo
 handshakes.
 
 ``line_ready`` (grant scheduler) and ``client_ready`` (queue manager) are registers, low in reset
-and high from the cycle after. Each goes to the other domain through ``utx_sync``
+and high from the cycle after ``line_config_loaded`` or ``client_config_loaded`` rises (see
+Configuration). Each goes to the other domain through ``utx_sync``
 (``line_ready_client``, ``client_ready_line``). A domain is *flushing* while the other's
 synchronized flag is low.
+
+The ingress tracks frames at the port in ``port_in_frame`` through flushes and sets ``discard`` when
+a flush starts inside a frame. Both reset to 0, so nothing is discarded after a client reset.
 
 Client to line FIFO
 ===================
@@ -205,6 +209,15 @@ The ring node delivers the committed copies in their domains. Line: ``cfg_line_e
 ``cfg_mac_sa[47:0]``, ``cfg_llid_value[16 * LLID_COUNT - 1:0]`` (index i in bits 16i + 15:16i),
 ``cfg_threshold[32 * 4 * LLID_COUNT - 1:0]`` (queue q set k in bits 32q + 16k + 15:32q + 16k).
 Client: ``cfg_client_enable``, ``cfg_page_quota[7 * LLID_COUNT - 1:0]``.
+
+``line_config_loaded`` (line domain) and ``client_config_loaded`` (client domain) are the
+``response_taken`` outputs of the two commit handshakes. Each is low in its domain's reset and
+rises at the edge that loads the first commit after it. That commit is started by the ring node
+itself. A flag per domain (``line_recommit``, ``client_recommit``) is set while
+``line_reset_ring_n`` or ``client_reset_ring_n`` is low and starts the commit at the first
+``clk_ring`` edge after the release, when the handshake is idle because both of its sides were in
+reset. The flags are not reset by ``ring_reset_n``. The loaded flag is set from the handshake's
+own synchronized request, so no crossing is added.
 
 Counters
 ========

@@ -61,7 +61,7 @@ Units
      - Job
    * - ``utx_axis_ingress``
      - client
-     - input register slice and ``s_axis_tready``, frame checks, discard after reset
+     - input register slice and ``s_axis_tready``, frame checks, discard of a frame cut by a flush
    * - ``utx_queue_manager``
      - client
      - page allocation, buffer and descriptor writes, occupancy, quotas, drop counters
@@ -195,8 +195,8 @@ The line domain sends back page releases (page number) and retirements (queue). 
 the page to the free bitmap and lowers its LLID's page count. A retirement advances the ring's
 ``head``.
 
-``s_axis_tready`` is low while the client or the line domain is in reset or flushing, and while the
-ingress has no room for a beat. It is a register output, so the ingress has a two-entry skid buffer.
+``s_axis_tready`` is low while the client or the line domain is in reset, waiting for its
+configuration after a reset, or flushing, and while the ingress has no room for a beat. It is a register output, so the ingress has a two-entry skid buffer.
 
 Grant scheduling (line domain)
 ==============================
@@ -221,8 +221,9 @@ Acceptance
 ----------
 
 A grant is taken when ``dsr_gate_valid`` and ``dsr_gate_ready`` are both high at a rising edge.
-``dsr_gate_ready`` is high when the line domain is out of reset and not flushing, the client domain
-is ready too, and the grant queue (4 entries) has room.
+``dsr_gate_ready`` is high when the line domain is ready (out of reset and holding its
+configuration) and not flushing, the client domain is ready too, and the grant queue (4 entries)
+has room.
 
 With T the captured local time at the edge the grant is taken, S its start time, L its length and
 d = S - T as a signed 32-bit number, the grant is checked in this order:
@@ -568,12 +569,14 @@ Resets and flush
      - Other domains
    * - ``rst_line_n``
      - ``laser_en`` falls and ``serdes_txd`` is zero at once (asynchronous reset). Grant queue,
-       plan and burst state clear. ``dsr_gate_ready`` is low.
+       plan, burst state and the line copy of the configuration clear. ``dsr_gate_ready`` is low
+       until the configuration has been committed again.
      - The client domain flushes: it frees every page, empties every ring and keeps
        ``s_axis_tready`` low. A frame that was coming in is discarded up to its ``tlast``.
    * - ``rst_client_n``
-     - Pages, rings, counters and the ingress clear. After reset the ingress discards beats up to
-       and including the next ``tlast``.
+     - Pages, rings, counters, the ingress and the client copy of the configuration clear. The DMA
+       starts again with the first beat of a frame, and the ingress takes the first complete
+       frame after the reset.
      - The line domain flushes: a burst in flight ends as the MAC framer describes, then grant
        queue and plan clear. ``dsr_gate_ready`` is low during the flush.
    * - ``rst_ring_n``
@@ -581,18 +584,37 @@ Resets and flush
        Commit and snapshot holding registers and request toggles are not reset.
      - The line and client domains keep their last committed configuration.
 
-Each of the line and client domains has a ready flag, low in reset and set one cycle after its
-reset is released and its state is clear. Each domain sees the other's flag through a synchronizer.
+Each of the line and client domains has a ready flag. It is low in reset and is set one cycle
+after the domain has taken the configuration that the ring node commits at the end of the reset
+(below), by which time its state is clear. Each domain sees the other's flag through a synchronizer.
 A domain flushes while the other's flag is low, and works only while both are high. Both FIFOs
 are cleared on both sides while either flag is low.
 
-The ingress discards beats only after its own reset, or after a flush that found it inside a frame.
-A frame that starts after the flush is taken normally.
+The ingress keeps a flag that says whether the DMA is inside a frame at the port. The flag follows
+every beat taken, also through a flush, and only the client reset clears it. When a flush starts
+with the flag set, the ingress discards beats up to and including the next ``tlast``, so the tail of
+the cut frame never becomes a frame. With the flag clear it discards nothing, and a frame that
+starts after the flush is taken normally. After a client reset the DMA abandons the frame that the
+reset cut and starts again with a first beat, so the ingress discards nothing and takes the first
+complete frame. Its pages were freed by the reset.
 
 The commit handshake's request toggle and holding register are reset only with the destination
 domain, whose reset is brought into the ring domain through a synchronizer. A ring reset therefore
-neither withdraws nor raises a commit, and the destination's copy always equals the last complete
+neither withdraws nor raises a commit, and the line and client copies keep the last complete
 commit.
+
+A line or client reset clears that domain's copy of the configuration to reset values, while the
+shadow registers in the ring domain keep what was written. The ring node therefore commits all of
+the domain's registers again when the domain leaves reset. The synchronized reset in the ring
+domain is released at the second rising edge of ``clk_ring`` after the reset port rises, and the
+commit starts at the third, with the shadow as it is then. It carries every write that has reached
+the shadow by that edge, including writes made while the domain was in reset (reset values, if the
+ring is in reset too). The domain's ready flag rises one cycle after it has taken this copy, so the
+domain accepts no grant (``dsr_gate_ready`` low) and no frame (``s_axis_tready`` low) before then.
+At the nominal clock periods, and with nothing else holding them low, ``dsr_gate_ready`` and
+``s_axis_tready`` are high again within 300 ns of the reset port's release. That figure allows
+four ring cycles for the reset synchronizer and the request, and one extra cycle at each
+synchronizer that the commit and the ready flags cross.
 
 Test
 ====
