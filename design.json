@@ -48,7 +48,8 @@
       "+test=tq_phase",
       "+test=drops",
       "+test=codewords",
-      "+test=ring"
+      "+test=ring",
+      "+test=fit_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -291,7 +291,7 @@ module utx_tb;
     count = (beat == frame_beats(length) - 1) ? length - 16 * beat : 16;
     data = 0;
     for (int b = 0; b < count; b++)
-      data[8 * b +: 8] = frame_byte(id, frames[id].tuser, frames[id].seq, length, 16 * beat + b);
+      data[8 * b +: 8] = frame_content(id, 16 * beat + b);
     s_axis_tdata <= data;
     s_axis_tkeep <= 16'((32'h1 << count) - 1);
     s_axis_tlast <= (beat == frame_beats(length) - 1);
@@ -386,6 +386,16 @@ module utx_tb;
       end
     end
     id = new_frame(tuser, length, fate, reason);
+    dma_queue.push_back(id);
+  endtask
+
+  // a frame with given bytes, which must be accepted
+  task automatic send_custom_frame(int llid, int priority_level, bit [7:0] bytes [$]);
+    int id;
+    id = new_frame((priority_level << 3) | llid, bytes.size(), EXPECT_ACCEPT, -1);
+    frames[id].custom_offset = custom_bytes.size();
+    foreach (bytes[b])
+      custom_bytes.push_back(bytes[b]);
     dma_queue.push_back(id);
   endtask
 
@@ -994,6 +1004,7 @@ module utx_tb;
     $display("FIGURE burst_cycles %0d", burst_cycles);
     $display("FIGURE laser_to_sync_cycles %0d", laser_to_sync_worst);
     $display("FIGURE grant_fit_cycles %0d", grant_fit_worst);
+    $display("least time from a burst's end to its grant's end: %0d fifths of a TQ", grant_end_margin);
     $display("frames sent by the DMA %0d, on the line %0d, grants %0d, bursts %0d", frames.size(), frames_seen, grants.size(), burst_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1793,6 +1804,197 @@ module utx_tb;
       fail("a grant one TQ short of the queue did not leave the last frame");
   endtask
 
+  // The reference model's burst from its known-answer file, sent through the block and compared
+  // word for word. Its last codeword is shortened to 13 blocks. The case's LLID index becomes the
+  // last LLID of this build.
+  task automatic model_burst();
+    int case_llid;
+    int count;
+    int word;
+    int length;
+    int g;
+    logic [31:0] start;
+    bit [7:0] bytes [$];
+    load_vectors("tests/cases/burst.hex", 10);
+    case_llid = int'(vectors[4][50:48]);
+    register_write('h010, 32'(vectors[0][7:0]));
+    register_write('h018, vectors[1][31:0]);
+    register_write('h01C, 32'(vectors[1][57:32]));
+    register_write('h020, vectors[2][31:0]);
+    register_write('h024, 32'(vectors[2][47:32]));
+    register_write('h040 + 4 * (LLIDS - 1), 32'(vectors[3][16 * case_llid +: 16]));
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 2; k++)
+        register_write('h100 + 8 * (4 * (LLIDS - 1) + p) + 4 * k, 32'(vectors[5][32 * p + 16 * k +: 16]));
+    commit(1);
+
+    count = int'(vectors[6]);
+    word = 9;
+    for (int f = 0; f < count; f++) begin
+      length = int'(vectors[word][10:0]);
+      if (int'(vectors[word][13:11]) != case_llid)
+        fail("the reference burst has frames of another LLID");
+      bytes.delete();
+      for (int b = 0; b < length; b++)
+        bytes.push_back(vectors[word + 1 + b / 16][8 * (b % 16) +: 8]);
+      send_custom_frame(LLIDS - 1, int'(vectors[word][15:14]), bytes);
+      word += 1 + (length + 15) / 16;
+    end
+    model_words.delete();
+    for (int c = 0; c < int'(vectors[8]); c++)
+      model_words.push_back(vectors[word + c]);
+    wait_dma_idle();
+    wait_line(100);
+
+    // the REPORT carries the start time, so the local time is stepped to just before it
+    start = vectors[4][31:0];
+    step_amount = int'(start - 32'd150 - time_next);
+    step_any = 1;
+    step_armed = 1;
+    while (step_armed)
+      @(posedge clk_line);
+    wait_line(10);
+    model_grant = grants.size();
+    offer_grant_at(LLIDS - 1, start, int'(vectors[4][47:32]), vectors[4][52]);
+    wait_grants_done();
+    g = grants.size() - 1;
+    if (model_grant >= 0)
+      fail("the reference model's grant gave no burst");
+    else if (grants[g].burst_blocks != int'(vectors[7]))
+      fail($sformatf("the reference model's grant gave %0d data blocks, the model %0d", grants[g].burst_blocks, vectors[7]));
+    drain();
+  endtask
+
+  // A frame that fills a grant's data blocks exactly, so that the end-of-burst delimiter lands in
+  // the last slot that the fit allows. Then a frame 10 blocks shorter and a minimum frame, which
+  // would fit only if the fit allowed two blocks more. A frame of 8 (N - 3) - 4 bytes costs N blocks.
+  task automatic fill_grant(int llid, int length, bit report, int expected);
+    int first;
+    int rounds;
+    first = grants.size();
+    rounds = ((report ? expected - REPORT_COST : expected) - 10 >= frame_cost(60)) ? 2 : 1;
+    for (int round = 0; round < rounds; round++) begin
+      send_frame(llid, 2, 8 * ((report ? expected - REPORT_COST : expected) - 3 - 10 * round) - 4);
+      if (round == 1)
+        send_frame(llid, 1, 60);
+      wait_dma_idle();
+      wait_line(60);
+      grant_after(llid, length, report, 2, 80);
+    end
+    if (rounds > 1)
+      grant_after(llid, length_for_blocks(frame_cost(60), 0), 0, 2, 80);
+    wait_grants_done();
+    for (int round = 0; round < rounds; round++)
+      if (grants[first + round].burst_blocks != expected - 10 * round)
+        fail($sformatf("grant of %0d TQ at SYNC_CYCLES %0d: %0d data blocks, expected %0d", length, sync_cycles(),
+                       grants[first + round].burst_blocks, expected - 10 * round));
+  endtask
+
+  // Burst of short frames: 92 bytes with the FCS cost 14 blocks, of which only one is idle, so the
+  // elastic buffer rises fastest and the MAC must pace every frame
+  task automatic short_frames(int count, bit report);
+    int g;
+    int bubbles_before;
+    int blocks;
+    for (int f = 0; f < count; f++)
+      send_frame(0, 3 - f % 4, 88);
+    wait_dma_idle();
+    wait_line(100);
+    bubbles_before = burst_bubbles;
+    blocks = (report ? REPORT_COST : 0) + count * frame_cost(88);
+    grant_after(0, length_for_blocks(blocks, 0), report, 2, 80);
+    g = grants.size() - 1;
+    wait_grants_done();
+    take_snapshot();
+    $display("short frames: %0d frames of 88 bytes, %0d data blocks in %0d cycles, %0d bubbles, elastic high water %0d",
+             grants[g].frame_ids.size(), grants[g].burst_blocks, grants[g].burst_cycles, burst_bubbles - bubbles_before, counter['h25C]);
+    if (grants[g].burst_blocks != blocks || grants[g].frame_ids.size() != count)
+      fail($sformatf("short frames: %0d frames in %0d data blocks, expected %0d in %0d", grants[g].frame_ids.size(), grants[g].burst_blocks,
+                     count, blocks));
+    if (burst_bubbles != bubbles_before)
+      fail($sformatf("short frames: %0d bubbles", burst_bubbles - bubbles_before));
+    drain();
+  endtask
+
+  // REPORT values with each threshold just below, at and above its queue's value, then far above
+  // it with one high bit set, so that every threshold bit that decides the minimum is seen
+  task automatic report_thresholds();
+    int lengths [4] = '{1996, 1000, 500, 200};
+    int reported [4];
+    int threshold_value;
+    int g;
+    for (int p = 0; p < 4; p++) begin
+      send_frame(1, p, lengths[p]);
+      reported[p] = (2 * frame_cost(lengths[p]) + 4) / 5;
+    end
+    wait_dma_idle();
+    wait_line(100);
+    for (int round = 0; round < 12; round++) begin
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 2; k++) begin
+          case (round)
+            0: threshold_value = reported[p] - 1;
+            1: threshold_value = reported[p];
+            2: threshold_value = reported[p] + 1;
+            default: threshold_value = (1 << (round + 4)) + 2 * p + k;
+          endcase
+          register_write('h100 + 8 * (4 + p) + 4 * k, threshold_value);
+        end
+      commit(1);
+      grant_after(1, length_for_blocks(REPORT_COST, 0), 1, 2, 80);
+      g = grants.size() - 1;
+      wait_grants_done();
+      if (!grants[g].has_report || grants[g].burst_blocks != REPORT_COST)
+        fail($sformatf("REPORT round %0d: no burst with the REPORT alone", round));
+      else
+        for (int p = 0; p < 4; p++)
+          for (int k = 0; k < 2; k++)
+            if (grants[g].report_values[p][k] != ((threshold[4 + p][k] < reported[p]) ? threshold[4 + p][k] : reported[p]))
+              fail($sformatf("REPORT round %0d: priority %0d set %0d is %0d with threshold %0d and %0d TQ queued",
+                             round, p, k, grants[g].report_values[p][k], threshold[4 + p][k], reported[p]));
+    end
+  endtask
+
+  task automatic test_fit_edges();
+    int g;
+    int sync;
+    int data_blocks;
+    configure(32, 64);
+    model_burst();
+
+    // 42 TQ at SYNC_CYCLES 32: G = 103, C = 19, F = 37 and D = 29, so P = 28 is a full codeword and
+    // one of a single block, with or without the REPORT
+    register_write('h010, 32);
+    commit(1);
+    if (grant_data_blocks(42, 32) != 29)
+      fail("the bench's grant fit does not give D = 29 for 42 TQ");
+    fill_grant(0, 42, 0, 28);
+    fill_grant(1, 42, 1, 28);
+    g = grants.size() - 1;
+    while (g > 0 && grants[g].length != 42)
+      g--;
+    $display("last codeword of one block: %0d data blocks in %0d cycles", grants[g].burst_blocks, grants[g].burst_cycles);
+
+    // every length from 40 to 140 TQ in steps of 5 to 7, filled to the largest even count
+    for (int i = 0; i < 2; i++) begin
+      sync = (i == 0) ? 32 : 41;
+      register_write('h010, sync);
+      commit(1);
+      for (int length = 40 + i; length <= 140; length += 5 + (length % 3)) begin
+        data_blocks = grant_data_blocks(length, sync);
+        data_blocks -= data_blocks % 2;
+        if (data_blocks >= 12)
+          fill_grant((length / 5) % LLIDS, length, data_blocks >= 24 && length % 2 == 0, data_blocks);
+      end
+    end
+
+    register_write('h010, 32);
+    commit(1);
+    short_frames(56, 1);
+    short_frames(32, 0);
+    report_thresholds();
+  endtask
+
   // the register ring
   task automatic test_ring();
     int unmapped [26] = '{'h002, 'h028, 'h03C, 'h048, 'h04C, 'h05C, 'h068, 'h06C, 'h07C, 'h080, 'h0FC, 'h140, 'h144, 'h17C, 'h180, 'h1FC,
@@ -1909,7 +2111,7 @@ module utx_tb;
 
   bit test_started = 0;
   bit test_finished = 0;
-  string test_names [9] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring"};
+  string test_names [10] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges"};
 
   initial begin
     real period;
@@ -2013,6 +2215,14 @@ module utx_tb;
     wait (test_started);
     if (test_name == "ring") begin
       test_ring();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fit_edges") begin
+      test_fit_edges();
       test_finished = 1;
     end
   end

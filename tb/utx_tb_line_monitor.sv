@@ -114,6 +114,9 @@ module utx_tb_line_monitor
     g.due_in_burst = 0;
     g.leave_edge = -1;
     g.stepped = 0;
+    g.edge_fifths = 0;
+    g.burst_cycles = 0;
+    g.sync_seen = 0;
     g.unchecked_fit = !checks_on || (k - line_reset_edge < 400) || (k - client_reset_edge < 400);
     g.has_report = 0;
     grants.push_back(g);
@@ -167,6 +170,7 @@ module utx_tb_line_monitor
     if (g >= 0) begin
       grants[g].start_edge = j;
       grants[g].start_time = last_edge_time;
+      grants[g].edge_fifths = mpcp_fifths_at_start;
       grants[g].leave_edge = j;
       burst_limit = (5 * grants[g].length) / 4 + 4;
       if (grants[g].fit_edge < 0)
@@ -209,6 +213,13 @@ module utx_tb_line_monitor
     if (g < 0)
       return;
     grants[g].burst_blocks = data_blocks;
+    grants[g].burst_cycles = burst_blocks.size() / 2;
+    grants[g].sync_seen = 0;
+    while (grants[g].sync_seen < grants[g].burst_cycles && burst_blocks[2 * grants[g].sync_seen] == SYNC_BLOCK)
+      grants[g].sync_seen++;
+    check_grant_end(g, name);
+    if (g == model_grant)
+      check_model_words(name);
     if (trace)
       $display("%0t burst of grant %0d ends: %0d cycles, %0d data blocks, %0d frames", $realtime, g, burst_blocks.size() / 2, data_blocks, lengths.size());
     if (data_blocks > grants[g].data_capacity)
@@ -235,6 +246,51 @@ module utx_tb_line_monitor
       fail($sformatf("%s: the grant asked for a REPORT and the burst has none", name));
     if (cut)
       frames_cut++;
+  endfunction
+
+  // The end-of-burst delimiter goes out in the first half of the last cycle and laser_en falls at
+  // the edge after it. Both must come by the grant's end, start plus length.
+  function automatic void check_grant_end(int g, string name);
+    longint grant_end;
+    longint delimiter_end;
+    longint laser_off;
+    if (last_step_edge >= grants[g].taken_edge - 1)
+      return;
+    grant_end = grants[g].start_fifths + 5 * longint'(grants[g].length);
+    delimiter_end = grants[g].edge_fifths + 4 * longint'(grants[g].burst_cycles) - 2;
+    laser_off = grants[g].edge_fifths + 4 * longint'(grants[g].burst_cycles);
+    if (delimiter_end > grant_end)
+      fail($sformatf("%s: the end-of-burst delimiter ends %0d fifths of a TQ after the grant's end (start %h, length %0d, %0d cycles)",
+                     name, delimiter_end - grant_end, grants[g].start, grants[g].length, grants[g].burst_cycles));
+    else if (laser_off > grant_end)
+      fail($sformatf("%s: laser_en falls %0d fifths of a TQ after the grant's end (start %h, length %0d, %0d cycles)",
+                     name, laser_off - grant_end, grants[g].start, grants[g].length, grants[g].burst_cycles));
+    if (grant_end - laser_off < grant_end_margin)
+      grant_end_margin = grant_end - laser_off;
+  endfunction
+
+  function automatic void check_model_words(string name);
+    int differ;
+    int first_differ;
+    logic [131:0] word;
+    differ = 0;
+    first_differ = -1;
+    if (burst_blocks.size() / 2 != model_words.size())
+      fail($sformatf("%s: %0d cycles, the reference model's burst has %0d", name, burst_blocks.size() / 2, model_words.size()));
+    for (int c = 0; c < burst_blocks.size() / 2 && c < model_words.size(); c++) begin
+      word = {burst_blocks[2 * c + 1], burst_blocks[2 * c]};
+      if (word != model_words[c]) begin
+        differ++;
+        if (first_differ < 0)
+          first_differ = c;
+      end
+    end
+    if (differ > 0)
+      fail($sformatf("%s: %0d of %0d cycles differ from the reference model's burst, the first at cycle %0d: %h, expected %h",
+                     name, differ, model_words.size(), first_differ,
+                     {burst_blocks[2 * first_differ + 1], burst_blocks[2 * first_differ]}, model_words[first_differ]));
+    $display("reference burst: %0d cycles compared, %0d differ", model_words.size(), differ);
+    model_grant = -1;
   endfunction
 
   function automatic void check_report(int g, bit [7:0] bytes [$], int llid, bit first_frame);
@@ -283,21 +339,24 @@ module utx_tb_line_monitor
   function automatic void check_data_frame(int g, bit [7:0] bytes [$], int llid, ref int last_priority);
     int id;
     int seq;
-    if (bytes.size() < 9 || bytes[0] != 8'hA5) begin
-      fail($sformatf("burst of grant %0d carries a frame of %0d bytes without the bench's marker", g, bytes.size()));
-      return;
-    end
-    id = {bytes[1], bytes[2], bytes[3]};
-    if (id >= frames.size()) begin
-      fail($sformatf("burst of grant %0d carries unknown frame id %0d", g, id));
-      return;
+    id = (custom_bytes.size() > 0) ? custom_frame_id(bytes, grants[g].llid) : -1;
+    if (id < 0) begin
+      if (bytes.size() < 9 || bytes[0] != 8'hA5) begin
+        fail($sformatf("burst of grant %0d carries a frame of %0d bytes without the bench's marker", g, bytes.size()));
+        return;
+      end
+      id = {bytes[1], bytes[2], bytes[3]};
+      if (id >= frames.size()) begin
+        fail($sformatf("burst of grant %0d carries unknown frame id %0d", g, id));
+        return;
+      end
     end
     if (frames[id].length != bytes.size())
       fail($sformatf("frame %0d sent with %0d bytes, the DMA sent %0d", id, bytes.size(), frames[id].length));
     else
       for (int i = 0; i < bytes.size(); i++)
-        if (bytes[i] != frame_byte(id, frames[id].tuser, frames[id].seq, frames[id].length, i)) begin
-          fail($sformatf("frame %0d byte %0d is %h, the DMA sent %h", id, i, bytes[i], frame_byte(id, frames[id].tuser, frames[id].seq, frames[id].length, i)));
+        if (bytes[i] != frame_content(id, i)) begin
+          fail($sformatf("frame %0d byte %0d is %h, the DMA sent %h", id, i, bytes[i], frame_content(id, i)));
           break;
         end
     if (frames[id].llid < 8 && llid != llid_value[frames[id].llid & 7])

@@ -290,9 +290,37 @@ package utx_tb_pkg;
     bit last_taken;
     int seen_count;
     int grant;
+    int custom_offset;
   } frame_t;
 
   frame_t frames [$];
+
+  // frames whose bytes come from a vector file instead of frame_byte
+  bit [7:0] custom_bytes [$];
+
+  function automatic bit [7:0] frame_content(int id, int index);
+    if (frames[id].custom_offset >= 0)
+      return custom_bytes[frames[id].custom_offset + index];
+    return frame_byte(id, frames[id].tuser, frames[id].seq, frames[id].length, index);
+  endfunction
+
+  // the unsent frame of a LLID with these custom bytes, or -1
+  function automatic int custom_frame_id(bit [7:0] bytes [$], int llid_index);
+    bit same;
+    foreach (frames[i]) begin
+      if (frames[i].custom_offset < 0 || frames[i].seen_count > 0 || frames[i].llid != llid_index || frames[i].length != bytes.size())
+        continue;
+      same = 1;
+      foreach (bytes[b])
+        if (custom_bytes[frames[i].custom_offset + b] != bytes[b]) begin
+          same = 0;
+          break;
+        end
+      if (same)
+        return i;
+    end
+    return -1;
+  endfunction
   int queue_frames [QUEUES][$];
   int queue_next [QUEUES];
   int queue_seq [8][4];
@@ -321,6 +349,7 @@ package utx_tb_pkg;
     f.last_taken = 0;
     f.seen_count = 0;
     f.grant = -1;
+    f.custom_offset = -1;
     if (f.queue >= 0) begin
       f.position = queue_frames[f.queue].size();
       queue_frames[f.queue].push_back(id);
@@ -446,7 +475,14 @@ package utx_tb_pkg;
     int frame_ids [$];
     int report_values [4][2];
     bit has_report;
+    longint edge_fifths;
+    int burst_cycles;
+    int sync_seen;
   } grant_t;
+
+  // a burst that must equal the reference model's serdes_txd words
+  int model_grant = -1;
+  logic [131:0] model_words [$];
 
   grant_t grants [$];
 
@@ -509,6 +545,9 @@ package utx_tb_pkg;
   int burst_cycles = 0;
   int laser_to_sync_worst = 0;
   int grant_fit_worst = 0;
+
+  // least time from a burst's end to its grant's end, in fifths of a TQ (3.2 ns)
+  longint grant_end_margin = 64'h7FFF_FFFF;
 
   // each grant's fit took the frames that it should: the frames published before the grant, in
   // priority order, while they fit
