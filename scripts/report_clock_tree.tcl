@@ -1,10 +1,10 @@
-# Usage: REPORT_DB=DB.odb [REPORT_SPEF=SLOW.spef] [REPORT_SETTINGS=LIMITS.tcl] openroad -exit -no_init scripts/report_clock_tree.tcl
+# Usage: REPORT_DB=DB.odb [REPORT_SPEF=SLOW.spef [REPORT_SPEF_FAST=FAST.spef]] [REPORT_SETTINGS=LIMITS.tcl] openroad -exit -no_init scripts/report_clock_tree.tcl
 # Needs the environment of our own stages (UTX_BUILD, PLATFORM_DIR, SLOW_LIB_FILES, FAST_LIB_FILES).
 
 # limits
-# Register skew is held to 5% of the period, the margin the plan keeps at the slow corner for everything else.
-# A staging SRAM's read clock must stay within 300 ps of the registers that capture its dout1 bits,
-# because those paths have only half a line cycle.
+# Register skew stays within 5% of the clock's period at each corner. A staging SRAM's read clock stays
+# within 300 ps of the mean arrival at the registers that capture its dout1 bits, because that path has
+# only half a line cycle.
 set clocks {clk_line clk_client clk_ring}
 set corners {slow fast}
 set register_skew_pct 5.0
@@ -14,14 +14,17 @@ set staging_macros {u_staging_0.u_macro u_staging_1.u_macro u_staging_2.u_macro 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set database [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : ""}]
 set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+set fast_spef [expr {[info exists ::env(REPORT_SPEF_FAST)] ? $::env(REPORT_SPEF_FAST) : ""}]
 set settings [expr {[info exists ::env(REPORT_SETTINGS)] ? $::env(REPORT_SETTINGS) : ""}]
 if {$database eq "" || ![file readable $database]} {
   puts stderr "report_clock_tree: no readable database '$database'"
   exit 1
 }
-if {$spef ne "" && ![file readable $spef]} {
-  puts stderr "report_clock_tree: no readable SPEF '$spef'"
-  exit 1
+foreach file [list $spef $fast_spef] {
+  if {$file ne "" && ![file readable $file]} {
+    puts stderr "report_clock_tree: no readable SPEF '$file'"
+    exit 1
+  }
 }
 if {$settings ne ""} { source $settings }
 
@@ -53,9 +56,14 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$spef ne ""} {
+# The flow extracts the slow corner alone, so the fast corner reads the same SPEF unless it has its own.
+if {$spef ne "" && $fast_spef ne ""} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $fast_spef
+  puts "parasitics: $spef at the slow corner, $fast_spef at the fast corner"
+} elseif {$spef ne ""} {
   read_spef $spef
-  puts "parasitics: $spef, at both corners"
+  puts "parasitics: $spef at both corners"
 } elseif {$routed} {
   if {[catch {estimate_parasitics -global_routing} message]} {
     result 0 "parasitics: routed database without SPEF, and no global routes to estimate from ($message)"
@@ -66,6 +74,8 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   puts "parasitics: estimated from placement"
 }
+
+# arrivals at every pin
 sta::worst_slack_cmd max
 
 # clock fan-out from each port, through buffers, inverters and clock gates
@@ -75,7 +85,7 @@ proc sink_kind {master pin_name} {
   if {[string match sky130_sram_* $master] && $pin_name in {clk0 clk1}} { return sram }
   if {[regexp {__sd?lclkp} $master] && $pin_name eq "CLK"} { return gate }
   if {[regexp {__dl[a-z]*_} $master] && $pin_name in {GATE GATE_N}} { return latch }
-  if {[regexp {__(s?e?df|dfx|dfr|dfs|dfb|edf)} $master] && $pin_name in {CLK CLK_N}} { return register }
+  if {[regexp {__s?e?df} $master] && $pin_name in {CLK CLK_N}} { return register }
   return ""
 }
 proc loads_of {pin} {

@@ -67,7 +67,7 @@ foreach net [$block getNets] {
   }
 }
 if {$spef ne ""} {
-  read_spef $spef
+  read_spef -corner $corner $spef
   set source $spef
 } elseif {$routed} {
   if {[catch {estimate_parasitics -global_routing} message]} {
