@@ -49,7 +49,8 @@
       "+test=drops",
       "+test=codewords",
       "+test=ring",
-      "+test=fit_edges"
+      "+test=fit_edges",
+      "+test=resets_alone"
     ]
   },
   "spec": "doc/spec.rst",

@@ -267,7 +267,7 @@ module utx_tb;
   int dma_beat = 0;
   int dma_beats = 0;
   int dma_gap_percent = 15;
-  bit dma_discard = 0;
+  bit dma_abandon = 0;
   int client_edges_since_release = 1000;
   int client_edges_since_line_reset = 1000;
   int line_edges_since_release = 1000;
@@ -303,6 +303,15 @@ module utx_tb;
     client_edges_since_release <= client_edges_since_release + 1;
     client_edges_since_line_reset <= client_edges_since_line_reset + 1;
 
+    // a client reset makes the DMA abandon the frame that it cut and start again with a first beat
+    if (dma_abandon && !rst_client_n) begin
+      if (dma_current >= 0 && dma_beat > 0) begin
+        dma_current = -1;
+        s_axis_tvalid <= 0;
+      end
+      dma_abandon = 0;
+    end
+
     // port rules around resets
     if (s_axis_tready && !rst_client_n)
       fail("s_axis_tready high in client reset");
@@ -329,7 +338,7 @@ module utx_tb;
         frames[dma_current].first_taken = 1;
         frames[dma_current].first_time = $realtime;
       end
-      if ((dma_discard || !rst_line_n) && frames[dma_current].expect_fate != EXPECT_DROP) begin
+      if (!rst_line_n && frames[dma_current].expect_fate != EXPECT_DROP) begin
         frames[dma_current].expect_fate = EXPECT_DOOMED;
         frames[dma_current].doomed_time = 0;
       end
@@ -339,8 +348,6 @@ module utx_tb;
         frames[dma_current].settled_time = $realtime;
         tail_ids.push_back(dma_current);
         tail_ready_edges.push_back(0);
-        if (dma_discard)
-          dma_discard <= 0;
         dma_current = -1;
       end
       else
@@ -726,19 +733,67 @@ module utx_tb;
     #(hold);
     rst_line_n = 1;
     line_edges_since_release = 0;
+    // the ring node commits the shadow to the line domain again
+    mirror_line_config();
+    watch_ready();
   endtask
 
   task automatic assert_client_reset(realtime hold);
     // keep the reset edge away from every clock edge
     #(1.3);
     doom_started_frames($realtime);
-    dma_discard = 1;
+    dma_abandon = 1;
     rst_client_n = 0;
-    reset_client_config();
     #(hold);
     rst_client_n = 1;
     client_release_time = $realtime;
     client_edges_since_release = 0;
+    // the ring node commits the shadow to the client domain again
+    mirror_client_config();
+    watch_ready();
+  endtask
+
+  // Both ready signals must rise within RECOMMIT_NS of a line or client reset's release, since the
+  // grant queue and the ingress are empty then.
+  realtime ready_release_time = 0;
+  bit gate_ready_waiting = 0;
+  bit tready_waiting = 0;
+  realtime gate_ready_worst = 0;
+  realtime tready_worst = 0;
+  int ready_watches = 0;
+
+  always @(posedge dsr_gate_ready)
+    if (gate_ready_waiting) begin
+      gate_ready_waiting = 0;
+      if ($realtime - ready_release_time > gate_ready_worst)
+        gate_ready_worst = $realtime - ready_release_time;
+    end
+
+  always @(posedge s_axis_tready)
+    if (tready_waiting) begin
+      tready_waiting = 0;
+      if ($realtime - ready_release_time > tready_worst)
+        tready_worst = $realtime - ready_release_time;
+    end
+
+  task automatic watch_ready();
+    int watch;
+    ready_release_time = $realtime;
+    gate_ready_waiting = 1;
+    tready_waiting = 1;
+    ready_watches++;
+    watch = ready_watches;
+    fork
+      begin
+        #(RECOMMIT_NS);
+        if (watch == ready_watches && rst_line_n && rst_client_n) begin
+          if (gate_ready_waiting)
+            fail($sformatf("dsr_gate_ready still low %0.1f ns after a reset was released", RECOMMIT_NS));
+          if (tready_waiting)
+            fail($sformatf("s_axis_tready still low %0.1f ns after a reset was released", RECOMMIT_NS));
+        end
+      end
+    join_none
   endtask
 
   task automatic assert_ring_reset(realtime hold);
@@ -944,11 +999,6 @@ module utx_tb;
     client_release_time = $realtime;
     repeat (4)
       @(posedge clk_ring);
-
-    // the ingress discards the first frame after its own reset
-    dma_discard = 1;
-    send_frame(0, 0, 60, EXPECT_DOOMED, -1);
-    wait_dma_idle();
   endtask
 
   // the usual configuration: both domains enabled, own LLID values, seed, source address and some
@@ -1005,6 +1055,9 @@ module utx_tb;
     $display("FIGURE laser_to_sync_cycles %0d", laser_to_sync_worst);
     $display("FIGURE grant_fit_cycles %0d", grant_fit_worst);
     $display("least time from a burst's end to its grant's end: %0d fifths of a TQ", grant_end_margin);
+    if (ready_watches > 0)
+      $display("ready again after %0d resets: dsr_gate_ready at most %0.1f ns, s_axis_tready at most %0.1f ns after the release",
+               ready_watches, gate_ready_worst, tready_worst);
     $display("frames sent by the DMA %0d, on the line %0d, grants %0d, bursts %0d", frames.size(), frames_seen, grants.size(), burst_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1177,7 +1230,6 @@ module utx_tb;
       if (line_edges_since_release > 100)
         fail($sformatf("the grant held through the line reset was taken only %0d edges after the release", line_edges_since_release));
       wait_line(20);
-      commit(1);
       grants_on = 1;
     end
     wait_line(3000);
@@ -1213,7 +1265,7 @@ module utx_tb;
             @(posedge clk_client);
         end
         default: begin
-          // between frames: the next frame after the reset is discarded whole
+          // between frames: the next frame after the reset is taken whole
           wait_dma_idle();
         end
       endcase
@@ -1223,10 +1275,8 @@ module utx_tb;
       end
       assert_client_reset(6 * 12.8 + 4.1);
       if (phase == 2)
-        send_frame(1, 1, 300, EXPECT_DOOMED, -1);
+        send_frame(1, 1, 300);
       wait_dma_idle();
-      // the discarded frame is done: commit the client configuration again
-      commit(2);
       traffic_on = 1;
       grants_on = 1;
     end
@@ -1576,7 +1626,6 @@ module utx_tb;
     join
     wait_grants_taken();
     wait_line(10);
-    commit(1);
     offer_grant_at(0, stale, 100, 1);
     wait_grants_taken();
     wait_line(200);
@@ -1995,6 +2044,174 @@ module utx_tb;
     report_thresholds();
   endtask
 
+  task automatic wait_commit_idle();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      register_read('h008, status);
+      polls++;
+    end while ((status & 32'hF) != 0 && polls < 20);
+    if (polls >= 20)
+      fail($sformatf("COMMIT stays busy after a reset: %h", status));
+  endtask
+
+  // a burst with the REPORT alone for a grant that the DMA's frames cannot reach; returns the grant
+  task automatic report_burst(int llid, output int g);
+    grant_after(llid, length_for_blocks(REPORT_COST, 0), 1, 2, 80);
+    g = grants.size() - 1;
+    wait_grants_done();
+  endtask
+
+  function automatic void expect_sync(int g, string what);
+    $display("%s: %0d sync-pattern cycles, SYNC_CYCLES %0d", what, grants[g].sync_seen, sync_cycles());
+    if (grants[g].burst_blocks <= 0 || grants[g].sync_seen != sync_cycles())
+      fail($sformatf("%s: %0d sync-pattern cycles in a burst of %0d data blocks, expected %0d", what, grants[g].sync_seen,
+                     grants[g].burst_blocks, sync_cycles()));
+  endfunction
+
+  // Each of the line and client resets alone: the domain gets its configuration back, also what was
+  // written during the reset, and takes no grant or frame before that. The ingress takes the first
+  // complete frame after a client reset and after power-up, and discards only the tail of a frame
+  // that a flush cut.
+  task automatic test_resets_alone();
+    int g;
+    int accepted_before;
+    int quota_before;
+
+    // a frame before the first commit is taken whole and dropped while the client is disabled
+    send_frame(0, 1, 100);
+    wait_dma_idle();
+    take_snapshot();
+    if (counter['h204] != 1)
+      fail($sformatf("the first frame after power-up: DROP_DISABLED reads %0d, expected 1", counter['h204]));
+    configure(50, 64);
+
+    // line reset alone with a grant held through it: taken only with the configuration back, so
+    // the burst has the committed sync pattern, LLID value, source address and seed
+    send_frame(1, 3, 200);
+    wait_dma_idle();
+    wait_line(60);
+    take_snapshot();
+    accepted_before = counter['h240];
+    fork
+      assert_line_reset(6 * 12.8 + 2.9);
+      begin
+        #(3.0);
+        offer_grant(1, 150, length_for_blocks(REPORT_COST, 0), 1);
+      end
+    join
+    wait_grants_done();
+    g = grants.size() - 1;
+    if (grants.size() == 0 || grants[g].taken_edge < monitor.line_reset_edge)
+      fail("the grant held through the line reset was not accepted");
+    else
+      expect_sync(g, "grant held through a line reset");
+
+    // the frame sent before the line reset was flushed; a frame after it is taken whole
+    send_frame(1, 2, 300);
+    wait_dma_idle();
+    wait_line(60);
+    grant_after(1, length_for_blocks(frame_cost(300), 2), 0, 2, 80);
+    wait_grants_done();
+    expect_sync(grants.size() - 1, "burst after a line reset");
+
+    // registers written during a long line reset, one of them committed then too
+    fork
+      assert_line_reset(3000.0);
+      begin
+        #(20.0);
+        register_write('h010, 60);
+        register_write('h040 + 4 * 1, 32'h5A01);
+        register_write('h104 + 8 * 5, 7);
+        register_write('h010, 61);
+        register_write('h008, 1);
+      end
+    join
+    wait_commit_idle();
+    send_frame(1, 2, 500);
+    wait_dma_idle();
+    wait_line(60);
+    report_burst(1, g);
+    expect_sync(g, "REPORT after SYNC_CYCLES was written during a line reset");
+    drain();
+
+    // client reset alone: the committed page quota still holds after it, and the frame that the DMA
+    // holds through the reset is the first one taken
+    register_write('h060 + 4 * 1, 3);
+    commit(2);
+    wait_dma_idle();
+    fork
+      assert_client_reset(6 * 12.0 + 4.1);
+      begin
+        #(3.0);
+        send_frame(1, 1, 300);
+        send_frame(1, 1, 100, EXPECT_DROP, DROP_QUOTA);
+        send_frame(0, 1, 100);
+      end
+    join
+    wait_dma_idle();
+    take_snapshot();
+    if (counter['h200] != 2 || counter['h210] != 1 || counter['h204] != 0)
+      fail($sformatf("after a client reset with PAGE_QUOTA[1] = 3: %0d frames accepted, %0d over quota, %0d disabled; expected 2, 1 and 0",
+                     counter['h200], counter['h210], counter['h204]));
+    drain();
+
+    // a quota written during a long client reset limits the pages after it
+    fork
+      assert_client_reset(3000.0);
+      begin
+        #(20.0);
+        register_write('h060, 2);
+        send_frame(0, 2, 200);
+        send_frame(0, 2, 300, EXPECT_DROP, DROP_QUOTA);
+      end
+    join
+    wait_dma_idle();
+    take_snapshot();
+    if (counter['h200] != 1 || counter['h210] != 1)
+      fail($sformatf("after PAGE_QUOTA[0] = 2 was written during a client reset: %0d frames accepted, %0d over quota; expected 1 and 1",
+                     counter['h200], counter['h210]));
+    drain();
+    register_write('h060, 64);
+    register_write('h060 + 4 * 1, 64);
+    commit(2);
+
+    // client reset in mid-frame: the DMA abandons the cut frame, and the next frame is sent whole
+    send_frame(0, 0, 1996);
+    while (!(dma_current >= 0 && dma_beat > 40))
+      @(posedge clk_client);
+    assert_client_reset(6 * 12.0 + 4.1);
+    send_frame(0, 0, 400);
+    wait_dma_idle();
+    drain();
+
+    // line reset with the DMA idle between frames, then with the next frame's first beat waiting:
+    // both following frames are sent whole
+    send_frame(1, 3, 250);
+    wait_dma_idle();
+    assert_line_reset(6 * 12.8 + 2.9);
+    send_frame(1, 3, 250);
+    wait_dma_idle();
+    fork
+      assert_line_reset(6 * 12.8 + 2.9);
+      begin
+        #(3.0);
+        send_frame(1, 3, 260);
+      end
+    join
+    wait_dma_idle();
+
+    // line reset in mid-frame: only the tail of the cut frame is discarded
+    send_frame(1, 1, 1996);
+    while (!(dma_current >= 0 && dma_beat > 40))
+      @(posedge clk_client);
+    assert_line_reset(6 * 12.8 + 2.9);
+    send_frame(1, 1, 120);
+    wait_dma_idle();
+    drain();
+  endtask
+
   // the register ring
   task automatic test_ring();
     int unmapped [26] = '{'h002, 'h028, 'h03C, 'h048, 'h04C, 'h05C, 'h068, 'h06C, 'h07C, 'h080, 'h0FC, 'h140, 'h144, 'h17C, 'h180, 'h1FC,
@@ -2111,7 +2328,8 @@ module utx_tb;
 
   bit test_started = 0;
   bit test_finished = 0;
-  string test_names [10] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges"};
+  string test_names [11] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges",
+                              "resets_alone"};
 
   initial begin
     real period;
@@ -2223,6 +2441,14 @@ module utx_tb;
     wait (test_started);
     if (test_name == "fit_edges") begin
       test_fit_edges();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets_alone") begin
+      test_resets_alone();
       test_finished = 1;
     end
   end

@@ -599,7 +599,6 @@ module utx_tb_line_monitor
     bursts_sent = 0;
     frames_sent = 0;
     reports_sent = 0;
-    reset_line_config();
   end
 
   // a client reset flushes the line domain: the burst in flight may end early with an error block,

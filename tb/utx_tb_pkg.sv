@@ -22,14 +22,14 @@ package utx_tb_pkg;
   localparam int PURGE_GAP = 20;
 
   // Edges in which dsr_gate_ready may still be low after the grant queue had room (one, for the
-  // acceptance checks on the registered grant), after the line reset rose and after the client reset
-  // rose. After a line reset the internal reset ends at edge 2,
-  // the client's flag passes the two synchronizer flops by edge 4, and the flush and ready registers
-  // follow, so ready is sampled high from edge 7. After a client reset its flag rises at the third
-  // client edge (at most four line edges), then the same chain makes it nine.
+  // acceptance checks on the registered grant), and after the line or the client reset rose. After
+  // either reset the ring node commits that domain's configuration again, and both ready signals
+  // must be high within 300 ns of the release. That is 23.4 line cycles, and ready as sampled at an
+  // edge left its register at the edge before, so the bench allows 25.
   localparam int READY_LAG = 1;
-  localparam int LINE_READY_EDGES = 6;
-  localparam int FLUSH_EDGES = 9;
+  localparam realtime RECOMMIT_NS = 300.0;
+  localparam int LINE_READY_EDGES = 25;
+  localparam int FLUSH_EDGES = 25;
 
   // frames whose last beat is older than this at a grant are surely published, unless the ingress
   // still held some of their beats while it waited for a free page
