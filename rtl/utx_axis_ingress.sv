@@ -109,12 +109,15 @@ module utx_axis_ingress (
   assign skid_push = keep_beat && !(consume && skid_count == 2'd0);
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
+  // A kept beat is written into the free entry at skid_write even when it passes straight on; the
+  // entry counts only on a push. The gate enable then does not wait for beat_ready, which comes
+  // through the queue manager's page logic and missed the clock gate's check by 7.7 ns.
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic entry_clock;
 
     utx_clock_gate u_gate (
       .clock       (clock),
-      .enable      (skid_push && skid_write == 1'(i)),
+      .enable      (keep_beat && skid_write == 1'(i)),
       .scan_enable (scan_enable),
       .gated_clock (entry_clock)
     );
@@ -194,5 +197,9 @@ module utx_axis_ingress (
       beat_priority <= head_first ? head.user[4:3] : frame_user[4:3];
     end
   end
+
+  // the entry at skid_write is free whenever a beat is kept
+  kept_into_free_entry: assert property (@(posedge clock) disable iff (!reset_n)
+    keep_beat |-> skid_count != 2'd2);
 
 endmodule
