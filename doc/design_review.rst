@@ -37,10 +37,12 @@ covers the fix. Bench runs are named by their plusargs (``test=NAME``).
      - After a client reset at beat 41 of a 95-beat frame, the ingress takes beats 41 to 95 as a new
        frame and the MAC adds a good FCS.
      - serious
-     - After its reset, or a flush that found a frame half taken, the ingress discards beats up to
-       and including the next ``tlast``.
-     - ``test=reset_client``, ``test=reset_line``: each reset alone in mid-frame; no frame that the
-       DMA did not send whole reaches the scoreboard
+     - After a flush that found a frame half taken, the ingress discards beats up to and including
+       the next ``tlast``. After a client reset the DMA abandons the cut frame and restarts with a
+       first beat, so nothing is discarded (the second review's case 4 below).
+     - ``test=reset_client``, ``test=reset_line``, ``test=resets_alone``: each reset alone in
+       mid-frame and between frames; no frame that the DMA did not send whole reaches the
+       scoreboard, and the first whole frame after a reset is sent
    * - R4
      - A 9,000-byte frame needs 71 of 64 pages, so ``s_axis_tready`` stays low for ever. LLID index 5
        at ``LLID_COUNT`` 4 wraps onto LLID 1's ring.

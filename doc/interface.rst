@@ -415,7 +415,8 @@ including writes made during the reset. It shows as busy in ``COMMIT`` like a wr
 reset domain takes no grant and no frame until it has taken this copy: ``dsr_gate_ready`` and
 ``s_axis_tready`` stay low until then. At the nominal clock periods both are high again within
 300 ns of the reset port's release, unless a full grant queue, a full ingress or a flush keeps
-them low. A ring reset alone starts no commit.
+them low. A ring reset alone starts no commit. The line and client domains therefore become ready,
+at power-up too, only while ``clk_ring`` runs.
 
 Outcomes where requests meet
 ============================
