@@ -274,10 +274,24 @@ module utx_tb;
   realtime client_release_time = 0;
 
   // Frames whose last beat the port took, while the ingress may still hold a few of their beats.
-  // A page wait stops the port then, so the frame counts as settled only after the port has taken
-  // beats again at four edges.
+  // A frame counts as settled once s_axis_tready has been high at four edges and the pages of the
+  // frames begun and not yet on the line fit in the buffer. A page wait drops tready only when more
+  // beats are offered, so with the DMA idle the page count is what shows that no beat waits.
   int tail_ids [$];
   int tail_ready_edges [$];
+  int held_from = 0;
+
+  function automatic bit pages_may_run_out();
+    int pages;
+    while (held_from < frames.size() && (frames[held_from].seen_count > 0 || !(frames[held_from].expect_fate == EXPECT_ACCEPT
+           || frames[held_from].expect_fate == EXPECT_MAYBE)))
+      held_from++;
+    pages = 0;
+    for (int i = held_from; i < frames.size(); i++)
+      if (frames[i].first_taken && frames[i].seen_count == 0 && (frames[i].expect_fate == EXPECT_ACCEPT || frames[i].expect_fate == EXPECT_MAYBE))
+        pages += (frames[i].length + 127) / 128;
+    return pages > PAGES;
+  endfunction
 
   function automatic int frame_beats(int length);
     return (length + 15) / 16;
@@ -300,6 +314,7 @@ module utx_tb;
   endfunction
 
   always @(posedge clk_client) begin
+    bit page_short;
     client_edges_since_release <= client_edges_since_release + 1;
     client_edges_since_line_reset <= client_edges_since_line_reset + 1;
 
@@ -321,8 +336,9 @@ module utx_tb;
       fail("s_axis_tready high in line reset");
 
     // frames still inside the ingress
+    page_short = (tail_ids.size() > 0) && pages_may_run_out();
     for (int i = tail_ids.size() - 1; i >= 0; i--) begin
-      if (!s_axis_tready)
+      if (!s_axis_tready || page_short)
         frames[tail_ids[i]].settled_time = $realtime;
       else
         tail_ready_edges[i]++;
@@ -1712,6 +1728,11 @@ module utx_tb;
       wait_line($urandom_range(50, 300));
       traffic_on = 0;
       while (dma_queue.size() > 0)
+        @(posedge clk_client);
+      // An LLID that holds all 64 pages fails the quota check first, at any page-start beat, so
+      // the frame goes in only when its LLID has room for the 16 pages that an oversize frame
+      // takes before its length is known.
+      while (outstanding_pages(i % 2) > PAGES - 17)
         @(posedge clk_client);
       case (i % 7)
         0: send_frame(i % 2, 1, 1997);

@@ -406,6 +406,20 @@ module utx_tb_line_monitor
       head++;
   endfunction
 
+  int flush_canceled [$];
+
+  // The burst start is decided two edges ahead, and the line domain sees a client reset only through
+  // the ready flag's synchronizer, so a grant cancelled by a client reset may still start a burst
+  // within a few edges. The flush then ends it early.
+  function automatic int flush_started_grant(int j, logic [31:0] now);
+    if (j - client_reset_edge > 6)
+      return -1;
+    foreach (flush_canceled[i])
+      if (grants[flush_canceled[i]].start_edge < 0 && $signed(now - grants[flush_canceled[i]].start) >= 0)
+        return flush_canceled[i];
+    return -1;
+  endfunction
+
   // outputs launched at edge j, with the time captured at that edge
   function automatic void launched(int j, logic [31:0] now, longint fifths, logic laser, logic [131:0] txd);
     skip_canceled();
@@ -435,6 +449,11 @@ module utx_tb_line_monitor
         mpcp_fifths_at_start = fifths;
         if (head < grants.size() && grants[head].due_edge >= 0 && j <= grants[head].due_edge + rise_tolerance(head))
           start_burst(j, head);
+        else if (flush_started_grant(j, now) >= 0) begin
+          start_burst(j, flush_started_grant(j, now));
+          burst_flush = 1;
+          grants[burst_grant].unchecked_fit = 1;
+        end
         else begin
           fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h)", j, now));
           start_burst(j, -1);
@@ -609,9 +628,11 @@ module utx_tb_line_monitor
       if (burst_grant >= 0)
         grants[burst_grant].unchecked_fit = 1;
     end
+    flush_canceled.delete();
     foreach (grants[g])
       if (grants[g].start_edge < 0 && !grants[g].empty && !grants[g].canceled && !grants[g].dropped) begin
         grants[g].canceled = 1;
+        flush_canceled.push_back(g);
         if (!grants[g].force_report || grants[g].data_capacity < REPORT_COST)
           grants_empty_unsure++;
       end
