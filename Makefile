@@ -17,15 +17,23 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
        WORK_HOME=$(UTX_BUILD)/orfs FLOW_VARIANT=base
 ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 
-.PHONY: synth floorplan place count early check check-bad ci-flow clean-flow ci
+.PHONY: synth floorplan place cts route final views signoff count early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
-$(PLATFORM_HOME)/sky130hd/config.mk: flow/platform.sh
+$(PLATFORM_HOME)/sky130hd/config.mk: $(call STAMP,flow/platform.sh)
 	flow/platform.sh $(PLATFORM_HOME)
+
+# Sources enter the stages through content stamps: a stage is redone when a source's content changes,
+# not its date, so a fresh checkout over a kept build folder redoes only what changed.
+STAMP = $(patsubst %,$(BUILD)/stamps/%.md5,$(patsubst $(ROOT)/%,%,$(1)))
+$(BUILD)/stamps/%.md5: FORCE
+	@mkdir -p $(@D); md5sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: FORCE
+FORCE:
 
 # synthesis
 synth: $(BUILD)/1_synth.v
-$(BUILD)/1_synth.v: $(VERILOG_FILES) flow/config.mk $(SDC_FILE) $(PLATFORM_HOME)/sky130hd/config.mk
+$(BUILD)/1_synth.v: $(call STAMP,$(VERILOG_FILES) flow/config.mk $(SDC_FILE)) $(PLATFORM_HOME)/sky130hd/config.mk
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -38,30 +46,71 @@ STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/
 SHELL := /bin/bash
 FLOW_TCL = flow/common.tcl flow/plan.tcl constraints/utx_func.sdc
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_TCL)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(call STAMP,flow/floorplan.tcl $(FLOW_TCL))
 	$(call STAGE,floorplan)
-$(BUILD)/2_2_pins.odb: $(BUILD)/2_1_floorplan.odb flow/pins.tcl $(FLOW_TCL)
+$(BUILD)/2_2_pins.odb: $(BUILD)/2_1_floorplan.odb $(call STAMP,flow/pins.tcl $(FLOW_TCL))
 	$(call STAGE,pins)
-$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_pins.odb flow/macros.tcl $(FLOW_TCL)
+$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_pins.odb $(call STAMP,flow/macros.tcl $(FLOW_TCL))
 	$(call STAGE,macros)
-$(BUILD)/2_4_grid.odb: $(BUILD)/2_3_macros.odb flow/grid.tcl $(FLOW_TCL)
+$(BUILD)/2_4_grid.odb: $(BUILD)/2_3_macros.odb $(call STAMP,flow/grid.tcl $(FLOW_TCL))
 	$(call STAGE,grid)
-$(BUILD)/2_5_taps.odb: $(BUILD)/2_4_grid.odb flow/taps.tcl $(FLOW_TCL)
+$(BUILD)/2_5_taps.odb: $(BUILD)/2_4_grid.odb $(call STAMP,flow/taps.tcl $(FLOW_TCL))
 	$(call STAGE,taps)
-$(BUILD)/2_6_scan_swap.odb: $(BUILD)/2_5_taps.odb flow/scan_swap.tcl $(FLOW_TCL)
+$(BUILD)/2_6_scan_swap.odb: $(BUILD)/2_5_taps.odb $(call STAMP,flow/scan_swap.tcl $(FLOW_TCL))
 	$(call STAGE,scan_swap)
 floorplan: $(BUILD)/2_6_scan_swap.odb
 
 # placement stages
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_6_scan_swap.odb flow/global_place.tcl $(FLOW_TCL)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_6_scan_swap.odb $(call STAMP,flow/global_place.tcl $(FLOW_TCL))
 	$(call STAGE,global_place)
-$(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_global_place.odb flow/scan_chains.tcl $(FLOW_TCL)
+$(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_global_place.odb $(call STAMP,flow/scan_chains.tcl $(FLOW_TCL))
 	$(call STAGE,scan_chains)
-$(BUILD)/3_3_repair.odb: $(BUILD)/3_2_scan_chains.odb flow/repair.tcl $(FLOW_TCL)
+$(BUILD)/3_3_repair.odb: $(BUILD)/3_2_scan_chains.odb $(call STAMP,flow/repair.tcl flow/fanout_tree.tcl flow/scan_timing.tcl $(FLOW_TCL))
 	$(call STAGE,repair)
-$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_repair.odb flow/detail_place.tcl $(FLOW_TCL)
+$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_repair.odb $(call STAMP,flow/detail_place.tcl $(FLOW_TCL))
 	$(call STAGE,detail_place)
 place: $(BUILD)/3_4_detail_place.odb
+
+# clock trees and the repair that follows them
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_4_detail_place.odb $(call STAMP,flow/cts.tcl $(FLOW_TCL))
+	$(call STAGE,cts)
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call STAMP,flow/cts_repair.tcl flow/scan_timing.tcl $(FLOW_TCL))
+	$(call STAGE,cts_repair)
+cts: $(BUILD)/4_2_cts_repair.odb
+
+# routing
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_cts_repair.odb $(call STAMP,flow/global_route.tcl flow/scan_timing.tcl $(FLOW_TCL))
+	$(call STAGE,global_route)
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call STAMP,flow/detail_route.tcl $(FLOW_TCL))
+	$(call STAGE,detail_route)
+route: $(BUILD)/5_2_detail_route.odb
+
+# final database with its netlist, DEF, SPEF and SDC; the GDS streamed by the stock flow's KLayout step
+$(BUILD)/6_final.odb: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/final.tcl $(FLOW_TCL))
+	$(call STAGE,final)
+SRAM_GDS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)" 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+	! grep -q -i -E 'error|no vias|not found' $(BUILD)/logs/gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views: a timing view per corner, each in its own session, the LEF abstract and the SDC
+VIEW = VIEW_CORNER=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$(1).log; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/views/utx_ss.lib: $(BUILD)/6_final.odb $(call STAMP,flow/views.tcl constraints/utx_func.sdc)
+	$(call VIEW,ss)
+$(BUILD)/views/utx_tt.lib: $(BUILD)/6_final.odb $(call STAMP,flow/views.tcl constraints/utx_func.sdc)
+	$(call VIEW,tt)
+$(BUILD)/views/utx_ff.lib: $(BUILD)/6_final.odb $(call STAMP,flow/views.tcl constraints/utx_func.sdc)
+	$(call VIEW,ff)
+views: $(BUILD)/6_final.gds $(BUILD)/views/utx_ss.lib $(BUILD)/views/utx_tt.lib $(BUILD)/views/utx_ff.lib
+final: views
+
+# the whole sign-off and the project's own checks on the routed block
+signoff: views
+	UTX_BUILD=$(UTX_BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh
 
 # our own floorplan and scan check, and the early sign-off on the placed database and on the netlist
 check: $(BUILD)/3_4_detail_place.odb

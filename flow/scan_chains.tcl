@@ -121,8 +121,13 @@ foreach chain $chains {
   }
 
   # the chain's last flop drives scan_out in place of the RTL's constant
+  set constant [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
+  # The constant's net keeps the port's name; a netlist would then name two nets scan_out[i].
+  if {$constant ne "NULL" && [$constant getName] eq [$scan_out getName]} {
+    $constant rename "scan_constant_$index"
+  }
   puts [format "chain %d: %5d flops, %s" $index [llength $chain] [lsort -unique [lmap entry $chain {lindex $entry 0}]]]
   incr index
 }

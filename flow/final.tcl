@@ -1,0 +1,30 @@
+# Filler, the final database, and the netlist, DEF, SPEF and SDC that go with it
+source [file join [file dirname [info script]] common.tcl]
+load_stage 5_2_detail_route
+set_parasitics
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Nominal extraction with the kit's OpenRCX rules; sign-off extracts its own corners.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $build 6_final.spef]
+
+set ::clock_tree_built 1
+read_constraints
+check_constrained
+read_spef [file join $build 6_final.spef]
+report_stage_timing
+foreach corner {slow fast} {
+  puts "worst hold path at $corner:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 6_final
+write_def [file join $build 6_final.def]
+write_verilog [file join $build 6_final.v]
+write_sdc -no_timestamp [file join $build 6_final.sdc]

@@ -1,0 +1,49 @@
+# Global route, the repair that its parasitics call for, and antenna repair
+source [file join [file dirname [info script]] common.tcl]
+load_stage 4_2_cts_repair
+set_parasitics
+set ::clock_tree_built 1
+read_constraints
+check_constrained
+dont_use_cells
+set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
+source [file join [file dirname [info script]] scan_timing.tcl]
+free_scan_ports
+
+# Signals and clocks stay on met1 to met4; met5 carries the supply straps.
+set_routing_layers -signal met1-met4 -clock met1-met4
+# Capacity held back per layer: met1 is mostly cell pins and rails, met2 their access.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_iterations 50 -congestion_report_file [file join $build logs global_route_congestion.rpt] -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing
+
+# Repair on global-route parasitics, rerouting what it changes
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build logs global_route_incremental.rpt]
+
+# Antennas: diodes for the long nets, with margin, since rerouting lengthens some
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing
+foreach corner {slow fast} {
+  puts "worst hold path at $corner:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 5_1_global_route

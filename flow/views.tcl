@@ -1,0 +1,21 @@
+# Hand-off timing view for one corner, in a session of its own: with several corners loaded, a view
+# takes the slow corner's delays. The SDC's set_driving_cell is left out, since the integrating
+# design drives these ports itself and a driver here would count twice.
+set build $::env(UTX_BUILD)
+set corner $::env(VIEW_CORNER)
+set libraries [dict create ss $::env(SLOW_LIB_FILES) tt $::env(TYPICAL_LIB_FILES) ff $::env(FAST_LIB_FILES)]
+foreach lib [dict get $libraries $corner] { read_liberty $lib }
+read_db [file join $build 6_final.odb]
+read_spef [file join $build 6_final.spef]
+
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc [file normalize [file join [file dirname [info script]] .. constraints utx_func.sdc]]
+rename set_driving_cell {}
+
+file mkdir [file join $build views]
+write_timing_model -library_name utx_$corner [file join $build views utx_$corner.lib]
+if {$corner eq "tt"} {
+  write_abstract_lef -bloat_occupied_layers [file join $build views utx.lef]
+  write_sdc -no_timestamp [file join $build views utx.sdc]
+}
