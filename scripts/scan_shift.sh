@@ -13,8 +13,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-work=build/scan-sim
-[ -z "$break_chain" ] || work="build/scan-sim/break-$break_chain"
+work="build/scan-sim/$(basename "$netlist" .v)"
+[ -z "$break_chain" ] || work="$work-break-$break_chain"
 cells="${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 mkdir -p "$work"
 passed=0

@@ -139,8 +139,9 @@ module utx_scan_tb;
 
   // cycle at which the header first appears, for a chain that fails
   function automatic int header_seen(int chain, bit second, int cycles);
+    bit match;
     for (int t = 0; t + HEADER_BITS <= cycles; t++) begin
-      bit match = 1'b1;
+      match = 1'b1;
       for (int i = 0; i < HEADER_BITS; i++)
         if (observed[t + i][chain] !== (pattern_bit(chain, i, second) ^ inverted[chain][0]))
           match = 1'b0;
@@ -157,6 +158,7 @@ module utx_scan_tb;
     int first_in [CHAINS];
     int first_out [CHAINS];
     int known [CHAINS];
+    int seen;
 
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -212,9 +214,12 @@ module utx_scan_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] < 0) begin
+        seen = header_seen(chain, 1'b1, cycles);
         failed++;
-        $display("FAIL chain %0d: not traced; header seen after %0d cycles of the second shift (-1: never)",
-                 chain, header_seen(chain, 1'b1, cycles));
+        if (seen < 0)
+          $display("FAIL chain %0d: not traced, and its header never reached scan_out[%0d] in %0d cycles", chain, chain, cycles);
+        else
+          $display("FAIL chain %0d: not traced, and its header reached scan_out[%0d] after %0d cycles", chain, chain, seen);
         continue;
       end
       if (errors_in[chain] == 0 && errors_out[chain] == 0) begin
@@ -223,10 +228,15 @@ module utx_scan_tb;
                  chain, length[chain], cycles - length[chain], cycles - length[chain], cycles - length[chain],
                  cycles - length[chain], known[chain], length[chain] - known[chain]);
       end else begin
+        seen = header_seen(chain, 1'b1, cycles);
         failed++;
-        $display("FAIL chain %0d: length %0d, %0d of %0d bits wrong after the first shift (first at cycle %0d), %0d wrong after capture (first at cycle %0d); header seen after %0d cycles of the second shift",
+        $display("FAIL chain %0d: length %0d, %0d of %0d bits wrong after the first shift (first at cycle %0d), %0d wrong after capture (first at cycle %0d)",
                  chain, length[chain], errors_in[chain], cycles - length[chain], first_in[chain], errors_out[chain],
-                 first_out[chain], header_seen(chain, 1'b1, cycles));
+                 first_out[chain]);
+        if (seen < 0)
+          $display("chain %0d: its header never reached scan_out[%0d] in the second shift", chain, chain);
+        else
+          $display("chain %0d: its header reached scan_out[%0d] after %0d cycles of the second shift", chain, chain, seen);
       end
     end
     $display("BENCH %0d passed, %0d failed", passed, failed);
