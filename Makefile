@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
        WORK_HOME=$(UTX_BUILD)/orfs FLOW_VARIANT=base
 ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 
-.PHONY: synth floorplan place cts route final views signoff count early check check-bad ci-flow clean-flow ci
+.PHONY: synth floorplan place cts route final views signoff count scan-placed scan-placed-bad early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
 $(PLATFORM_HOME)/sky130hd/config.mk: $(call STAMP,flow/platform.sh)
@@ -121,6 +121,16 @@ early: $(BUILD)/3_4_detail_place.odb $(BUILD)/1_synth.v
 	signoff run signoff/utx.toml -j $(SIGNOFF_CORES) --early $(BUILD)/1_synth.v --out build/signoff/utx.early.synth
 
 ci-flow: count check early
+
+# scan shift on the placed, stitched netlist, and the same with one chain broken, which must fail
+$(BUILD)/3_4_detail_place.v: $(BUILD)/3_4_detail_place.odb
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
+scan-placed: $(BUILD)/3_4_detail_place.v
+	scripts/scan_shift.sh $<
+scan-placed-bad: $(BUILD)/3_4_detail_place.v
+	mkdir -p $(BUILD)/logs
+	! scripts/scan_shift.sh $< --break-chain 5 > $(BUILD)/logs/scan_shift_bad.log 2>&1
+	grep -q '^FAIL chain 5' $(BUILD)/logs/scan_shift_bad.log
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup [$db findMaster $lockup_master]
 
-proc is_scan_flop {inst} { string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName] }
+proc is_scan_flop {inst} { regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName] }
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }

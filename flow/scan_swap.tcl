@@ -16,7 +16,8 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sky130_fd_sc_hd__(df\w+)$} $master -> plain]} continue
+  # plain flops (df*) and enable flops (edf*) alike; their twins are sdf* and sedf*
+  if {![regexp {^sky130_fd_sc_hd__(e?df\w+)$} $master -> plain]} continue
   set scan_master [$db findMaster "sky130_fd_sc_hd__s$plain"]
   if {$scan_master eq "NULL"} { error "no scan twin for $master" }
 

@@ -116,7 +116,7 @@ proc chain_step {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {($pin eq "SCD" && [string match *__sdf* $master]) || ($pin eq "D" && [string match *__dlxtn* $master])} {
+    if {($pin eq "SCD" && [regexp {__se?df} $master]) || ($pin eq "D" && [string match *__dlxtn* $master])} {
       lappend found $inst
     } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
       lappend found {*}[chain_step [[$inst findITerm X] getNet]]
@@ -148,7 +148,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set next [chain_step $net]
     if {[llength $next] != 1} break
     set inst [lindex $next 0]
-    if {[string match *__sdf* [[$inst getMaster] getName]]} {
+    if {[regexp {__se?df} [[$inst getMaster] getName]]} {
       incr length
       set last $inst
     }
@@ -171,8 +171,9 @@ set flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match *__sdf* $master]} { incr flops }
-  if {[regexp {__df} $master]} { lappend plain [$inst getName] }
+  # scan flops sdf* and sedf*; plain flops df* and edf*, whose enable flops have a scan twin too
+  if {[regexp {__se?df} $master]} { incr flops }
+  if {[regexp {__e?df} $master]} { lappend plain [$inst getName] }
 }
 result [expr {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] "$scan_chains chains balanced: $lengths"
 result [expr {$in_chains == $flops}] "every scan flop in a chain: $in_chains of $flops"
