@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
        WORK_HOME=$(UTX_BUILD)/orfs FLOW_VARIANT=base
 ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 
-.PHONY: synth floorplan place cts route final views signoff count scan-placed scan-placed-bad early check check-bad ci-flow clean-flow ci
+.PHONY: synth floorplan place cts route final views signoff count scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
 $(PLATFORM_HOME)/sky130hd/config.mk: $(call STAMP,flow/platform.sh)
@@ -131,6 +131,14 @@ scan-placed-bad: $(BUILD)/3_4_detail_place.v
 	mkdir -p $(BUILD)/logs
 	! scripts/scan_shift.sh $< --break-chain 5 > $(BUILD)/logs/scan_shift_bad.log 2>&1
 	grep -q '^FAIL chain 5' $(BUILD)/logs/scan_shift_bad.log
+
+# four-state reset on the synthesized netlist, and the same with an input left unknown, which must fail
+xprop: $(BUILD)/1_synth.v
+	scripts/xprop_reset.sh $<
+xprop-bad: $(BUILD)/1_synth.v
+	mkdir -p $(BUILD)/logs
+	! scripts/xprop_reset.sh $< --unknown-input dsr_gate_valid > $(BUILD)/logs/xprop_bad.log 2>&1
+	grep -q '^FAIL control output dsr_gate_ready' $(BUILD)/logs/xprop_bad.log
 
 clean-flow:
 	rm -rf $(BUILD)
