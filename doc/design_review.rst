@@ -120,3 +120,53 @@ covers the fix. Bench runs are named by their plusargs (``test=NAME``).
 Smaller points taken into the plan: the ring depth is a power of two so that consecutive slots
 alternate between the descriptor SRAMs; the specification states from which ring cycle after reset
 a byte is taken; the port driver and load assumption is stated.
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements raised four more cases. Each now has a
+directed test, run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Case
+     - Outcome
+     - Design
+     - Covered by
+   * - S1
+     - A grant fit that allows a partial last codeword leaves the FEC either to run past the grant
+       with a full codeword or to encode a shortened one with the wrong pad.
+     - already handled
+     - The last codeword is shortened and encoded with its own zero pad (specification, FEC). The
+       example's D = 28 cannot occur, since the stream budget F is always odd; a 42 TQ grant gives
+       P = 28 with a one-block last codeword.
+     - ``test=fit_edges``: the reference model's burst compared cycle for cycle, one-block codewords,
+       grants filled to the last slot; every run checks that each burst ends by its grant's end
+   * - S2
+     - Rounding the IPG stretch up for every short frame starves the FEC, and the idles that fill
+       the gaps are not in the fit's budget.
+     - already handled
+     - The MAC paces frames by the elastic buffer's level, not by a per-frame stretch, and the
+       deletable idles never reach the FEC (specification, MAC framer and Elastic buffer).
+     - ``test=fit_edges``: 56 and 32 frames of 88 bytes in one grant, no bubble, nothing beyond the
+       fit's blocks, each burst within its grant
+   * - S3
+     - After a line or client reset alone, that domain runs on reset values while the ring's
+       registers read back the programmed ones; a write made during the reset is lost.
+     - fixed
+     - The ring node commits the domain's whole configuration again when its reset ends, with the
+       writes made during it, and the domain takes no grant or frame until then (interface,
+       Commit).
+     - ``test=resets_alone``: a programmed sync time and page quota survive each reset alone,
+       writes and ``COMMIT`` during a line reset take effect
+   * - S4
+     - The ingress discards the first whole frame after its own reset and after every flush, even
+       when no frame was cut.
+     - fixed
+     - An in-frame flag kept through flushes; only the tail of a frame cut by a flush is discarded,
+       and after a client reset the DMA starts again with a first beat.
+     - ``test=resets_alone``: the first frame after power-up and after a client reset is sent, a
+       line reset between frames loses nothing
