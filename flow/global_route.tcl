@@ -12,9 +12,11 @@ free_scan_ports
 
 # Signals and clocks stay on met1 to met4; met5 carries the supply straps.
 set_routing_layers -signal met1-met4 -clock met1-met4
-# Capacity held back per layer: met1 is mostly cell pins and rails, met2 their access.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# Capacity held back per layer. With 0.45 and 0.35 on met1 and met2 the trial placement overflowed
+# by 16,800 after two rounds, all of it above the notch corner and through the macros; with 0.1
+# it was 2,800 (runs/routing.rst). The rest of the block uses a fifth of the tracks.
+set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 

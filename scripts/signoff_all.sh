@@ -25,6 +25,13 @@ step() {
   fi
 }
 
+# the IR feed points in signoff/utx.toml are those of the final database's straps
+ir_points() {
+  IR_DB="$flow/6_final.odb" IR_OUT=build/signoff/ir_sources.toml openroad -exit -no_init scripts/ir_sources.tcl || return 1
+  diff <(grep -o '\["met5".*\]' build/signoff/ir_sources.toml) <(sed -n '/^\[power\]/,$p' signoff/utx.toml | grep -o '\["met5".*\]') &&
+    echo "$(grep -c met5 build/signoff/ir_sources.toml) feed points as in signoff/utx.toml"
+}
+step ir_sources ir_points
 # the installed sign-off, every check in both modes at every corner
 step signoff signoff run signoff/utx.toml -j "$cores"
 # scan shift through every chain of the final netlist, laser_en low throughout (design review R10)
