@@ -1,0 +1,62 @@
+Routing: overflow at the notch corner
+======================================
+
+Runs in ``build/flow`` and scratch folders beside it, flow of commit efe85b8 with the settings
+named below. The overflow figures are after two rounds of global routing
+(``global_route -congestion_iterations 2 -allow_congestion``) on a global placement, before the
+clock tree; each round after that only moves the same overflow about.
+
+First routing
+-------------
+
+The trial netlist (RTL 4fd0f78), placed at a density of 0.65 on the 3,360 um outline, went through
+the clock tree and repair without trouble and then stalled in global routing::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 9/50
+
+Nine rounds took 15 minutes and the run was stopped. Its placement (``runs/utx_placed.png`` shows
+the earlier one) packs the logic into one block around the inner corner of the L.
+
+Diagnosis
+---------
+
+Placed at 0.5 with routability-driven placement, the same netlist gave, with the layer adjustments
+of 0.45, 0.35, 0.1 and 0.1 on met1 to met4::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            513755        130086           25.32%             8 /  1 / 8480
+    met2            640291        190878           29.81%             1 /  5 / 2800
+    met3            670152        222760           33.24%             7 /  1 / 4655
+    met4            443688         70995           16.00%             1 /  3 / 818
+
+A quarter of the tracks is used, so the overflow is local. ``scripts/plot_congestion.py`` draws
+the report (``runs/congestion_density50.png``; red horizontal, green vertical, blue where the
+capacity is zero):
+
+- 11,355 of the 16,753 lie in a patch of about 500 x 600 um just above the notch corner, where the
+  FEC, the PCS and the paths to the 132 SerDes pins meet (``runs/cells_density50.png``: cells by
+  unit, the FEC in red, the PCS in orange);
+- 4,942 lie inside the notch, whose obstructions leave no capacity: nets pushed out of the patch;
+- single lines cross the two staging SRAMs on the left, nets from their edge-facing pins.
+
+Fix and figures
+---------------
+
+The patch is local density, so the fix spreads the logic and gives the router the tracks that the
+rest of the block leaves unused:
+
+=====================================================  ========  ============  ==========
+placement and layer adjustments (met1, met2)           outline   total         met1
+=====================================================  ========  ============  ==========
+density 0.5; 0.45, 0.35                                3,360     16,753        8,480
+density 0.5; 0.2, 0.2                                  3,360     5,201         2,976
+density 0.5; 0.1, 0.1                                  3,360     2,777         1,607
+density 0.5, padding 2 sites; 0.15, 0.15               3,390     2,269         1,172
+density 0.4; 0.15, 0.15                                3,390     1,372         769
+=====================================================  ========  ============  ==========
+
+``runs/congestion_density40.png`` shows the last: a thin scatter above the corner, a few nets
+along the notch and the lines over the staging SRAMs. The flow now places at 0.4 and routes with
+0.15, 0.15, 0.1 and 0.1. A density of 0.65 had been chosen for placement timing on the trial
+netlist (``runs/placement_timing.rst``); the repair after the tree closes setup at 0.4 (below).
