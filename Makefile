@@ -151,6 +151,7 @@ check-bad: $(BUILD)/3_4_detail_place.odb
 	grep -q '^FAIL pins on their planned edges' $(BUILD)/logs/check_floorplan_bad.log
 	grep -q '^FAIL every scan flop in a chain' $(BUILD)/logs/check_floorplan_bad.log
 	grep -q '^FAIL signal layers in the flow' $(BUILD)/logs/check_floorplan_bad.log
+	grep -q '^FAIL scan hops between flops' $(BUILD)/logs/check_floorplan_bad.log
 	grep -q '^check_floorplan: [1-9][0-9]* failed' $(BUILD)/logs/check_floorplan_bad.log
 
 # the test command that CI runs: every check in scripts/ci_checks.txt, then the totals

@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
 }
 if {[llength $sram_clock_pins] != 12} { error "CTS: expected 12 SRAM clock pins, found [llength $sram_clock_pins]" }
 
+# No non-default rule on the clock nets: with double spacing on them, global routing dropped the rule
+# net by net to relieve the notch corner and began its rounds again each time.
 repair_clock_inverters
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Registers that face an SRAM port: those capturing its read data, or else those launching its address
 proc is_register {master} { regexp {__(s?dfx|s?dfr|s?dfs|s?dfb|edf|sedf|dlx)} $master }

@@ -59,7 +59,10 @@ foreach inst [$block getInsts] {
 }
 set total [llength $flops]
 if {$total < $scan_chains} { error "only $total scan flops" }
-set flops [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $flops]]]
+# Each sort keeps the order of the one before, so the last is the first key: domain, then the band
+# of rows, then the place along it. (With band and place the other way round, consecutive flops
+# stood a band apart anywhere up the die, and the chains took 9 m of wire.)
+set flops [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
 
 # balanced cut
 set chains {}

@@ -139,6 +139,11 @@ proc source_of {net} {
 }
 set lengths {}
 set in_chains 0
+# Stitched in placement order, a chain's hops are a few rows long; the mean hop is held to this.
+if {![info exists scan_hop_mean_limit]} { set scan_hop_mean_limit 50.0 }
+set hop_total 0.0
+set hops 0
+set hop_longest 0.0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -150,6 +155,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set inst [lindex $next 0]
     if {[regexp {__se?df} [[$inst getMaster] getName]]} {
       incr length
+      if {$last ne ""} {
+        lassign [$last getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set hop [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+        set hop_total [expr {$hop_total + $hop}]
+        incr hops
+        if {$hop > $hop_longest} { set hop_longest $hop }
+      }
       set last $inst
     }
     set net [[$inst findITerm Q] getNet]
@@ -167,6 +180,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $length
   incr in_chains $length
 }
+result [expr {$hops > 0 && $hop_total / $hops <= $scan_hop_mean_limit}] \
+  [format "scan hops between flops: mean %.1f um (at most %.0f), longest %.0f um, %.2f m in all" \
+    [expr {$hops ? $hop_total / $hops : 0}] $scan_hop_mean_limit $hop_longest [expr {$hop_total / 1e6}]]
 set flops 0
 set plain {}
 foreach inst [$block getInsts] {
