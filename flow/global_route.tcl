@@ -28,13 +28,16 @@ global_route -congestion_iterations 15 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing
 
-# Repair on global-route parasitics, rerouting what it changes
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+# Setup and hold repair on global-route parasitics. In incremental mode every repaired net was
+# rerouted by the maze router at once, and repair_design had not finished its first pass over the
+# 60,000 nets after ten minutes; so the changed nets take placement estimates here, and the whole
+# block is routed again after legalization.
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $build logs global_route_incremental.rpt]
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_after_repair.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage_timing
 
 # Antennas: diodes for the long nets, with margin, since rerouting lengthens some
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

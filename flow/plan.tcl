@@ -3,7 +3,7 @@
 # outline
 # The bounding box is 1.6:1 and the notch at the lower right is half its width and half its height.
 # Only box_width changes when the outline is resized from the measured cell area.
-set box_width 3390.0
+set box_width 3350.0
 set box_aspect 1.6
 set site_width 0.46
 set row_height 2.72

@@ -18,6 +18,10 @@ the clock tree and repair without trouble and then stalled in global routing::
 Nine rounds took 15 minutes and the run was stopped. Its placement (``runs/utx_placed.png`` shows
 the earlier one) packs the logic into one block around the inner corner of the L.
 
+That database also held a fault found later (below, Scan chain wire): the scan chains were
+stitched with consecutive flops anywhere up the die. The figures in the next two sections come
+from global placements before stitching, so they show the functional logic alone.
+
 Diagnosis
 ---------
 
@@ -60,3 +64,26 @@ density 0.4; 0.15, 0.15                                3,390     1,372         7
 along the notch and the lines over the staging SRAMs. The flow now places at 0.4 and routes with
 0.15, 0.15, 0.1 and 0.1. A density of 0.65 had been chosen for placement timing on the trial
 netlist (``runs/placement_timing.rst``); the repair after the tree closes setup at 0.4 (below).
+
+Scan chain wire
+---------------
+
+The final netlist, placed at 0.4 on the 3,390 um outline, went through the tree and repair and
+then through 15 rounds of global routing in 51 minutes, to::
+
+    met1            892680        524072           58.71%            10 /  2 / 13715
+    met2            871445        654537           75.11%             1 / 13 / 86183
+    met3            691421        339276           49.07%             7 /  1 / 8511
+    met4            456842        233534           51.12%             1 /  5 / 15647
+    Total          2912388       1751419           60.14%            19 / 21 / 124056
+    [INFO GRT-0018] Total wirelength: 14757409 um
+
+against 5.6 m and 23% use before stitching. ``flow/scan_chains.tcl`` sorted the flops by their
+place along a band of rows before the band, so that consecutive flops in a chain had the same
+place along the rows and stood anywhere up the die. The floorplan check, given a measure of the
+hops, read on that database::
+
+    FAIL scan hops between flops: mean 268.7 um (at most 50), longest 2090 um, 4.04 m in all
+
+The sort now takes the band before the place, and the floorplan check holds the mean hop to
+50 um (it fails on the database above and on ``tests/cases/floorplan_bad_settings.tcl``).
