@@ -1,21 +1,28 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup slack at ss_100C_1v60 with placement
-parasitics and ideal clocks; hold, overflow and DRC need a clock tree and routing, which no run
-has reached yet. Area is the utilization of the L core (cells, taps and macros). Each run has its
+One row for each run that decided something. Slack is setup slack at ss_100C_1v60: with placement
+parasitics and ideal clocks up to detailed placement, propagated clocks after the tree, global-route
+parasitics at global route. Hold is the worst hold slack over both corners. Overflow is after
+global routing. Area is the utilization of the L core (cells, taps and macros). Each run has its
 record in this folder.
 
-=================================  ========  ===========  ========  ========  ====  ========  ===  ===========  =========================
-run                                commit    stage        WNS (ns)  TNS (ns)  hold  overflow  DRC  area         record
-=================================  ========  ===========  ========  ========  ====  ========  ===  ===========  =========================
-stand-in top, 2,400 cells          a628e56   det. place   -0.069    -0.10     n/a   n/a       n/a  39.3%        flow_bringup.rst
-closing-note synthesis, LLID 4     f2adfda*  repair       -13.482   -7282.9   n/a   n/a       n/a  about 60%    placement_timing.rst
-speed script, adder map, LLID 2    c820319*  repair       -1.551    -12.0     n/a   n/a       n/a  56%          placement_timing.rst
-no adder map, LLID 2               3f8b4f5   repair       +0.002    0         n/a   n/a       n/a  56.5%        placement_timing.rst
-outline 3,350 um, LLID 2           1fdf858   det. place   -0.092    -0.83     n/a   n/a       n/a  46.6%        placement_timing.rst
-main run, LLID 2 by default        4d305f9   det. place   -0.188    -1.40     n/a   n/a       n/a  46.5%        placement_timing.rst
-=================================  ========  ===========  ========  ========  ====  ========  ===  ===========  =========================
+=================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
+run                                commit    stage         WNS (ns)  TNS (ns)  hold   overflow  DRC  area       record
+=================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
+stand-in top, 2,400 cells          a628e56   det. place    -0.069    -0.10     n/a    n/a       n/a  39.3%      flow_bringup.rst
+closing-note synthesis, LLID 4     f2adfda*  repair        -13.482   -7282.9   n/a    n/a       n/a  about 60%  placement_timing.rst
+speed script, adder map, LLID 2    c820319*  repair        -1.551    -12.0     n/a    n/a       n/a  56%        placement_timing.rst
+no adder map, LLID 2               3f8b4f5   repair        +0.002    0         n/a    n/a       n/a  56.5%      placement_timing.rst
+outline 3,350 um, LLID 2           1fdf858   det. place    -0.092    -0.83     n/a    n/a       n/a  46.6%      placement_timing.rst
+main run, LLID 2 by default        4d305f9   det. place    -0.188    -1.40     n/a    n/a       n/a  46.5%      placement_timing.rst
+trial to the tree, 3,360 um        4fd0f78*  tree repair   +0.070    0         +0.04  n/a       n/a  47.8%      clock_tree.rst
+trial global route, density 0.65   4fd0f78*  global route  n/a       n/a       n/a    stalled   n/a  n/a        routing.rst
+density 0.5, two rounds            4fd0f78*  global place  n/a       n/a       n/a    16,753    n/a  n/a        routing.rst
+density 0.4, two rounds, 3,390 um  efe85b8*  global place  n/a       n/a       n/a    1,372     n/a  n/a        routing.rst
+frozen RTL, chains across the die  0ddade7   global route  -2.153    n/a       n/a    124,056   n/a  48.4%      routing.rst
+frozen RTL, chains along the rows  0ddade7   global route  -0.445    n/a       n/a    417       n/a  n/a        routing.rst
+=================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
 never committed as such.
