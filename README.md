@@ -9,59 +9,71 @@ an L-shaped outline around the SerDes PHY.
 
 ![Placed layout](runs/utx_placed.png)
 
-The design is **not signed off**. The trial netlist is placed and meets the placement timing
-target; the clock tree, routing, GDS and the whole sign-off run have not been made yet.
+The design is **not signed off**. The RTL is frozen at 0ddade7 and the outline at 3,350 um wide
+(45.8% of the L core after placement). The frozen design has been taken through placement, the
+clock trees and global routing; detailed routing, the GDS, the views and the whole sign-off run
+are in progress and have no figure yet. The function part of the sign-off passes.
 
 ## Targets and results
 
-Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates, after placement with
-estimated parasitics and ideal clocks. Figures marked *estimate* rest on that or on the SRAMs'
-typical-only timing view.
+Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates. Figures marked *estimate*
+rest on placement or global-route parasitics, or on the SRAMs' typical-only timing view. The run
+names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 um outline.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off; within 5% at placement | -0.188 ns placed (estimate), within the 5% allowed at placement | runs/placement_timing.rst | 4d305f9 |
-| Client clock setup (`clk_client`, 12.0 ns) | as above | +0.044 ns placed (estimate) | runs/placement_timing.rst | 4d305f9 |
-| Ring clock setup (`clk_ring`, 40 ns) | as above | +8.947 ns placed (estimate) | runs/placement_timing.rst | 4d305f9 |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +4.373 ns placed, ideal clock (estimate) | runs/placement_timing.rst | 4d305f9 |
-| Hold, 50 ps at ff_n40C_1v95 | no negative slack | not measured (no clock tree yet) | | |
-| Scan shift at 20 MHz | no negative slack | not measured | | |
-| Standard cells | about 36,000 | 46,504 at `LLID_COUNT` 2 (44,100 without buffers and ties), 29% over | runs/synthesis_settings.rst | 4d305f9 |
-| Utilization of the L core | 46% | 46.5% after detailed placement | runs/placement_timing.rst | 4d305f9 |
-| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,452 burst cycles | `make ci`, function sign-off, `test=workload` | 807c609 |
-| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | `make ci`, function sign-off, `test=workload` | 807c609 |
-| Grant fit | within 78 cycles | 36 cycles worst over the nine runs (15 in the workload) | `make ci`, function sign-off | 807c609 |
-| Full scan | 8 chains | 8 chains of 1,685 to 1,686 flops, 2 lockup latches | runs/placement_timing.rst | 4d305f9 |
-| Signal layers | met1 to met4 | met1 to met4 in the flow; not routed yet | floorplan check | 4d305f9 |
-| Static IR drop | 3% per rail | not run | | |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.029 ns after the tree and repair, -1.184 ns at global route (*estimate*); not yet extracted | main run, `runs/clock_tree.rst`, `runs/routing.rst` | 04620ac |
+| Client clock setup (`clk_client`, 12.0 ns) | as above | -0.436 ns after the tree and repair (a scan input path that sign-off's modes do not time, below), -0.069 ns at global route (*estimate*) | main run | 04620ac |
+| Ring clock setup (`clk_ring`, 40 ns) | as above | +5.816 ns at global route (*estimate*) | main run | 04620ac |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | -0.598 ns at global route (*estimate*) | main run | 04620ac |
+| Hold, 50 ps at ff_n40C_1v95 | no negative slack | +0.05 ns at both corners after the tree and repair (*estimate*); not yet extracted | main run | 04620ac |
+| Scan shift at 20 MHz | no negative slack | not measured at sign-off yet; shift simulation passes (below) | | |
+| Standard cells | about 36,000 | 45,878 synthesized at `LLID_COUNT` 2 (43,540 without buffers and ties), 21% over | `make count`, main run | 0ddade7 |
+| Utilization of the L core | 46% | 45.8% after detailed placement (cells, taps and macros over 5,202,293 um2) | `make check`, main run | 04620ac |
+| Die (bounding box) | 1.6:1 with a quarter notch | 3,349.72 x 2,094.40 um, 7,015,653 um2 (the L: 5,261,740 um2) | `flow/plan.tcl` | 04620ac |
+| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | function sign-off, `test=workload` | 0ddade7 |
+| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | function sign-off | 0ddade7 |
+| Grant fit | within 78 cycles | 36 cycles worst over eleven runs (14 in the workload) | function sign-off | 0ddade7 |
+| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | function sign-off (`make ci`) | 0ddade7 |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 caught (86.7%), control 19 of 20 | function sign-off | 0ddade7 |
+| Full scan | 8 chains | 8 chains of 1,880 to 1,881 flops (15,041, every flop but `laser_en`), 2 lockup latches; mean hop 17.2 um | `make check`, main run | 04620ac |
+| Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 8 of 8 chains and 3 of 3 `laser_en` checks pass on a placed netlist of the 3,390 um trial outline | `scripts/scan_shift.sh` | 3cc6590 |
+| No unknown output after reset | every output known | 8 of 8 outputs known after reset (synthesized netlist) | `make xprop` | 0ddade7 |
+| Signal layers | met1 to met4 | met1 to met4 in the flow; not yet routed in detail | floorplan check | 04620ac |
+| Static IR drop | 3% per rail | not run; feed points at the 35 strap ends on the block's outline (R12) | | |
 | DRC, LVS, antennas | clean | not run | | |
 | Late kit update (ECO) | the acceptance checks | not started | | |
 
 ## Open
 
-- The mutant bar for all modules is missed by one (25 of 30 caught, bar 26; control logic 18 of 20
-  passes). The row stands in `signoff/pending`.
-- Clock trees, routing, GDS, the hand-off views, scan shift simulation and the whole sign-off run
-  are the next work. Hold, IR drop, DRC and LVS have no figure yet.
+- The whole sign-off run on the routed design (timing at every corner in both modes, DRC, LVS,
+  antennas, IR, power) has not been made; the detailed route of the frozen design is running.
+- Setup at global route misses by 1.184 ns on `clk_line` and 0.598 ns at the SerDes pins
+  (*estimate*). Extraction may move both; what is left needs an ECO on the routed database.
+- Register clock skew over all registers reads 1.544 ns on `clk_line` at the slow corner
+  (`scripts/report_clock_tree.tcl`, which holds it to 5% of the period and fails); the stock tree
+  builder balances the clock-gated branches coarsely.
+- Four mutants survive (plan FIFO entry 42 write enable, `write_binary` and `publish_pending`
+  without reset, `fit_state[1]`); the bench's engineers reason that no input reaches them, which
+  no proof has shown.
 - The sync pattern and the two delimiters are the block's constants and have not been compared
   with IEEE 802.3 clause 76 (specification, Burst framer).
-- With seeds other than the default, `test=reset_client` has shown counter mismatches after a
-  client reset (`FRAMES_SENT` one low with seed 3, `GRANTS_EMPTY` one high with seed 5) that are
-  not diagnosed yet.
+- The `drops` run's 400-cycle stall limit fails at seeds 14 and 15; the default seed passes.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS is a sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in slang frontend), Verilator,
-Icarus Verilog, and Python 3 with NumPy. The sky130A kit is read from `$PDK_ROOT`.
+OpenROAD-flow-scripts with OpenROAD, Yosys (with its built-in slang frontend) and KLayout,
+Verilator, Icarus Verilog, and Python 3 with NumPy. The sky130A kit is read from `$PDK_ROOT`.
 
 ## Use
 
 The test command is `make ci`. It runs the checks in `scripts/ci_checks.txt` and ends with a line
-`N passed, N failed`: the reference model's self-test, `signoff run signoff/utx.toml --only
-lock,design,bench,goals,mutants`, the flow through detailed placement, our floorplan and scan
-check (and its failing case), and `signoff run --early` on the placed database and on the
-synthesized netlist.
+`N passed, N failed`: the reference model's self-test; `signoff run signoff/utx.toml --only
+lock,design,bench,goals,mutants,coverage`; the flow through detailed placement; our floorplan and
+scan check and its failing case; `signoff run --early` on the placed database and the netlist; the
+scan shift simulation on the placed netlist and its broken-chain case; the four-state reset
+simulation and its unknown-input case. CI stops at placement; `make signoff` goes to the end.
 
 | Target | What it does |
 |---|---|
@@ -69,22 +81,33 @@ synthesized netlist.
 | `make count` | our own standard-cell count against 36,000 |
 | `make floorplan` | outline, pins, macros, power grid, taps, scan flop swap |
 | `make place` | global placement, scan stitching, repair, detailed placement |
+| `make cts` | clock trees, the SRAM clock pins on the register tree, repair after the tree |
+| `make route` | global route with repair and antenna repair, detailed route |
+| `make views` | final database, GDS, netlist, SPEF, SDC, LEF abstract, a Liberty view per corner |
+| `make signoff` | everything above, then `signoff run signoff/utx.toml` and our own checks (`scripts/signoff_all.sh`) |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | early sign-off on the placed database and the netlist |
+| `make scan-placed`, `make xprop` | scan shift and four-state reset simulations on the placed and synthesized netlists |
 
 `build/` holds everything that is built. Each stage saves its database there and starts from the
-previous one.
+previous one; a stage is redone when the content of its sources changes (`build/flow/stamps`).
+`make` honours `BUILD=build/flow-NAME` for a second build beside the main one.
+
+Hand-off files, in `build/flow/` after `make views`: `6_final.gds`, `6_final.v` (netlist),
+`6_final.spef` (nominal OpenRCX extraction), `6_final.sdc`, `views/utx.lef` (abstract),
+`views/utx_ss.lib`, `utx_tt.lib`, `utx_ff.lib` (each written in a session of its own, from the
+functional SDC without its driving cell) and `views/utx.sdc`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `utx` is the top |
-| `tb/` | the self-checking top-level testbench and its SRAM models |
+| `tb/` | the self-checking top-level testbench, its SRAM models, and the gate-level benches in `tb/gate/` |
 | `model/` | bit-exact reference model, which writes the vectors in `tests/cases/` |
 | `constraints/` | SDC for the functional and the scan shift mode |
 | `flow/` | synthesis settings and our own Tcl stages |
-| `scripts/` | cell count, floorplan check, CI runner |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `scripts/` | cell count, floorplan check, clock-tree and mux4 reports, scan and reset simulations, IR feed points, CI runner |
+| `signoff/` | sign-off configuration, the specification's limits, the pending list |
 | `doc/` | specification, interface, unit interfaces, design review |
-| `runs/` | run records and the layout picture |
+| `runs/` | run records, layout pictures and report excerpts |
