@@ -23,7 +23,7 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.029 ns after the tree and repair, -1.184 ns at global route (*estimate*); not yet extracted | main run, `runs/clock_tree.rst`, `runs/routing.rst` | 04620ac |
-| Client clock setup (`clk_client`, 12.0 ns) | as above | -0.436 ns after the tree and repair (a scan input path that sign-off's modes do not time, below), -0.069 ns at global route (*estimate*) | main run | 04620ac |
+| Client clock setup (`clk_client`, 12.0 ns) | as above | -0.436 ns after the tree and repair, on the scan data input of `u_axis_ingress.input_entry[89]`, which the flow times with the scan ports free, -0.069 ns at global route (*estimate*) | main run | 04620ac |
 | Ring clock setup (`clk_ring`, 40 ns) | as above | +5.816 ns at global route (*estimate*) | main run | 04620ac |
 | SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | -0.598 ns at global route (*estimate*) | main run | 04620ac |
 | Hold, 50 ps at ff_n40C_1v95 | no negative slack | +0.05 ns at both corners after the tree and repair (*estimate*); not yet extracted | main run | 04620ac |
