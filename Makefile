@@ -90,7 +90,7 @@ $(BUILD)/6_final.odb: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/final.tcl 
 	$(call STAGE,final)
 SRAM_GDS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(UTX_BUILD)/orfs/logs/sky130hd/utx/base
 	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)" 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
