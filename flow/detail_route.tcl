@@ -6,8 +6,8 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc [file join $build logs detail_route_drc.rpt] -droute_end_iter 64 -verbose 1
 
-# A diode added here changes the placement under routed wires: at most two more rounds.
-for {set round 1} {$round <= 2} {incr round} {
+# A diode added here changes the placement under routed wires: one more round.
+for {set round 1} {$round <= 1} {incr round} {
   set violations [check_antennas]
   if {$violations == 0} { break }
   puts "antenna round $round: $violations nets"

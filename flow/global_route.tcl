@@ -39,8 +39,9 @@ global_route -congestion_iterations 15 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing
 
-# Antennas: diodes for the long nets, with margin, since rerouting lengthens some
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antennas: diodes for the long nets, with margin, since rerouting lengthens some. One round: each
+# round reroutes the changed nets by maze routing, and the second had not ended after 25 minutes.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
 check_antennas
 check_placement -verbose
 
