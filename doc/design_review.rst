@@ -80,8 +80,9 @@ covers the fix. Bench runs are named by their plusargs (``test=NAME``).
      - moderate
      - Pin sides taken from the LEF; orientation chosen from a channel track count in the
        floorplan script.
-     - floorplan stage report of track counts per channel (``flow/macros.tcl``); the congestion
-       map at global route is not made yet
+     - floorplan stage report of track counts per channel (``flow/macros.tcl``); congestion maps
+       at global route in ``runs/routing.rst`` (overflow above the notch corner and in single lines
+       over the staging SRAMs, none at the read-address pins)
    * - R9
      - Input register, compare and output register put ``laser_en`` two cycles after the start time,
        plus up to one cycle of TQ phase: up to 38.4 ns late.
@@ -95,21 +96,24 @@ covers the fix. Bench runs are named by their plusargs (``test=NAME``).
        fiber attached transmits outside any grant.
      - moderate
      - ``laser_en`` flop left out of the chains and held in reset while ``test_mode`` is high.
-     - scan shift simulation with ``laser_en`` checked low; not written yet. The floorplan check
-       already holds the ``laser_en`` flop out of the chains
+     - ``scripts/scan_shift.sh``: a pattern through each of the 8 chains and back out, one capture,
+       ``laser_en`` checked low at every sample (``make scan-placed`` in CI on the placed netlist,
+       ``make signoff`` on the final one); the floorplan check holds the ``laser_en`` flop out of
+       the chains
    * - R11
      - At 5% margin, two mux4 levels end at -0.20 ns once the kit update turns mux4 into mux2 cells,
        and about 7,200 um2 more cells land in the aligner band.
      - moderate
      - 8% slack on paths through two mux4 levels and about 10% free sites where mux4 cells cluster.
-     - frozen design's timing report on mux4 paths; the ECO trial's moved-cell count; neither
-       is run yet
+     - ``scripts/report_mux4.tcl`` on the frozen design (in ``make signoff``); the ECO trial's
+       moved-cell count is not run yet
    * - R12
      - Fed along every met5 strap, the drop reads under 1% and hides the strap resistance; fed from
        the block edges it approaches 3% near the FEC array.
      - moderate
      - Each met5 strap fed at its ends on the block boundary.
-     - sign-off IR run with those sources; not run yet
+     - sign-off IR run with those sources (``[power]`` in ``signoff/utx.toml``, written by
+       ``scripts/ir_sources.tcl``); not yet run on the routed design
    * - R13
      - ``cells = 72000`` in the limits lets a netlist of 108,000 cells pass the size check.
      - not adopted
