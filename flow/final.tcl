@@ -7,6 +7,11 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement -verbose
 
+# Database and DEF first: extraction drops the router's patches from the block.
+save_stage 6_final
+write_def [file join $build 6_final.def]
+write_verilog [file join $build 6_final.v]
+
 # Nominal extraction with the kit's OpenRCX rules; sign-off extracts its own corners.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -23,8 +28,4 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-
-save_stage 6_final
-write_def [file join $build 6_final.def]
-write_verilog [file join $build 6_final.v]
 write_sdc -no_timestamp [file join $build 6_final.sdc]
