@@ -39,9 +39,9 @@ global_route -congestion_iterations 15 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing
 
-# Antennas: diodes for the long nets, with margin, since rerouting lengthens some. One round: each
-# round reroutes the changed nets by maze routing, and the second had not ended after 25 minutes.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+# Antennas are counted here and not repaired: repair_antennas reroutes the nets it changes by maze
+# routing, and on this block even its first round had not ended after 25 minutes (1,688 nets found,
+# 781 left after the diodes). The violations are the routed design's to repair by ECO.
 check_antennas
 check_placement -verbose
 
