@@ -48,6 +48,9 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
 
 - The whole sign-off run on the routed design (timing at every corner in both modes, DRC, LVS,
   antennas, IR, power) has not been made; the detailed route of the frozen design is running.
+- Antennas are counted and not repaired in this pass: `repair_antennas` reroutes each changed net
+  by maze routing, and its first round on this block had not ended after 25 minutes (1,688 nets
+  found at global route, 781 left after its diodes). The routed design's antennas are for an ECO.
 - Setup at global route misses by 1.184 ns on `clk_line` and 0.598 ns at the SerDes pins
   (*estimate*). Extraction may move both; what is left needs an ECO on the routed database.
 - Register clock skew over all registers reads 1.544 ns on `clk_line` at the slow corner
