@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 5_1_global_route
 set_routing_layers -signal met1-met4 -clock met1-met4
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc [file join $build logs detail_route_drc.rpt] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc [file join $build logs detail_route_drc.rpt] -droute_end_iter 64 -verbose 1
 
 # Antennas counted, not repaired (flow/global_route.tcl says why)
 check_antennas
