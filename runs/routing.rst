@@ -87,3 +87,27 @@ hops, read on that database::
 
 The sort now takes the band before the place, and the floorplan check holds the mean hop to
 50 um (it fails on the database above and on ``tests/cases/floorplan_bad_settings.tcl``).
+
+The frozen design
+-----------------
+
+The frozen RTL on the 3,350 um outline (45.8% after placement), with the chains along the rows,
+in the worktree build of commit 04620ac's flow. Global routing, 15 rounds at most, then setup and
+hold repair on its parasitics, legalization and a second full global route::
+
+    Total          2821659        801603           28.41%             4 /  2 / 356
+    worst setup slack clk_line    -2.657 ns
+    worst setup slack serdes      -2.632 ns
+    ...
+    Total          2821651        804086           28.50%             4 /  4 / 352
+    worst setup slack clk_line    -1.184 ns
+    worst setup slack clk_client  -0.069 ns
+    worst setup slack clk_ring     5.816 ns
+    worst setup slack serdes      -0.598 ns
+    [INFO ANT-0002] Found 960 net violations.
+
+Worst hold at global route: -0.16 ns at a scan data input. Repair in incremental mode, where each
+repaired net is rerouted at once, had not finished ``repair_design``'s first pass after ten
+minutes, and ``repair_antennas`` had not finished its second round after 25 minutes; both now
+run without rerouting at each change (``flow/global_route.tcl``), and antennas are counted, not
+repaired, in this pass.
