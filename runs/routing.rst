@@ -111,3 +111,25 @@ repaired net is rerouted at once, had not finished ``repair_design``'s first pas
 minutes, and ``repair_antennas`` had not finished its second round after 25 minutes; both now
 run without rerouting at each change (``flow/global_route.tcl``), and antennas are counted, not
 repaired, in this pass.
+
+Detailed route of the frozen design
+-----------------------------------
+
+A trial of ``flow/detail_route.tcl`` with ``-droute_end_iter 6`` (the flow asks for 64), at 12
+threads, from the global-route database above::
+
+    [INFO DRT-0199]   Number of violations = 85873.     (iteration 0, 17 minutes)
+    [INFO DRT-0199]   Number of violations = 56912.
+    [INFO DRT-0199]   Number of violations = 54453.
+    [INFO DRT-0199]   Number of violations = 28101.
+    [INFO DRT-0199]   Number of violations = 22226.
+    [INFO DRT-0199]   Number of violations = 19749.
+    [INFO ANT-0002] Found 830 net violations.
+
+The router's last report holds 12,792 markers: 7,009 shorts and 1,324 spacing on met1, 2,196
+shorts and 922 spacing on met2, the rest on met3, met4 and the cuts. 12,284 of them lie in
+600 x 400 um above the notch corner (x 1,800 to 2,400 um, y 1,000 to 1,400 um), where the global
+route's overflow was. The corner's logic needs room that the density setting alone does not give
+it: a lower density there (a partial placement blockage), or the FEC and PCS moved along the
+upper leg, are the next runs. The routed database is not clean, so the timing and layout checks
+on it are a first look only.
