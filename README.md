@@ -7,12 +7,15 @@ coding, scrambling, stream RS(255,223) and the burst delimiters, two 66-bit bloc
 line cycle on a 132-bit bus to the SerDes. It is one flat sky130hd block with six SRAM macros in
 an L-shaped outline around the SerDes PHY.
 
-![Placed layout](runs/utx_placed.png)
+![Routed trial layout](runs/utx_routed.png)
 
 The design is **not signed off**. The RTL is frozen at 0ddade7 and the outline at 3,350 um wide
 (45.8% of the L core after placement). The frozen design has been taken through placement, the
-clock trees and global routing; detailed routing, the GDS, the views and the whole sign-off run
-are in progress and have no figure yet. The function part of the sign-off passes.
+clock trees, global routing and a six-round trial of detailed routing to a final database and a
+GDS, and a first sign-off run of every timing and layout check but the decks and power was made on
+it (`runs/signoff.rst`). The detailed route is not clean: 19,749 router violations remain, nearly
+all in 600 x 400 um above the notch corner (`runs/routing.rst`). The function part of the
+sign-off passes.
 
 ## Targets and results
 
@@ -22,15 +25,15 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.029 ns after the tree and repair, -1.184 ns at global route (*estimate*); not yet extracted | main run, `runs/clock_tree.rst`, `runs/routing.rst` | 04620ac |
-| Client clock setup (`clk_client`, 12.0 ns) | as above | -0.436 ns after the tree and repair, on the scan data input of `u_axis_ingress.input_entry[89]`, which the flow times with the scan ports free, -0.069 ns at global route (*estimate*) | main run | 04620ac |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | -3.350 ns at sign-off on the routed trial (194 endpoints; the FEC parity loop in the congested corner); -1.184 ns at global route | `runs/signoff.rst`, `runs/routing.rst` | 04620ac |
+| Client clock setup (`clk_client`, 12.0 ns) | as above | setup at ss in func mode is reported as one figure over all clocks (-3.350 ns, above); -0.069 ns at global route (*estimate*) | `runs/signoff.rst` | 04620ac |
 | Ring clock setup (`clk_ring`, 40 ns) | as above | +5.816 ns at global route (*estimate*) | main run | 04620ac |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | -0.598 ns at global route (*estimate*) | main run | 04620ac |
-| Hold, 50 ps at ff_n40C_1v95 | no negative slack | +0.05 ns at both corners after the tree and repair (*estimate*); not yet extracted | main run | 04620ac |
-| Scan shift at 20 MHz | no negative slack | not measured at sign-off yet; shift simulation passes (below) | | |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | -1.111 ns at sign-off on the routed trial (28 of 153 outputs) | `runs/signoff.rst` | 04620ac |
+| Hold, 50 ps at ff_n40C_1v95 | no negative slack | func: -0.134 ns (ff), -0.264 ns (ss); shift: -0.918 ns at synchronizer first stages, which the flow does not repair in the shift mode | `runs/signoff.rst` | 04620ac |
+| Scan shift at 20 MHz | no negative slack | setup +17.34 ns; hold -0.918 ns and removal -1.004 ns (above) | `runs/signoff.rst` | 04620ac |
 | Standard cells | about 36,000 | 45,878 synthesized at `LLID_COUNT` 2 (43,540 without buffers and ties), 21% over | `make count`, main run | 0ddade7 |
 | Utilization of the L core | 46% | 45.8% after detailed placement (cells, taps and macros over 5,202,293 um2) | `make check`, main run | 04620ac |
-| Die (bounding box) | 1.6:1 with a quarter notch | 3,349.72 x 2,094.40 um, 7,015,653 um2 (the L: 5,261,740 um2) | `flow/plan.tcl` | 04620ac |
+| Die (bounding box) | 1.6:1 with a quarter notch | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (the L: 5,261,740 um2); sign-off's `utilisation_pct` 35.59 is over the core's bounding box | `runs/signoff.rst` | 04620ac |
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | function sign-off, `test=workload` | 0ddade7 |
 | First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | function sign-off | 0ddade7 |
 | Grant fit | within 78 cycles | 36 cycles worst over eleven runs (14 in the workload) | function sign-off | 0ddade7 |
@@ -39,20 +42,27 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
 | Full scan | 8 chains | 8 chains of 1,880 to 1,881 flops (15,041, every flop but `laser_en`), 2 lockup latches; mean hop 17.2 um | `make check`, main run | 04620ac |
 | Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 8 of 8 chains and 3 of 3 `laser_en` checks pass on a placed netlist of the 3,390 um trial outline | `scripts/scan_shift.sh` | 3cc6590 |
 | No unknown output after reset | every output known | 8 of 8 outputs known after reset (synthesized netlist) | `make xprop` | 0ddade7 |
-| Signal layers | met1 to met4 | met1 to met4 in the flow; not yet routed in detail | floorplan check | 04620ac |
+| Signal layers | met1 to met4 | met1 to met4 (routed trial); routing check fails on 8,545 shorts | `runs/signoff.rst` | 04620ac |
 | Static IR drop | 3% per rail | not run; feed points at the 35 strap ends on the block's outline (R12) | | |
-| DRC, LVS, antennas | clean | not run | | |
+| DRC, LVS, antennas | clean | antennas: 830 nets (not repaired in this pass); DRC and LVS not run | `runs/signoff.rst` | 04620ac |
 | Late kit update (ECO) | the acceptance checks | not started | | |
 
 ## Open
 
-- The whole sign-off run on the routed design (timing at every corner in both modes, DRC, LVS,
-  antennas, IR, power) has not been made; the detailed route of the frozen design is running.
+- Detailed routing does not converge: a six-round trial ends at 19,749 violations, nearly all in
+  600 x 400 um above the notch corner, where the FEC, the PCS and the SerDes paths meet. The next
+  run lowers the placement density there or moves those units along the upper leg.
+- The whole sign-off run (DRC, LVS, power, IR, the logic checks on the final netlist, both modes at
+  every corner) waits for a clean route; `runs/signoff.csv` is not recorded yet. The first look
+  in `runs/signoff.rst` fails routing, antenna, slack, clocks (port skew 1.317 ns on `clk_line`,
+  clock-pin slew 451 ps at tt) and electrical.
+- Hold in the shift mode (-0.918 ns at synchronizer first stages, removal -1.004 ns) is not
+  repaired: the flow repairs with the functional constraints only.
 - Antennas are counted and not repaired in this pass: `repair_antennas` reroutes each changed net
   by maze routing, and its first round on this block had not ended after 25 minutes (1,688 nets
   found at global route, 781 left after its diodes). The routed design's antennas are for an ECO.
-- Setup at global route misses by 1.184 ns on `clk_line` and 0.598 ns at the SerDes pins
-  (*estimate*). Extraction may move both; what is left needs an ECO on the routed database.
+- Setup misses by 3.350 ns and the SerDes outputs by 1.111 ns on the routed trial; an ECO stage on
+  the routed database is not written yet.
 - Register clock skew over all registers reads 1.544 ns on `clk_line` at the slow corner
   (`scripts/report_clock_tree.tcl`, which holds it to 5% of the period and fails); the stock tree
   builder balances the clock-gated branches coarsely.
