@@ -56,6 +56,8 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
   every corner) waits for a clean route; `runs/signoff.csv` is not recorded yet. The first look
   in `runs/signoff.rst` fails routing, antenna, slack, clocks (port skew 1.317 ns on `clk_line`,
   clock-pin slew 451 ps at tt) and electrical.
+- The hand-off views (`make views`: a Liberty view per corner, the LEF abstract) have not been
+  built on the routed trial; the GDS was.
 - Hold in the shift mode (-0.918 ns at synchronizer first stages, removal -1.004 ns) is not
   repaired: the flow repairs with the functional constraints only.
 - Antennas are counted and not repaired in this pass: `repair_antennas` reroutes each changed net
@@ -63,12 +65,14 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
   found at global route, 781 left after its diodes). The routed design's antennas are for an ECO.
 - Setup misses by 3.350 ns and the SerDes outputs by 1.111 ns on the routed trial; an ECO stage on
   the routed database is not written yet.
-- Register clock skew over all registers reads 1.544 ns on `clk_line` at the slow corner
-  (`scripts/report_clock_tree.tcl`, which holds it to 5% of the period and fails); the stock tree
-  builder balances the clock-gated branches coarsely.
+- Register clock skew over all registers read 1.544 ns on `clk_line` at the slow corner after the
+  tree on the 3,390 um trial (`scripts/report_clock_tree.tcl`, which holds it to 5% of the period
+  and fails); the stock tree builder balances the clock-gated branches coarsely. Our own checks of
+  `make signoff` (scan shift on the final netlist, clock tree, mux4 margin, cell count, the floorplan
+  check) have not been run on the routed trial.
 - Four mutants survive (plan FIFO entry 42 write enable, `write_binary` and `publish_pending`
-  without reset, `fit_state[1]`); the bench's engineers reason that no input reaches them, which
-  no proof has shown.
+  without reset, `fit_state[1]`); reading the RTL, no input reaches them, but no proof has
+  shown it.
 - The sync pattern and the two delimiters are the block's constants and have not been compared
   with IEEE 802.3 clause 76 (specification, Burst framer).
 - The `drops` run's 400-cycle stall limit fails at seeds 14 and 15; the default seed passes.
