@@ -14,7 +14,13 @@ set total 0
 set buffers 0
 set ties 0
 set macros 0
+set physical 0
 foreach {match master} [regexp -all -inline -line {^\s*(sky130_\w+)\s+\S+\s*\(} $text] {
+  # fill, decap and tap cells carry no logic; a final netlist lists them
+  if {[regexp {^sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|diode)} $master]} {
+    incr physical
+    continue
+  }
   if {[string match sky130_sram_* $master]} {
     incr macros
   } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $master]} {
@@ -35,3 +41,4 @@ puts [format "buffers            %7d" $buffers]
 puts [format "ties               %7d" $ties]
 puts [format "without those      %7d  (%.0f%% of the %d target)" $logic [expr {100.0 * $logic / $target}] $target]
 puts [format "macros             %7d" $macros]
+puts [format "fill, decap, tap   %7d  (not counted above)" $physical]
