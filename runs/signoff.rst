@@ -58,3 +58,23 @@ or tap); ``macro_area_um2`` 1,519,579; ``clock_latency_ns`` 4.53; ``wire_length_
 
 The next runs: the corner's placement density, hold repair in the shift mode as well, antenna
 repair that does not reroute the whole block, and an ECO stage for what is left.
+
+Our own checks on the routed trial
+----------------------------------
+
+Run by hand with the scripts of ``make signoff`` on the same database, netlist and SPEF (the
+final stage's nominal OpenRCX extraction):
+
+- ``scripts/check_floorplan.tcl``: 0 failed; utilization 47.6% of the L core (45.8% after
+  placement; the tree, repair and hold buffers add the rest), 8 chains of 1,880 to 1,881 flops,
+  every flop but ``laser_en``'s in a chain, mean scan hop 17.2 um, signals on met1 to met4.
+- ``scripts/report_clock_tree.tcl``: 30 passed, 3 failed. Register skew at the slow corner
+  1.811 ns on ``clk_line`` (insertion 3.641 to 5.453 ns), 1.046 ns on ``clk_client``, 0.627 ns on
+  ``clk_ring``; at the fast corner 0.941, 0.391 and 0.262 ns. The limit is 5% of the period, so
+  ``clk_line`` fails at both corners and ``clk_client`` at the slow one. Each staging SRAM's
+  ``clk1`` lies between -0.017 and +0.106 ns of its capture registers' mean (300 ps allowed).
+- ``scripts/report_mux4.tcl`` (design review R11): 5 passed, 2 failed. Through two mux4 levels,
+  191 endpoints, worst slack +0.317 ns, 9 below the 8% kept for the kit update (1.024 ns); through
+  one level, worst -0.130 ns. The 39 bins where mux4 cells cluster keep at least 18.6% free sites.
+- ``scripts/count_cells.tcl``: 59,694 standard cells in the final netlist (44,715 without buffers
+  and ties; 45,878 and 43,540 synthesized), against the estimate of 36,000.
