@@ -32,7 +32,7 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
 | Hold, 50 ps at ff_n40C_1v95 | no negative slack | func: -0.134 ns (ff), -0.264 ns (ss); shift: -0.918 ns at synchronizer first stages, which the flow does not repair in the shift mode | `runs/signoff.rst` | 04620ac |
 | Scan shift at 20 MHz | no negative slack | setup +17.34 ns; hold -0.918 ns and removal -1.004 ns (above) | `runs/signoff.rst` | 04620ac |
 | Standard cells | about 36,000 | 45,878 synthesized at `LLID_COUNT` 2 (43,540 without buffers and ties), 21% over | `make count`, main run | 0ddade7 |
-| Utilization of the L core | 46% | 45.8% after detailed placement (cells, taps and macros over 5,202,293 um2) | `make check`, main run | 04620ac |
+| Utilization of the L core | 46% | 45.8% after detailed placement, 47.6% on the routed trial (cells, taps and macros over 5,202,293 um2) | `make check`; `runs/signoff.rst` | 04620ac |
 | Die (bounding box) | 1.6:1 with a quarter notch | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (the L: 5,261,740 um2); sign-off's `utilisation_pct` 35.59 is over the core's bounding box | `runs/signoff.rst` | 04620ac |
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | function sign-off, `test=workload` | 0ddade7 |
 | First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | function sign-off | 0ddade7 |
@@ -43,6 +43,8 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
 | Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 8 of 8 chains and 3 of 3 `laser_en` checks pass on a placed netlist of the 3,390 um trial outline | `scripts/scan_shift.sh` | 3cc6590 |
 | No unknown output after reset | every output known | 8 of 8 outputs known after reset (synthesized netlist) | `make xprop` | 0ddade7 |
 | Signal layers | met1 to met4 | met1 to met4 (routed trial); routing check fails on 8,545 shorts | `runs/signoff.rst` | 04620ac |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | two levels: worst +0.317 ns, 9 of 191 endpoints below 8%; free sites at least 18.6% | `scripts/report_mux4.tcl`, `runs/signoff.rst` | 04620ac |
+| Clock skew over every register | our own report, 5% of the period | 1.811 ns on `clk_line`, 1.046 ns on `clk_client`, 0.627 ns on `clk_ring` (slow corner) | `scripts/report_clock_tree.tcl`, `runs/signoff.rst` | 04620ac |
 | Static IR drop | 3% per rail | not run; feed points at the 35 strap ends on the block's outline (R12) | | |
 | DRC, LVS, antennas | clean | antennas: 830 nets (not repaired in this pass); DRC and LVS not run | `runs/signoff.rst` | 04620ac |
 | Late kit update (ECO) | the acceptance checks | not started | | |
@@ -65,11 +67,10 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
   found at global route, 781 left after its diodes). The routed design's antennas are for an ECO.
 - Setup misses by 3.350 ns and the SerDes outputs by 1.111 ns on the routed trial; an ECO stage on
   the routed database is not written yet.
-- Register clock skew over all registers read 1.544 ns on `clk_line` at the slow corner after the
-  tree on the 3,390 um trial (`scripts/report_clock_tree.tcl`, which holds it to 5% of the period
-  and fails); the stock tree builder balances the clock-gated branches coarsely. Our own checks of
-  `make signoff` (scan shift on the final netlist, clock tree, mux4 margin, cell count, the floorplan
-  check) have not been run on the routed trial.
+- Register clock skew over all registers reads 1.811 ns on `clk_line` at the slow corner on the
+  routed trial (`scripts/report_clock_tree.tcl`, which holds it to 5% of the period and fails);
+  the stock tree builder balances the clock-gated branches coarsely. Our own checks ran by hand on
+  the routed trial (`runs/signoff.rst`); `make signoff` as a whole has not been run.
 - Four mutants survive (plan FIFO entry 42 write enable, `write_binary` and `publish_pending`
   without reset, `fit_state[1]`); reading the RTL, no input reaches them, but no proof has
   shown it.
