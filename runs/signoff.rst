@@ -78,3 +78,7 @@ final stage's nominal OpenRCX extraction):
   one level, worst -0.130 ns. The 39 bins where mux4 cells cluster keep at least 18.6% free sites.
 - ``scripts/count_cells.tcl``: 59,694 standard cells in the final netlist (44,715 without buffers
   and ties; 45,878 and 43,540 synthesized), against the estimate of 36,000.
+- ``scripts/scan_shift.sh`` on the final netlist: 12 passed, 0 failed. Each of the 8 chains
+  (1,880 to 1,881 flops, 2 lockup latches) returns its pattern after exactly its length, before and
+  after one capture cycle, and ``laser_en`` is low at every sample of shift and capture (design
+  review R10). Icarus, 538 s.

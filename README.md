@@ -40,7 +40,7 @@ names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 
 | Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | function sign-off (`make ci`) | 0ddade7 |
 | Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 caught (86.7%), control 19 of 20 | function sign-off | 0ddade7 |
 | Full scan | 8 chains | 8 chains of 1,880 to 1,881 flops (15,041, every flop but `laser_en`), 2 lockup latches; mean hop 17.2 um | `make check`, main run | 04620ac |
-| Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 8 of 8 chains and 3 of 3 `laser_en` checks pass on a placed netlist of the 3,390 um trial outline | `scripts/scan_shift.sh` | 3cc6590 |
+| Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 8 of 8 chains and 3 of 3 `laser_en` checks pass on the routed trial's final netlist | `scripts/scan_shift.sh`, `runs/signoff.rst` | 04620ac |
 | No unknown output after reset | every output known | 8 of 8 outputs known after reset (synthesized netlist) | `make xprop` | 0ddade7 |
 | Signal layers | met1 to met4 | met1 to met4 (routed trial); routing check fails on 8,545 shorts | `runs/signoff.rst` | 04620ac |
 | mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | two levels: worst +0.317 ns, 9 of 191 endpoints below 8%; free sites at least 18.6% | `scripts/report_mux4.tcl`, `runs/signoff.rst` | 04620ac |
