@@ -76,17 +76,26 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_4_detail_place.odb $(call STAMP,flow/cts.tcl $(
 	$(call STAGE,cts)
 $(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call STAMP,flow/cts_repair.tcl flow/scan_timing.tcl $(FLOW_TCL))
 	$(call STAGE,cts_repair)
-cts: $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/4_3_shift_hold.odb: $(BUILD)/4_2_cts_repair.odb $(call STAMP,flow/shift_hold.tcl constraints/utx_shift.sdc $(FLOW_TCL))
+	$(call STAGE,shift_hold)
+cts: $(BUILD)/4_3_shift_hold.odb
 
 # routing
-$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_cts_repair.odb $(call STAMP,flow/global_route.tcl flow/scan_timing.tcl $(FLOW_TCL))
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_3_shift_hold.odb $(call STAMP,flow/global_route.tcl flow/scan_timing.tcl $(FLOW_TCL))
 	$(call STAGE,global_route)
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call STAMP,flow/detail_route.tcl $(FLOW_TCL))
 	$(call STAGE,detail_route)
-route: $(BUILD)/5_2_detail_route.odb
+
+# timing ECO on the routed block, functional then shift mode, each with an incremental route
+ECO = mkdir -p $(BUILD)/logs && ECO_MODE=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$(1).log; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/5_3_eco_func.odb: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/eco.tcl $(FLOW_TCL))
+	$(call ECO,func)
+$(BUILD)/5_4_eco_shift.odb: $(BUILD)/5_3_eco_func.odb $(call STAMP,flow/eco.tcl constraints/utx_shift.sdc $(FLOW_TCL))
+	$(call ECO,shift)
+route: $(BUILD)/5_4_eco_shift.odb
 
 # final database with its netlist, DEF, SPEF and SDC; the GDS streamed by the stock flow's KLayout step
-$(BUILD)/6_final.odb: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/final.tcl $(FLOW_TCL))
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_shift.odb $(call STAMP,flow/final.tcl $(FLOW_TCL))
 	$(call STAGE,final)
 SRAM_GDS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb

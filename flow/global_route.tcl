@@ -1,6 +1,6 @@
 # Global route, the repair that its parasitics call for, and antenna repair
 source [file join [file dirname [info script]] common.tcl]
-load_stage 4_2_cts_repair
+load_stage 4_3_shift_hold
 set_parasitics
 set ::clock_tree_built 1
 read_constraints
@@ -12,17 +12,16 @@ free_scan_ports
 
 # Signals and clocks stay on met1 to met4; met5 carries the supply straps.
 set_routing_layers -signal met1-met4 -clock met1-met4
-# Capacity held back per layer. With 0.45 and 0.35 on met1 and met2 the trial placement overflowed
-# by 16,800 after two rounds, all of it above the notch corner and through the macros; with 0.1
-# it was 2,800 (runs/routing.rst). The rest of the block uses a fifth of the tracks.
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.1
+# Capacity held back per layer. With 0.15 on met1 and met2 the global route of the trial left 352
+# overflows and the detailed router 19,749 violations where the overflow had been, so the global
+# router gets the capacity that the detailed router can use (runs/routing.rst).
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.1
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# Fifteen rounds at most; overflow that is left is reported here and is for the detailed router,
-# whose own rules are less conservative than the global router's capacity.
+# Fifteen rounds at most; what overflow is left is reported here.
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
@@ -39,9 +38,7 @@ global_route -congestion_iterations 15 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing
 
-# Antennas are counted here and not repaired: repair_antennas reroutes the nets it changes by maze
-# routing, and on this block even its first round had not ended after 25 minutes (1,688 nets found,
-# 781 left after the diodes). The violations are the routed design's to repair by ECO.
+# Antennas are counted here and repaired on the routed block (flow/detail_route.tcl).
 check_antennas
 check_placement -verbose
 

@@ -133,3 +133,46 @@ route's overflow was. The corner's logic needs room that the density setting alo
 it: a lower density there (a partial placement blockage), or the FEC and PCS moved along the
 upper leg, are the next runs. The routed database is not clean, so the timing and layout checks
 on it are a first look only.
+
+Capacity the detailed router can use
+------------------------------------
+
+The trial's global route was judged with 0.15 of met1 and met2 held back, where the stock
+platform holds back 0.2 on every layer. The router's markers lay where the global route had
+reported overflow, so the global router had been promised tracks that pin access and the rails
+take. The flow now holds back 0.35, 0.3, 0.15 and 0.1 on met1 to met4, and placements are judged
+with those figures.
+
+The corner strip
+----------------
+
+Global placements of the frozen netlist (``flow/global_place.tcl`` with the settings below, from
+the same floorplan database), each followed by three rounds of global routing with the new
+adjustments, in scratch folders outside the repository. Cell density is the standard-cell area
+over the strip above the horizontal notch edge, x 1,680 to 2,100 um and y 1,052 to 1,450 um::
+
+    [INFO GRT-0018] Total wirelength: 5744684 um      (no blockage)
+    met1            613846        177944           28.99%             6 /  2 / 5116
+    Total          2349272        670757           28.55%            14 /  7 / 8569
+
+==========================================================  =======  =======  ========  ========
+placement                                                   density  strip    overflow  wire (m)
+==========================================================  =======  =======  ========  ========
+0.4, no blockage                                            0.4      29.6%    8,569     5.74
+0.3, no blockage                                            0.3      23.0%    4,371     6.42
+0.4, 80% blockage over 1,700 x 700 um around the corner      0.4      23.9%    7,232     6.04
+0.4, 25% blockage over the strip (820 x 400 um)             0.4      3.7%     1,808     5.97
+0.35, the same                                              0.35     2.6%     2,315     6.39
+0.4, the same and 80% over the cells it pushed left         0.4      5.7%     2,422     6.18
+0.4, 25% over 1,020 x 400 um and 50% left of the corner     0.4      2.3%     944       6.07
+0.35, the same                                              0.35     2.6%     2,568     6.40
+==========================================================  =======  =======  ========  ========
+
+Lowering the density everywhere, or only around the corner, leaves cells in the strip and the
+overflow with them. The overflow goes once the strip is nearly empty: the 132 SerDes nets then
+have the strip to themselves on their way to the notch edges. A gap of a few hundred overflows
+between repeats of nearly the same setting is the placer's own scatter. With an empty strip the
+rest lies around the cells that it pushed left, at 25 to 30% density (FEC, PCS and ring node).
+The flow keeps the last but one row: a partial blockage of 25% over 1,020 x 400 um above the
+horizontal notch edge and one of 50% over 225 x 253 um left of the corner, taken off again after
+global placement.

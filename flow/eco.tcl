@@ -1,0 +1,81 @@
+# Timing ECO on the routed block: repair on extracted parasitics, then an incremental route
+# ECO_MODE func repairs slew, capacitance, setup and hold with the functional constraints;
+# ECO_MODE shift repairs hold with the scan shift constraints.
+source [file join [file dirname [info script]] common.tcl]
+set mode $::env(ECO_MODE)
+set stages [dict create func {5_2_detail_route 5_3_eco_func} shift {5_3_eco_func 5_4_eco_shift}]
+lassign [dict get $stages $mode] input output
+load_stage $input
+set_parasitics
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_constraints
+} else {
+  read_constraints [file normalize [file join [file dirname [info script]] .. constraints utx_shift.sdc]]
+}
+check_constrained
+dont_use_cells
+set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal met1-met4 -clock met1-met4
+
+# Nominal extraction of the routed wires. Sign-off reads max RC at the slow corner and min RC at the
+# fast one, about 11% either side, so the margins below cover the difference.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage_timing
+foreach corner {slow fast} {
+  puts "worst hold path at $corner before the ECO:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
+
+# placement of every instance before the edits
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+}
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5 -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+
+# The wires of every net on an instance that is new, resized or moved are destroyed and routed again.
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO $mode: $changed instances new or changed, [dict size $nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file [file join $build logs eco_${mode}_congestion.rpt]
+detailed_route -output_drc [file join $build logs eco_${mode}_drc.rpt] -droute_end_iter 64 -verbose 1
+check_antennas
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage_timing
+foreach corner {slow fast} {
+  puts "worst hold path at $corner after the ECO:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage $output
