@@ -86,3 +86,33 @@ stock clustering (30 sinks, 50 um)          1.479 (0.566) ns   0.822 (0.333) ns 
 ==========================================  =================  =================  =================
 
 Neither setting was better on all three clocks; the flow keeps the stock clustering.
+
+Clock-pin slew on the frozen design
+-----------------------------------
+
+Sign-off holds clock-pin slew to 150 ps at the typical corner; the routed trial had 942 pins over
+it. On the frozen design after the tree, at the slow corner with placement parasitics, 447 of
+15,189 register clock pins see more than 0.25 ns (worst 0.485 ns). The worst pins sit on nets of
+the upper tree levels that reach a few registers far from the rest of their clock::
+
+    0.485 u_queue_manager.descriptor_write_data[8]$_DFF_P_/CLK net clknet_leaf_114_clk_client_regs
+          driver sky130_fd_sc_hd__clkbuf_16, 12 loads, net box 1116 x 407 um
+    0.482 u_queue_manager.staging_write_data[30]$_DFF_P_/CLK net clknet_4_4_0_clk_client_regs
+          driver sky130_fd_sc_hd__clkbuf_16, 7 loads, net box 748 x 468 um
+
+The client registers that write the descriptor RAMs stand at the top right, next to their macros,
+while the rest of the client domain lies along the left edge. Three tree settings were tried on the
+same placement, judged by the same count:
+
+===================================================================  ===========  =========
+tree                                                                 pins > 0.25  worst (ns)
+===================================================================  ===========  =========
+the flow's settings                                                  447          0.485
+``configure_cts_characterization -max_slew 0.25``                    447          0.485
+``-distance_between_buffers 100``                                    474          0.559
+``-distance_between_buffers 150``, 20 sinks, 50 um clusters          465          1.027
+===================================================================  ===========  =========
+
+None helped, so the flow keeps its settings and the slew stays open. The arrival at the port
+registers after the tree is within 0.26 ns of each clock's mean (176 line, 151 client and 9 ring
+registers), inside sign-off's 300 ps.
