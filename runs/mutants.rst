@@ -42,9 +42,9 @@ without reset                                reset and the next client edge, and
 The proofs were seen to fail on wrong invariants (one place tighter on the FIFO bound fails at
 step 5, a wrong ``fit_llid`` relation at step 7), and a cover run reaches ``FIT_FINISH`` with two
 unfitted grants. The harnesses rewrite the clock-gated registers as enable flops and live outside
-the repository, so the proofs are a record of this run, not a check that CI repeats. The bench
-runs 2 to 4 seeds of every test against each survivor (96 of 96 passed), while the same build
-fails at some seeds on caught mutants.
+the repository, so the proofs are a record of this run, not a check that CI repeats. Eight of
+the bench's runs at seeds 2 to 4 pass with each survivor in place (96 of 96), while the same
+build fails at some seeds with caught mutants in place.
 
 A control-logic survivor, ``u_ring_node.u_client_commit.request_reset_n`` (19 of 20 in control
 logic), was not analysed.
