@@ -1,7 +1,7 @@
 # Detailed route on met1 to met4, then antenna repair with diodes and an incremental route
 source [file join [file dirname [info script]] common.tcl]
 load_stage 5_1_global_route
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 
 set drc_report [file join $build logs detail_route_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1

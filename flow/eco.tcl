@@ -17,7 +17,7 @@ check_constrained
 dont_use_cells
 set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Nominal extraction of the routed wires. Sign-off reads max RC at the slow corner and min RC at the
 # fast one, about 11% either side, so the margins below cover the difference.

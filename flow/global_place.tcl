@@ -11,20 +11,55 @@ dont_use_cells
 # Timing-driven placement still pulls the long paths together.
 #
 # The 132 SerDes nets fan out to the notch edges above and right of the corner, and logic placed
-# there left the detailed router 19,749 violations in the trial. Partial blockages keep that strip
-# nearly free of cells during global placement: at a blockage density of 25% the bins there have no
-# room at the target of 0.4, and at 50% left of the corner they have little. Three rounds of global
-# routing then left 944 overflows against 8,569 without them (runs/routing.rst).
+# there left the detailed router 19,749 violations in the trial. Partial blockages keep a strip along
+# each notch edge nearly free of cells during global placement: at a blockage density of 25% the
+# bins there have no room at the target of 0.4, and at 50% left of the corner they have little.
+# With the output registers on the edges (below), the logic otherwise crowded along the vertical
+# edge over the lower staging SRAMs. Padding of two sites on every cell spreads the dense logic
+# further. Three rounds of global routing left 2,227 overflows against 4,255 with the strip above the
+# horizontal edge alone and 8,569 without blockages (runs/routing.rst).
 set corner_x [expr {$notch_width}]
 set corner_y [expr {$notch_height}]
 set blockages [list \
   [create_blockage -region [list [expr {$corner_x + 5}] $corner_y [expr {$corner_x + 1025}] [expr {$corner_y + 403}]] -max_density 25] \
-  [create_blockage -region [list [expr {$corner_x - 225}] $corner_y $corner_x [expr {$corner_y + 253}]] -max_density 50]]
+  [create_blockage -region [list [expr {$corner_x - 225}] $corner_y $corner_x [expr {$corner_y + 253}]] -max_density 50] \
+  [create_blockage -region [list [expr {$corner_x - 400}] [expr {$core_margin_y}] [expr {$corner_x - 5}] $corner_y] -max_density 25]]
+
+# The SerDes output registers line the notch edges, each beside its pin, so that the strip is
+# crossed by the nets into them and not by the 4.5 ns paths out. They hold still in global placement
+# and are legalized with the rest.
+set block [ord::get_db_block]
+set edge_registers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(serdes_txd\[\d+\]|laser_en)$} [$bterm getName]]} { continue }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [$driver findITerm CLK] eq "NULL"} { error "placement: [$bterm getName] is not driven by a register" }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$driver getMaster] getWidth]
+  if {abs($pin_y - round($corner_y * 1000)) < 2000} {
+    set x [expr {$pin_x - $width / 2}]
+    set y [expr {round(($corner_y + $core_margin_y) * 1000)}]
+  } else {
+    set x [expr {round(($corner_x - $core_margin_x) * 1000) - $width}]
+    set row [expr {round($row_height * 1000)}]
+    set y [expr {round($core_margin_y * 1000) + (($pin_y - round($core_margin_y * 1000)) / $row) * $row}]
+  }
+  $driver setLocation $x $y
+  $driver setPlacementStatus FIRM
+  lappend edge_registers $driver
+}
+if {[llength $edge_registers] != 133} { error "placement: [llength $edge_registers] SerDes output registers, expected 133" }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -skip_io -density 0.4 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+global_placement -skip_io -density 0.4 -pad_left 2 -pad_right 2 -timing_driven -routability_driven
 
 # The blockages steer global placement only; legalization and repair may use the strip.
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+foreach register $edge_registers { $register setPlacementStatus PLACED }
 
 save_stage 3_1_global_place

@@ -10,8 +10,9 @@ set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
 source [file join [file dirname [info script]] scan_timing.tcl]
 free_scan_ports
 
-# Signals and clocks stay on met1 to met4; met5 carries the supply straps.
-set_routing_layers -signal met1-met4 -clock met1-met4
+# Signals and clocks stay on met1 to met4; met5 carries the supply straps. The clock trees keep to
+# met3 and met4, as the placement estimate assumes; met1 and met2 have over five times the resistance.
+set_routing_layers -signal met1-met4 -clock met3-met4
 # Capacity held back per layer. With 0.15 on met1 and met2 the global route of the trial left 352
 # overflows and the detailed router 19,749 violations where the overflow had been, so the global
 # router gets the capacity that the detailed router can use (runs/routing.rst).
@@ -26,13 +27,18 @@ global_route -congestion_iterations 15 -allow_congestion -congestion_report_file
 
 estimate_parasitics -global_routing
 report_stage_timing
+foreach corner {slow fast} {
+  puts "worst hold paths at $corner before repair:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
 
-# Setup and hold repair on global-route parasitics. In incremental mode every repaired net was
-# rerouted by the maze router at once, and repair_design had not finished its first pass over the
-# 60,000 nets after ten minutes; so the changed nets take placement estimates here, and the whole
-# block is routed again after legalization.
+# Setup repair on global-route parasitics. In incremental mode every repaired net was rerouted by
+# the maze router at once, and repair_design had not finished its first pass over the 60,000 nets
+# after ten minutes; so the changed nets take placement estimates here, and the whole block is
+# routed again after legalization. Hold repair on these parasitics had not finished its first
+# round after 20 minutes (1,682 endpoints), so hold is repaired on the extracted parasitics of the
+# routed block (flow/eco.tcl).
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 detailed_placement
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_after_repair.rpt] -verbose
 estimate_parasitics -global_routing

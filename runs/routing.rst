@@ -176,3 +176,27 @@ rest lies around the cells that it pushed left, at 25 to 30% density (FEC, PCS a
 The flow keeps the last but one row: a partial blockage of 25% over 1,020 x 400 um above the
 horizontal notch edge and one of 50% over 225 x 253 um left of the corner, taken off again after
 global placement.
+
+The output registers and the second strip
+-----------------------------------------
+
+With the strip above the horizontal edge kept free, the SerDes output registers stood beyond it,
+and at global route after the tree the outputs missed by 1.677 ns (78 of 153), against 4.5 ns
+counted from the clock pin. The 133 registers now stand beside their pins on the notch edges,
+held still in global placement and legalized with the rest (``flow/global_place.tcl``). The logic
+then crowded along the vertical edge over the lower staging SRAMs. The same three rounds of global
+routing, after repair and detailed placement, with the placements in scratch folders:
+
+=====================================================================  ========  ==================
+placement                                                              overflow  SerDes (ideal)
+=====================================================================  ========  ==================
+strip above the horizontal edge (the table above)                      4,255     +3.83 ns
+the same with the output registers on the edges                        6,014     +5.83 ns
+the same and a 25% strip of 400 um along the vertical edge             9,663     +5.22 ns
+the same with two sites of padding on every cell                       2,227     +5.99 ns
+=====================================================================  ========  ==================
+
+The flow keeps the last. What overflow is left lies at the left edge, in 600 x 400 um around
+the client interface, and in single lines between the macros. The FEC was also tried in a fence of
+its own, 600 x 500 um around its place in the first row; the global placer reads the L-shaped
+core's notch into the fence's free area and stops (``GPL-0305``), so the flow has no fence.
