@@ -87,7 +87,8 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call STAMP,flow/d
 	$(call STAGE,detail_route)
 
 # timing ECO on the routed block, functional then shift mode, each with an incremental route
-ECO = mkdir -p $(BUILD)/logs && ECO_MODE=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$(1).log; test $${PIPESTATUS[0]} -eq 0
+ECO = mkdir -p $(BUILD)/logs && ECO_MODE=$(1) ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco_$(1)_extract.log 2>&1 && \
+  ECO_MODE=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_$(1).log; test $${PIPESTATUS[0]} -eq 0
 $(BUILD)/5_3_eco_func.odb: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/eco.tcl $(FLOW_TCL))
 	$(call ECO,func)
 $(BUILD)/5_4_eco_shift.odb: $(BUILD)/5_3_eco_func.odb $(call STAMP,flow/eco.tcl constraints/utx_shift.sdc $(FLOW_TCL))
