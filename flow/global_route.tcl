@@ -28,32 +28,18 @@ global_route -congestion_iterations 15 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing
 foreach corner {slow fast} {
-  puts "worst hold paths at $corner before repair:"
+  puts "worst hold paths at $corner:"
   report_checks -path_delay min -scenes $corner -format end -group_path_count 3
 }
 
-# Setup repair on global-route parasitics. In incremental mode every repaired net was rerouted by
-# the maze router at once, and repair_design had not finished its first pass over the 60,000 nets
-# after ten minutes; so the changed nets take placement estimates here, and the whole block is
-# routed again after legalization. Hold repair on these parasitics had not finished its first
-# round after 20 minutes (1,682 endpoints), so hold is repaired on the extracted parasitics of the
-# routed block (flow/eco.tcl).
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-detailed_placement
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_after_repair.rpt] -verbose
-estimate_parasitics -global_routing
-report_stage_timing
+# Timing is only reported here. Repair on global-route parasitics reroutes each changed net in the
+# congested grid: repair_timing -setup had not finished its first round over 777 endpoints after
+# 20 minutes, nor hold repair over 1,682 in an earlier run. The repair after the tree, on placement
+# parasitics, and the ECO on the extracted routed block (flow/eco.tcl) do it instead.
 
 # Antennas are counted here and repaired on the routed block (flow/detail_route.tcl).
 check_antennas
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_stage_timing
-foreach corner {slow fast} {
-  puts "worst hold path at $corner:"
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
-}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
