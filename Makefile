@@ -96,7 +96,10 @@ $(BUILD)/5_4_eco_shift.odb: $(BUILD)/5_3_eco_func.odb $(call STAMP,flow/eco.tcl 
 route: $(BUILD)/5_4_eco_shift.odb
 
 # final database with its netlist, DEF, SPEF and SDC; the GDS streamed by the stock flow's KLayout step
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_shift.odb $(call STAMP,flow/final.tcl $(FLOW_TCL))
+# FINAL_FROM=5_2_detail_route takes the final database straight from the detailed route, without the ECO.
+FINAL_FROM ?= 5_4_eco_shift
+export FINAL_FROM
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(call STAMP,flow/final.tcl $(FLOW_TCL))
 	$(call STAGE,final)
 SRAM_GDS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb

@@ -1,6 +1,6 @@
 # Filler, the final database, and the netlist, DEF, SPEF and SDC that go with it
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_4_eco_shift
+load_stage $::env(FINAL_FROM)
 set_parasitics
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

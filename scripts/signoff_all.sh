@@ -33,8 +33,8 @@ ir_points() {
 }
 step ir_sources ir_points
 # the installed sign-off, every check in both modes at every corner
-# SIGNOFF_RECORD=1 renews runs/signoff.csv with this run's figures
-step signoff signoff run signoff/utx.toml -j "$cores" ${SIGNOFF_RECORD:+--record}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with this run's figures; SIGNOFF_OUT names its report folder
+step signoff signoff run signoff/utx.toml -D build="$flow" -j "$cores" --out "${SIGNOFF_OUT:-build/signoff/utx}" ${SIGNOFF_RECORD:+--record}
 # scan shift through every chain of the final netlist, laser_en low throughout (design review R10)
 step scan_shift scripts/scan_shift.sh "$flow/6_final.v"
 # four-state reset: no output unknown after reset
