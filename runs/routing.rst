@@ -200,3 +200,26 @@ The flow keeps the last. What overflow is left lies at the left edge, in 600 x 4
 the client interface, and in single lines between the macros. The FEC was also tried in a fence of
 its own, 600 x 500 um around its place in the first row; the global placer reads the L-shaped
 core's notch into the fence's free area and stops (``GPL-0305``), so the flow has no fence.
+
+Detailed route of the frozen design
+-----------------------------------
+
+The flow of commit 11ce18e with its placement (output registers on the edges, both strips, two
+sites of padding), the tree and its repair, the shift-mode hold stage and a global route of 15
+rounds, all at 12 threads but placement (2 threads, in a second checkout of the same flow)::
+
+    Total          2397831       1018203           42.46%             8 /  9 / 2645
+    [INFO GRT-0018] Total wirelength: 8753291 um
+    worst setup slack clk_line    -1.662 ns          (global-route parasitics, before any repair)
+    worst setup slack serdes       1.248 ns
+
+What overflow is left lies at the left edge, where the FEC now stands (x 150 to 650 um, y 600 to
+1,000 um, 40% cell density with 17,000 um2 of repair buffers), and around a descriptor RAM's pins.
+The detailed router converged in 22 iterations and 56 minutes at 12 threads::
+
+    56832 22821 18853 4004 1472 892 705 630 485 380 92 24 24 10 8 8 8 36 22 22 22 0
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 1381 net violations.
+
+against 19,749 violations after six iterations of the trial, where the first iteration left
+85,873. Antenna repair on the routed block follows in the same stage.

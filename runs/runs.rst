@@ -22,6 +22,8 @@ density 0.5, two rounds            4fd0f78*  global place  n/a       n/a       n
 density 0.4, two rounds, 3,390 um  efe85b8*  global place  n/a       n/a       n/a    1,372     n/a  n/a        routing.rst
 frozen RTL, chains across the die  0ddade7   global route  -2.153    n/a       n/a    124,056   n/a  48.4%      routing.rst
 frozen RTL, chains along the rows  0ddade7   global route  -0.445    n/a       n/a    417       n/a  n/a        routing.rst
+edge registers, strips, padding 2  11ce18e   global route  -1.662    n/a       -0.35  2,645     n/a  46.3%      routing.rst
+the same                           11ce18e   det. route    n/a       n/a       n/a    n/a       0    n/a        routing.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
