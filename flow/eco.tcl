@@ -47,6 +47,34 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# A diode beside every gate pin that breaks an antenna rule, from the report of the routed wires
+set antenna_report [file join $build logs eco_${mode}_antennas.rpt]
+check_antennas -report_file $antenna_report
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set report [open $antenna_report]
+set failing [dict create]
+while {[gets $report line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} { continue }
+  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} { continue }
+  if {[string match *VIOLATED* $line]} { dict set failing $pin_name $net_name }
+}
+close $report
+set diodes 0
+dict for {pin_name net_name} $failing {
+  set split [string last / $pin_name]
+  set sink [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$sink eq "NULL"} { error "ECO: antenna pin $pin_name not found" }
+  set iterm [$sink findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set diode [odb::dbInst_create $block $diode_master antenna_${mode}_$diodes]
+  [$diode findITerm DIODE] connect [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  $diode setLocation [$pin_box xMin] [$pin_box yMin]
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "ECO $mode: $diodes antenna diodes on [llength [lsort -unique [dict values $failing]]] nets"
+
 if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
