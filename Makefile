@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
        WORK_HOME=$(UTX_BUILD)/orfs FLOW_VARIANT=base
 ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 
-.PHONY: synth floorplan place cts route final views signoff count scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
+.PHONY: synth floorplan place cts route eco final views signoff count scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
 $(PLATFORM_HOME)/sky130hd/config.mk: $(call STAMP,flow/platform.sh)
@@ -93,11 +93,13 @@ $(BUILD)/5_3_eco_func.odb: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/eco.t
 	$(call ECO,func)
 $(BUILD)/5_4_eco_shift.odb: $(BUILD)/5_3_eco_func.odb $(call STAMP,flow/eco.tcl constraints/utx_shift.sdc $(FLOW_TCL))
 	$(call ECO,shift)
-route: $(BUILD)/5_4_eco_shift.odb
+eco: $(BUILD)/5_4_eco_shift.odb
+route: $(BUILD)/5_2_detail_route.odb
 
 # final database with its netlist, DEF, SPEF and SDC; the GDS streamed by the stock flow's KLayout step
-# FINAL_FROM=5_2_detail_route takes the final database straight from the detailed route, without the ECO.
-FINAL_FROM ?= 5_4_eco_shift
+# The final database comes from the detailed route; FINAL_FROM=5_4_eco_shift takes it from the ECO instead,
+# whose detailed route stops on a pin without access point (DRT-1231) for now.
+FINAL_FROM ?= 5_2_detail_route
 export FINAL_FROM
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(call STAMP,flow/final.tcl $(FLOW_TCL))
 	$(call STAGE,final)
