@@ -98,10 +98,11 @@ simulation and its unknown-input case. CI stops at placement; `make signoff` goe
 | `make synth` | synthesis in OpenROAD-flow-scripts, to `build/flow/1_synth.v` |
 | `make count` | our own standard-cell count against 36,000 |
 | `make floorplan` | outline, pins, macros, power grid, taps, scan flop swap |
-| `make place` | global placement, scan stitching, repair, detailed placement |
-| `make cts` | clock trees, the SRAM clock pins on the register tree, repair after the tree |
-| `make route` | global route with repair and antenna repair, detailed route |
-| `make views` | final database, GDS, netlist, SPEF, SDC, LEF abstract, a Liberty view per corner |
+| `make place` | global placement (the SerDes output registers beside their pins, the notch strips kept free), scan stitching, repair, detailed placement |
+| `make cts` | clock trees, the SRAM clock pins on the register tree, repair after the tree, hold repair in the shift mode |
+| `make route` | global route (clocks on met3 and met4), detailed route |
+| `make eco` | timing and antenna ECO on the routed block, functional then shift mode; its detailed route stops on DRT-1231 for now, so the final database does not use it |
+| `make views` | final database (met1 rails cut back from the SRAMs, filler), GDS, netlist, SPEF, SDC, LEF abstract, a Liberty view per corner |
 | `make signoff` | everything above, then `signoff run signoff/utx.toml` and our own checks (`scripts/signoff_all.sh`) |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | early sign-off on the placed database and the netlist |
@@ -109,7 +110,9 @@ simulation and its unknown-input case. CI stops at placement; `make signoff` goe
 
 `build/` holds everything that is built. Each stage saves its database there and starts from the
 previous one; a stage is redone when the content of its sources changes (`build/flow/stamps`).
-`make` honours `BUILD=build/flow-NAME` for a second build beside the main one.
+`make` honours `BUILD=build/flow-NAME` for a second build beside the main one, and sign-off judges it
+with `-D build=build/flow-NAME`. The flow's runs in `runs/` name their thread counts, since a
+placement or a route repeats exactly only at the same count.
 
 Hand-off files, in `build/flow/` after `make views`: `6_final.gds`, `6_final.v` (netlist),
 `6_final.spef` (nominal OpenRCX extraction), `6_final.sdc`, `views/utx.lef` (abstract),
