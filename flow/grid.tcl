@@ -15,9 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set strap_offset [expr {$soc_strap_ground_offset - $core_margin_y}]
 set strap_spacing [expr {$soc_strap_ground_offset - $soc_strap_width}]
 
+# Rows go from under the macros first, so that the rails stop at their halos. Cut only later by the
+# taps stage, the rails ran across the SRAMs and touched their own met1 (runs/signoff.rst).
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width $cell_strap_width -pitch $cell_strap_pitch -offset [expr {$cell_strap_pitch / 2.0}]
+# VDD and VSS straps in pairs 4 um apart, so that both cross the 40 um side channels beside the SRAMs
+add_pdn_stripe -grid core -layer met4 -width $cell_strap_width -pitch $cell_strap_pitch -spacing 4.0 -offset [expr {$cell_strap_pitch / 2.0}]
 add_pdn_stripe -grid core -layer met5 -width $soc_strap_width -pitch $soc_strap_pitch -spacing $strap_spacing \
   -offset $strap_offset -starts_with GROUND -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
