@@ -7,15 +7,18 @@ coding, scrambling, stream RS(255,223) and the burst delimiters, two 66-bit bloc
 line cycle on a 132-bit bus to the SerDes. It is one flat sky130hd block with six SRAM macros in
 an L-shaped outline around the SerDes PHY.
 
-![Routed trial layout](runs/utx_routed.png)
+![Routed layout](runs/utx_routed.png)
 
 The design is **not signed off**. The RTL is frozen at 0ddade7 and the outline at 3,350 um wide
-(45.8% of the L core after placement). The frozen design has been taken through placement, the
-clock trees, global routing and a six-round trial of detailed routing to a final database and a
-GDS, and a first sign-off run of every timing and layout check but the decks and power was made on
-it (`runs/signoff.rst`). The detailed route is not clean: 19,749 router violations remain, nearly
-all in 600 x 400 um above the notch corner (`runs/routing.rst`). The function part of the
-sign-off passes.
+(46.3% of the L core after placement). The frozen design has been placed, clock-treed, routed with
+no router violation left, and taken to a final database, GDS and hand-off views, and the whole
+sign-off has been run on it in both modes at every corner (`runs/signoff.rst`, recorded in
+`runs/signoff.csv`). It fails slack, antenna, electrical, clocks, grid, LVS and rtl, each listed in
+`signoff/pending` with its figure. The ECO stage that is meant to repair timing and antennas on the
+routed block stops in its detailed route (DRT-1231), so the final database is the detailed
+route's. The grid fault that the run found is mended in the grid stage (commit 9e4815e), but the
+block has not been routed again with that grid. The design is flat: timing across a hierarchy and
+views of inner blocks do not arise, and its timing is signed off flat.
 
 ## Targets and results
 
