@@ -1,84 +1,113 @@
-Sign-off: a first look at the routed trial
-==========================================
+Sign-off of the routed block
+============================
 
-The frozen design (RTL 0ddade7, outline 3,350 um) after the six-round detailed-route trial of
-``runs/routing.rst``, which left 19,749 router violations. Final stage, GDS and this run from the
-flow of commit 04620ac with that one change (``-droute_end_iter 6``). The run::
+The frozen design (RTL 0ddade7, outline 3,350 um) routed by the flow of commit 0600859: the
+placement of ``runs/routing.rst`` (2 threads), the tree, its repair and the shift-mode hold stage,
+global route and a detailed route with no violation left (12 threads), and the final stage with
+the met1 rails cut back from the SRAMs. The detailed route is the first database that the stage
+saved at commit 11ce18e, whose antenna rounds after it were stopped (``runs/routing.rst``); the
+stage now ends there. The ECO stage was not used (below). The whole run, with
+``runs/signoff.csv`` recorded::
 
-    signoff run signoff/utx.toml -j 8 --only size,structure,placement,macros,grid,routing,antenna,
-        corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions --out build/signoff/utx.layout
-    SIGNOFF FAIL utx (not signed off): 10 passed; failed: routing, antenna, slack, clocks, electrical
-
-Not run here: lock, design, bench, coverage, mutants and goals (passed on the frozen RTL in the
-function run: 98.98% of lines, 98.17% of branches, 26 of 30 mutants, 19 of 20 in control logic),
-gatesim, equiv, rtl, crossings, frozen, power, ir, drc, lvs, rebuilt, levels, faults, record. The
-whole run in both modes, with ``runs/signoff.csv`` recorded, waits for a clean route.
+    SIGNOFF_RECORD=1 make signoff NUM_CORES=8 SIGNOFF_CORES=8
+    signoff run signoff/utx.toml -D build=/work/main/build/flow -j 8 --out build/signoff/utx --record
+    SIGNOFF FAIL utx (not signed off): 21 passed; failed: rtl, grid, antenna, ir, lvs, slack, clocks,
+        electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 =====  ===========  =======================================================================
-PASS   size         2 of 2
+PASS   lock         2 of 2
+PASS   design       14 of 14
+PASS   bench        16 of 16; bench_burst_cycles 7,233, bubbles 0, grant fit 14 cycles
+PASS   coverage     98.982% of lines (1,555 of 1,571), 98.173% of branches (591 of 602)
+PASS   mutants      26 of 30 (86.7%), 19 of 20 in control logic (``runs/mutants.rst``)
+PASS   gatesim      22 of 22, synthesized and final netlists from three random starts and ones
+PASS   size         45,878 synthesized cells
+PASS   equiv        6 of 6
+FAIL   rtl          4 of 6: 1,558 of 15,258 registers and 50 of 350 macro inputs not matched
 PASS   structure    7 of 7
-PASS   placement    4 of 4; taps at most 13.8 um from any cell (15 allowed)
+PASS   crossings    8 of 8
+PASS   placement    4 of 4; taps at most 13.8 um from any cell
 PASS   macros       11 of 11
-PASS   grid         7 of 7
-FAIL   routing      4 of 17: 8,545 shorts, 6,016 met1 and 2,390 met2 shorts among the markers,
-                    all around (1,800 to 2,400, 1,000 to 1,400) um above the notch corner
-FAIL   antenna      830 nets, worst ratio 1,010 against 400 (not repaired in this pass)
+FAIL   grid         6 of 7: 1,155 VDD pins and shapes cut off
+PASS   routing      0 of 60,499 signal nets open, 0 shorts, 0 rule violations
+FAIL   antenna      1,381 nets
+PASS   power        154.7 mW on the workload at tt (72.2 mW of it the SRAMs' stated figure)
+ERROR  ir           VSS 1.30% (23.4 mV); VDD not in one piece
+PASS   drc          236 KLayout rules, no marker (SRAMs not checked inside, density not checked)
+FAIL   lvs          10 of 11: VDD in 69 pieces; no fault at the SRAMs' edges
 PASS   corners      12 of 12
 PASS   parasitics   3 of 3
-FAIL   slack        37 of 48 (below)
-FAIL   clocks       18 of 22: port skew of clk_line 1.317 ns at ss (0.5 allowed), 4 of 234
-                    port registers; clock-pin slew 451 ps at tt (150 allowed), 942 of 15,044 pins
-FAIL   electrical   7 of 19: 508 slew and 220 capacitance misses at ss, worst 4.96 ns and 468 fF
-                    on nets detoured through the congested corner
+FAIL   slack        41 of 48 (below)
+FAIL   clocks       18 of 22 (below)
+FAIL   electrical   7 of 19: 587 slew and 193 capacitance misses at ss, worst 6.751 ns and
+                    620.5 fF, on FEC nets detoured round the congestion at the left edge
 PASS   sdc          24 of 24
 PASS   constrained  19 of 19
 PASS   exceptions   3 of 3
+PASS   goals        4 of 4
 =====  ===========  =======================================================================
+
+Figures: ``die_area_um2`` 7,015,653.568 (3,349.72 x 2,094.40 um), ``cell_area_um2`` 927,257,
+``wire_length_um`` 7,133,900, ``setup_slack_ns`` -3.662, ``hold_slack_ns`` -0.746, 72,410 timed
+endpoints. The run took about 65 minutes at 8 jobs, most of it the DRC deck (3,897 s).
 
 Slack misses, worst path and count:
 
-- setup, func, ss: -3.350 ns, ``u_fec.parity_state[195]`` to ``u_fec.parity_state[36]`` (the
-  parity loop, through an xnor3 driving 0.267 pF at 4 ns slew); 194 of 32,073 endpoints;
-- output setup, func, ss: -1.111 ns at ``serdes_txd[13]``; 28 of 153 endpoints;
-- hold, func: -0.264 ns (ss), -0.232 ns (tt), -0.134 ns (ff) into the scan data input of
-  ``u_fec.parity_state[184]``; 36, 75 and 59 endpoints;
-- hold, shift: -0.918 ns (ss) from ``u_line_to_client_fifo.read_gray[1]`` to its synchronizer's
-  first stage, 57 to 100 endpoints by corner. In shift mode the three clocks share one waveform,
-  so the crossings are timed for hold; the flow repairs hold with the functional constraints,
-  where they are false paths for hold;
-- removal, shift: -1.004 ns (ss) from ``rst_client_n`` to a reset synchronizer's second stage,
-  5 to 7 endpoints.
+- setup, func, ss: -3.662 ns from ``u_fec.parity_state[172]`` to ``u_fec.parity_state[149]``,
+  the parity loop, whose nets detour round the congestion where the FEC now stands; 918 of
+  32,073 endpoints. Setup passes at tt (+2.167 ns) and ff, and at the outputs (the SerDes bus
+  included) at every corner;
+- hold, func and shift alike: -0.746 ns (ss), -0.526 ns (tt), -0.328 ns (ff) from
+  ``u_pcs.pair[0].odd_block[3]`` into the scan input of ``u_pcs.pair[19].odd_block[31]``; 45,
+  108 and 135 endpoints. The shift-mode hold stage left hold met on placement parasitics, and the
+  ECO that repairs it on the routed block did not finish (below);
+- recovery, removal, pulse width and shift setup (+17.21 ns at ss) pass.
 
-Setup in the shift mode (+17.34 ns at ss) and setup at tt and ff in the functional mode pass.
+Clock misses: port skew 0.522 ns on ``clk_line`` (1 of 234 port registers) and 0.696 ns
+on ``clk_client`` (14 of 152) at ss against 0.5 ns, both within it at tt and ff; clock-pin slew
+1,218.6 ps at tt, 4,464 of 15,044 pins over 150 ps, the worst behind the PCS pair clock gates.
 
-Figures: die 3,349.72 x 2,094.40 um, ``die_area_um2`` 7,015,653.568; ``core_area_um2``
-6,956,206.6 and ``utilisation_pct`` 35.59, both over the core's bounding box, notch included
-(our own check counts the L: 45.8% after placement); ``cell_area_um2`` 896,879 (no fill, decap
-or tap); ``macro_area_um2`` 1,519,579; ``clock_latency_ns`` 4.53; ``wire_length_um`` 5,678,508.
+First whole run: rails across the SRAMs
+---------------------------------------
 
-The next runs: the corner's placement density, hold repair in the shift mode as well, antenna
-repair that does not reroute the whole block, and an ECO stage for what is left.
+The first whole run judged a second build of the same flow (``build/flow-pre``, final database
+from the detailed route, no ECO), before the final stage cut the rails back::
 
-Our own checks on the routed trial
-----------------------------------
+    SIGNOFF_OUT=build/signoff/utx.pre UTX_BUILD=build/flow-pre SIGNOFF_CORES=6 scripts/signoff_all.sh
 
-Run by hand with the scripts of ``make signoff`` on the same database, netlist and SPEF (the
-final stage's nominal OpenRCX extraction):
+It found two faults that no earlier stage had shown. The grid stage draws the met1 rails along
+every row, and the taps stage cuts the rows at the macros only afterwards, so 310 rails ran across
+the six SRAMs and touched their own met1::
 
-- ``scripts/check_floorplan.tcl``: 0 failed; utilization 47.6% of the L core (45.8% after
-  placement; the tree, repair and hold buffers add the rest), 8 chains of 1,880 to 1,881 flops,
-  every flop but ``laser_en``'s in a chain, mean scan hop 17.2 um, signals on met1 to met4.
-- ``scripts/report_clock_tree.tcl``: 30 passed, 3 failed. Register skew at the slow corner
-  1.811 ns on ``clk_line`` (insertion 3.641 to 5.453 ns), 1.046 ns on ``clk_client``, 0.627 ns on
-  ``clk_ring``; at the fast corner 0.941, 0.391 and 0.262 ns. The limit is 5% of the period, so
-  ``clk_line`` fails at both corners and ``clk_client`` at the slow one. Each staging SRAM's
-  ``clk1`` lies between -0.017 and +0.106 ns of its capture registers' mean (300 ps allowed).
-- ``scripts/report_mux4.tcl`` (design review R11): 5 passed, 2 failed. Through two mux4 levels,
-  191 endpoints, worst slack +0.317 ns, 9 below the 8% kept for the kit update (1.024 ns); through
-  one level, worst -0.130 ns. The 39 bins where mux4 cells cluster keep at least 18.6% free sites.
-- ``scripts/count_cells.tcl``: 59,694 standard cells in the final netlist (44,715 without buffers
-  and ties; 45,878 and 43,540 synthesized), against the estimate of 36,000.
-- ``scripts/scan_shift.sh`` on the final netlist: 12 passed, 0 failed. Each of the 8 chains
-  (1,880 to 1,881 flops, 2 lockup latches) returns its pattern after exactly its length, before and
-  after one capture cycle, and ``laser_en`` is low at every sample of shift and capture (design
-  review R10). Icarus, 538 s.
+    fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 385264 faults at the macro's edge: a wire touches
+         its inner met1 at (1132.12, 1947.52), ...
+    fail macro/sky130_sram_1kbyte_1rw1r_32x256_8: 104456 faults at the macro's edge: ...
+
+The kit's DRC deck (49 minutes) found the same rails as 60,470 met1 spacing (m1.2) and 82 met1
+area (m1.7) markers. ``flow/final.tcl`` now cuts every rail back to 2 um from each macro, the SRAM
+grid's halo, where the taps stage left no row. The crossings check failed too, since the
+configuration listed only the resets: 1,014 crossings had no entry. ``signoff/utx.toml`` now
+lists the Gray pointers, ready flags and handshake toggles as synchronizers and the handshake
+holding registers and FIFO words as qualified data, and the check passes on this build (8 of 8).
+
+The rail cut left open what the rails had joined: the VDD rails in the 40 um side channels beside
+the two left SRAMs reach no VDD strap there (the VSS strap at x = 25.5 um is the only one), so
+LVS reads VDD in 69 pieces and the grid check 1,155 supply pins cut off, 39 logic cells among
+them. Commit 9e4815e mends both at the source: the grid stage cuts the rows at the macros before
+it draws the rails, and pairs the met4 straps 4 um apart so that both supplies cross each side
+channel. The grid stage then reports every shape of both nets connected and none of the 77
+unconnected via warnings (PDN-0110) of the old grid. The block has not been routed again with it
+in this record.
+
+The ECO stage
+-------------
+
+``flow/eco.tcl`` repairs slew, capacitance, setup and hold on the extracted routed block, puts a
+diode beside each gate pin that breaks an antenna rule, and routes the changed nets again. Its
+functional round on this block put in 1,670 diodes, repaired 1,700 hold endpoints with 1,604
+buffers and changed 4,844 instances in all, so 7,845 nets were to be routed again. The detailed
+router began again at 58,029 violations and stopped ten minutes in::
+
+    [ERROR DRT-1231] Pin u_queue_manager.counters\[22\]$_DFFE_PN0P_/RESET_B does not have access point
+
+So the final database comes from the detailed route, and the ECO is a target of its own.
