@@ -111,3 +111,30 @@ router began again at 58,029 violations and stopped ten minutes in::
     [ERROR DRT-1231] Pin u_queue_manager.counters\[22\]$_DFFE_PN0P_/RESET_B does not have access point
 
 So the final database comes from the detailed route, and the ECO is a target of its own.
+
+Our own checks
+--------------
+
+``make signoff`` ran them after the sign-off run, on the same final database, netlist and SPEF
+(``scripts/signoff_all.sh``): 5 passed, 4 failed, the sign-off run among the failures.
+
+==========  ======  =================================================================================
+check       result  figures
+==========  ======  =================================================================================
+ir_sources  PASS    36 met5 strap ends on the outline, as in ``signoff/utx.toml``
+scan_shift  PASS    12 of 12: each of the 8 chains returns its pattern after exactly its length, and
+                    ``laser_en`` is low through shift and capture (design review R10); 680 s
+xprop       FAIL    7 of 8: every control and data output known after reset; ``scan_out`` unknown
+                    (942 bits over 157 samples), since the chains end on flops without reset
+floorplan   PASS    48.2% of the L core routed (46.3% placed), 8 chains, mean scan hop 22.9 um,
+                    signals on met1 to met4
+clock_tree  FAIL    30 of 33: register skew 1.229 ns on ``clk_line`` at ss (0.640 allowed, 5% of the
+                    period), 0.736 ns at ff, 1.072 ns on ``clk_client`` at ss; each staging SRAM's
+                    ``clk1`` within +0.128 ns of its capture registers' mean (0.300 allowed)
+cells       PASS    45,878 synthesized; 61,183 in the final netlist, 44,712 without buffers and ties
+                    (the count reports against 36,000 and does not fail)
+mux4        FAIL    5 of 7: one level -1.340 ns (625 of 1,967 endpoints below 5%), two levels
+                    -1.428 ns (44 of 191 below 8%); the mux4 bins keep at least 49.2% free sites
+==========  ======  =================================================================================
+
+The mux4 and skew figures rest on the final stage's nominal OpenRCX extraction.
