@@ -22,64 +22,70 @@ views of inner blocks do not arise, and its timing is signed off flat.
 
 ## Targets and results
 
-Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates. Figures marked *estimate*
-rest on placement or global-route parasitics, or on the SRAMs' typical-only timing view. The run
-names are those of `runs/runs.rst`; the main run is the frozen RTL on the 3,350 um outline.
+Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is
+named. Figures marked *estimate* rest on the flow's own nominal extraction or on the SRAMs'
+typical-only views. "Sign-off run" is the whole run of `runs/signoff.rst` (recorded in
+`runs/signoff.csv`), made with the flow of commit 0600859 on the frozen RTL 0ddade7.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | -3.350 ns at sign-off on the routed trial (194 endpoints; the FEC parity loop in the congested corner); -1.184 ns at global route | `runs/signoff.rst`, `runs/routing.rst` | 04620ac |
-| Client clock setup (`clk_client`, 12.0 ns) | as above | setup at ss in func mode is reported as one figure over all clocks (-3.350 ns, above); -0.069 ns at global route (*estimate*) | `runs/signoff.rst` | 04620ac |
-| Ring clock setup (`clk_ring`, 40 ns) | as above | +5.816 ns at global route (*estimate*) | main run | 04620ac |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | -1.111 ns at sign-off on the routed trial (28 of 153 outputs) | `runs/signoff.rst` | 04620ac |
-| Hold, 50 ps at ff_n40C_1v95 | no negative slack | func: -0.134 ns (ff), -0.264 ns (ss); shift: -0.918 ns at synchronizer first stages, which the flow does not repair in the shift mode | `runs/signoff.rst` | 04620ac |
-| Scan shift at 20 MHz | no negative slack | setup +17.34 ns; hold -0.918 ns and removal -1.004 ns (above) | `runs/signoff.rst` | 04620ac |
-| Standard cells | about 36,000 | 45,878 synthesized at `LLID_COUNT` 2 (43,540 without buffers and ties), 21% over | `make count`, main run | 0ddade7 |
-| Utilization of the L core | 46% | 45.8% after detailed placement, 47.6% on the routed trial (cells, taps and macros over 5,202,293 um2) | `make check`; `runs/signoff.rst` | 04620ac |
-| Die (bounding box) | 1.6:1 with a quarter notch | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (the L: 5,261,740 um2); sign-off's `utilisation_pct` 35.59 is over the core's bounding box | `runs/signoff.rst` | 04620ac |
-| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | function sign-off, `test=workload` | 0ddade7 |
-| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | function sign-off | 0ddade7 |
-| Grant fit | within 78 cycles | 36 cycles worst over eleven runs (14 in the workload) | function sign-off | 0ddade7 |
-| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | function sign-off (`make ci`) | 0ddade7 |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 caught (86.7%), control 19 of 20 | function sign-off | 0ddade7 |
-| Full scan | 8 chains | 8 chains of 1,880 to 1,881 flops (15,041, every flop but `laser_en`), 2 lockup latches; mean hop 17.2 um | `make check`, main run | 04620ac |
-| Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 8 of 8 chains and 3 of 3 `laser_en` checks pass on the routed trial's final netlist | `scripts/scan_shift.sh`, `runs/signoff.rst` | 04620ac |
-| No unknown output after reset | every output known | 8 of 8 outputs known after reset (synthesized netlist) | `make xprop` | 0ddade7 |
-| Signal layers | met1 to met4 | met1 to met4 (routed trial); routing check fails on 8,545 shorts | `runs/signoff.rst` | 04620ac |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | two levels: worst +0.317 ns, 9 of 191 endpoints below 8%; free sites at least 18.6% | `scripts/report_mux4.tcl`, `runs/signoff.rst` | 04620ac |
-| Clock skew over every register | our own report, 5% of the period | 1.811 ns on `clk_line`, 1.046 ns on `clk_client`, 0.627 ns on `clk_ring` (slow corner) | `scripts/report_clock_tree.tcl`, `runs/signoff.rst` | 04620ac |
-| Static IR drop | 3% per rail | not run; feed points at the 35 strap ends on the block's outline (R12) | | |
-| DRC, LVS, antennas | clean | antennas: 830 nets (not repaired in this pass); DRC and LVS not run | `runs/signoff.rst` | 04620ac |
-| Late kit update (ECO) | the acceptance checks | not started | | |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | -3.662 ns at ss (918 of 32,073 endpoints), the FEC parity loop; +2.167 ns at tt | sign-off run, `runs/signoff.rst` | 0600859 |
+| Client clock setup (`clk_client`, 12.0 ns) | as above | sign-off gives one figure over all clocks (above); -1.340 ns on the final stage's nominal extraction (*estimate*) | sign-off run; final stage | 0600859 |
+| Ring clock setup (`clk_ring`, 40 ns) | as above | +6.755 ns on the final stage's nominal extraction (*estimate*) | final stage | 0600859 |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | output setup passes at every corner (worst output +0.192 ns at ss, at `scan_out[0]`) | sign-off run | 0600859 |
+| Hold, 50 ps | no negative slack | -0.746 ns (ss), -0.526 ns (tt), -0.328 ns (ff) on scan hops into the PCS, func and shift alike | sign-off run | 0600859 |
+| Scan shift at 20 MHz | no negative slack | setup +17.21 ns at ss; hold as above; removal +0.160 ns at ff | sign-off run | 0600859 |
+| Standard cells | about 36,000 | 45,878 synthesized (43,540 without buffers and ties); 61,183 in the final netlist (44,712 without) | `make count`, `make signoff` | 0600859 |
+| Utilization of the L core | 46% | 46.3% after detailed placement, 48.2% routed (cells, taps and macros over 5,202,293 um2) | `make check`, `make signoff` | 0600859 |
+| Die (bounding box) | 1.6:1 with a quarter notch | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568; sign-off's `utilisation_pct` 36.03 is over the core's bounding box | sign-off run | 0600859 |
+| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | sign-off run, `test=workload` | 0600859 |
+| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | sign-off run | 0600859 |
+| Grant fit | within 78 cycles | 14 cycles in the workload, 36 worst over eleven runs | sign-off run | 0600859 |
+| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | sign-off run; `make ci` | 0600859 |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | sign-off run | 0600859 |
+| Gate-level bench | passes on both netlists | 22 of 22, from three random starts and from ones | sign-off run | 0600859 |
+| Full scan | 8 chains | 8 chains, 15,041 flops (every flop but `laser_en`), lockup latches where a chain changes clock; mean hop 22.9 um | `make check`, `make signoff` | 0600859 |
+| Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 12 of 12 on the final netlist | `make signoff` | 0600859 |
+| No unknown output after reset | every control output known | every control and data output known; `scan_out` unknown on the final netlist (listed) | `make signoff` | 0600859 |
+| Signal layers | met1 to met4 | met1 to met4; routing check: 0 opens, 0 shorts, 0 rule violations | sign-off run | 0600859 |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | two levels -1.428 ns (44 of 191 below 8%); free sites at least 49.2% | `make signoff` | 0600859 |
+| Clock skew over every register | our own report, 5% of the period | 1.229 ns on `clk_line`, 1.072 ns on `clk_client` (ss) | `make signoff` | 0600859 |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.522 ns (`clk_line`) and 0.696 ns (`clk_client`) at ss, 0.5 allowed; clock-pin slew 1,218.6 ps at tt, 150 allowed | sign-off run | 0600859 |
+| Power | reported | 154.7 mW on the workload at tt, 72.2 mW of it the SRAMs' stated figure (*estimate*) | sign-off run | 0600859 |
+| Static IR drop | 3% per rail | VSS 1.30% (23.4 mV); VDD not computed, the rail is in pieces (grid) | sign-off run | 0600859 |
+| DRC, LVS, antennas | clean | DRC clean (236 rules; SRAMs not checked inside); LVS: VDD in 69 pieces; antennas: 1,381 nets | sign-off run | 0600859 |
+| Late kit update (ECO) | the acceptance checks | not started |  |  |
 
 ## Open
 
-- Detailed routing does not converge: a six-round trial ends at 19,749 violations, nearly all in
-  600 x 400 um above the notch corner, where the FEC, the PCS and the SerDes paths meet. The next
-  run lowers the placement density there or moves those units along the upper leg.
-- The whole sign-off run (DRC, LVS, power, IR, the logic checks on the final netlist, both modes at
-  every corner) waits for a clean route; `runs/signoff.csv` is not recorded yet. The first look
-  in `runs/signoff.rst` fails routing, antenna, slack, clocks (port skew 1.317 ns on `clk_line`,
-  clock-pin slew 451 ps at tt) and electrical.
-- The hand-off views (`make views`: a Liberty view per corner, the LEF abstract) have not been
-  built on the routed trial; the GDS was.
-- Hold in the shift mode (-0.918 ns at synchronizer first stages, removal -1.004 ns) is not
-  repaired: the flow repairs with the functional constraints only.
-- Antennas are counted and not repaired in this pass: `repair_antennas` reroutes each changed net
-  by maze routing, and its first round on this block had not ended after 25 minutes (1,688 nets
-  found at global route, 781 left after its diodes). The routed design's antennas are for an ECO.
-- Setup misses by 3.350 ns and the SerDes outputs by 1.111 ns on the routed trial; an ECO stage on
-  the routed database is not written yet.
-- Register clock skew over all registers reads 1.811 ns on `clk_line` at the slow corner on the
-  routed trial (`scripts/report_clock_tree.tcl`, which holds it to 5% of the period and fails);
-  the stock tree builder balances the clock-gated branches coarsely. Our own checks ran by hand on
-  the routed trial (`runs/signoff.rst`); `make signoff` as a whole has not been run.
-- Four mutants survive (plan FIFO entry 42 write enable, `write_binary` and `publish_pending`
-  without reset, `fit_state[1]`); reading the RTL, no input reaches them, but no proof has
-  shown it.
+Each sign-off miss stands in `signoff/pending` with its figure; `runs/signoff.rst` has the run.
+
+- The grid. The whole run found the met1 rails crossing the six SRAMs (LVS: 489,720 contacts with
+  their met1; DRC: 60,470 met1 spacing markers). The final stage of that run cut them back, which
+  left the VDD rails beside the two left SRAMs without a strap (1,155 pins cut off, VDD in 69
+  pieces, so IR on VDD could not run). The grid stage now cuts the rows before it draws the rails
+  and pairs the met4 straps so both supplies cross the side channels (commit 9e4815e, connected at
+  the grid stage); the block has not been routed again with it.
+- Setup misses by 3.662 ns in the FEC parity loop (918 endpoints), hold by 0.746 ns on scan hops
+  into the PCS (45 to 135 endpoints by corner), and 1,381 nets break an antenna rule, with 587 slew
+  and 193 capacitance misses. The ECO stage (`make eco`) repairs these on the extracted block, but
+  its detailed route stops on a pin without access point (DRT-1231) after 4,844 changed instances.
+  Destroying the wires of the nets that it names and routing again, or a smaller ECO, is next.
+- Global route leaves 2,645 overflows where the FEC stands at the left edge, and the FEC's nets
+  detour there. The FEC's XOR array needs a lower density than the rest; the global placer's
+  fences fail on the L-shaped core (GPL-0305), so it spreads by padding and blockages only.
+- Clocks: clock-pin slew 1,218.6 ps at tt (4,464 pins over 150 ps), worst behind the PCS pair
+  clock gates, and port skew 0.522 ns on `clk_line` and 0.696 ns on `clk_client` at ss (0.5 ns).
+  Three tree settings tried after placement did not lower the slew (`runs/clock_tree.rst`).
+- rtl: 1,558 of 15,258 registers are not matched to the RTL, since flat synthesis merges and
+  renames registers (417 RTL registers have no partner). equiv, final netlist against the
+  synthesized one, passes, and so does the bench on both netlists.
+- Four mutants survive; two are proved unreachable by k-induction in a harness outside the
+  repository and two rest on reasoning (`runs/mutants.rst`).
 - The sync pattern and the two delimiters are the block's constants and have not been compared
   with IEEE 802.3 clause 76 (specification, Burst framer).
 - The `drops` run's 400-cycle stall limit fails at seeds 14 and 15; the default seed passes.
+- The late kit update (ECO) has not started.
 
 ## Tools
 
