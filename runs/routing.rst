@@ -222,4 +222,8 @@ The detailed router converged in 22 iterations and 56 minutes at 12 threads::
     [INFO ANT-0002] Found 1381 net violations.
 
 against 19,749 violations after six iterations of the trial, where the first iteration left
-85,873. Antenna repair on the routed block follows in the same stage.
+85,873. The stage then ran ``repair_antennas`` on the routed block, as the stock flow does. It
+sent 1,942 nets back through the global router, and the detailed router began again at 61,427
+violations; the round was stopped, and the stage now ends with the first detailed route. The
+antennas were left to the ECO (``runs/signoff.rst``), whose own detailed route stopped on
+DRT-1231, so the routed block keeps its 1,381 antenna nets.

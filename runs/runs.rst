@@ -24,6 +24,7 @@ frozen RTL, chains across the die  0ddade7   global route  -2.153    n/a       n
 frozen RTL, chains along the rows  0ddade7   global route  -0.445    n/a       n/a    417       n/a  n/a        routing.rst
 edge registers, strips, padding 2  11ce18e   global route  -1.662    n/a       -0.35  2,645     n/a  46.3%      routing.rst
 the same                           11ce18e   det. route    n/a       n/a       n/a    n/a       0    n/a        routing.rst
+the same, signed off               0600859   final         -3.662    -580.5    -0.75  n/a       0    48.2%      signoff.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
