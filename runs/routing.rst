@@ -227,3 +227,19 @@ sent 1,942 nets back through the global router, and the detailed router began ag
 violations; the round was stopped, and the stage now ends with the first detailed route. The
 antennas were left to the ECO (``runs/signoff.rst``), whose own detailed route stopped on
 DRT-1231, so the routed block keeps its 1,381 antenna nets.
+
+The mended grid, routed again
+-----------------------------
+
+The flow of commit 9e4815e, whose grid stage cuts the rows at the macros before it draws the
+rails, taken from the grid stage to the final database in a second build (``build/flow-next``,
+6 threads throughout, so its placement is not the recorded run's)::
+
+    Total          2411025       1017341           42.20%             9 /  9 / 2713
+    54267 21641 19331 3847 1499 878 627 437 275 245 14 7 7 0     (detailed route, 67 minutes)
+    [INFO ANT-0002] Found 1365 net violations.
+    worst setup slack clk_line    -5.511 ns                      (final stage, nominal extraction)
+
+Sign-off's layout checks on it (``--only grid,routing,placement,macros,antenna``): grid, routing,
+placement and macros pass, with VDD and VSS each in one piece; antenna fails on 1,365 nets. The
+whole sign-off has not been run on this build.
