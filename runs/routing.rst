@@ -240,6 +240,6 @@ rails, taken from the grid stage to the final database in a second build (``buil
     [INFO ANT-0002] Found 1365 net violations.
     worst setup slack clk_line    -5.511 ns                      (final stage, nominal extraction)
 
-Sign-off's layout checks on it (``--only grid,routing,placement,macros,antenna``): grid, routing,
-placement and macros pass, with VDD and VSS each in one piece; antenna fails on 1,365 nets. The
-whole sign-off has not been run on this build.
+Sign-off's layout checks on it (``--only grid,routing,placement,macros,antenna`` and ``--only lvs``):
+grid, routing, placement, macros and LVS (11 of 11 items, 1,461 s) pass, with VDD and VSS each in
+one piece; antenna fails on 1,365 nets. The whole sign-off has not been run on this build.

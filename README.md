@@ -17,8 +17,8 @@ sign-off has been run on it in both modes at every corner (`runs/signoff.rst`, r
 `signoff/pending` with its figure. The ECO stage that is meant to repair timing and antennas on the
 routed block stops in its detailed route (DRT-1231), so the final database is the detailed
 route's. The grid fault that the run found is mended in the grid stage (commit 9e4815e); a second build
-routed with it passes sign-off's grid, routing, placement and macro checks, but has not had a
-whole run. The design is flat: timing across a hierarchy and
+routed with it passes sign-off's grid, routing, placement, macro and LVS checks, but has not had
+a whole run. The design is flat: timing across a hierarchy and
 views of inner blocks do not arise, and its timing is signed off flat.
 
 ## Targets and results
@@ -66,7 +66,7 @@ Each sign-off miss stands in `signoff/pending` with its figure; `runs/signoff.rs
   left the VDD rails beside the two left SRAMs without a strap (1,155 pins cut off, VDD in 69
   pieces, so IR on VDD could not run). The grid stage now cuts the rows before it draws the rails
   and pairs the met4 straps so both supplies cross the side channels (commit 9e4815e, connected at
-  the grid stage). A second build routed with it passes grid and routing (`runs/routing.rst`);
+  the grid stage). A second build routed with it passes grid, routing and LVS (`runs/routing.rst`);
   the whole sign-off has not been run on it.
 - Setup misses by 3.662 ns in the FEC parity loop (918 endpoints), hold by 0.746 ns on scan hops
   into the PCS (45 to 135 endpoints by corner), and 1,381 nets break an antenna rule, with 587 slew
