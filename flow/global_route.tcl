@@ -1,5 +1,6 @@
 # Global route, the repair that its parasitics call for, and antenna repair
-source [file join [file dirname [info script]] common.tcl]
+# eco_common.tcl brings common.tcl and the switch to the shift constraints
+source [file join [file dirname [info script]] eco_common.tcl]
 load_stage 4_3_shift_hold
 source [file join [file dirname [info script]] corner_rc.tcl]
 set_corner_parasitics
@@ -38,8 +39,11 @@ foreach corner {slow fast} {
 # mode, each followed by legalization and a global route of the nets that it changed. Every
 # global_route call resets the router to 50 rounds with no congestion allowed, and with a few
 # overflows left the incremental routes then spent their time ripping up (runs/placement.rst).
+# Slew and capacitance with a margin of 25% and 20%: at 10% the routed block of the release run
+# (commit 3de2cf8) had 41 pins over sign-off's 1.5 ns at ss (worst 1.65 ns) and 7 over their
+# capacitance limit, since the routed wires are longer than the global route's estimate.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_repair_design.rpt]
@@ -47,6 +51,7 @@ global_route -end_incremental -congestion_iterations 2 -allow_congestion -conges
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] mux4_margin.tcl]
 set_mux4_margins slow
+set_fec_margins
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 detailed_placement
@@ -64,7 +69,7 @@ check_antennas -report_file [file join $build logs global_route_antennas.rpt]
 # The diodes load their nets: on the flow's build they took the line clock from +0.056 ns to
 # -0.972 ns and left 298 slew misses, so the repair runs once more after them.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 detailed_placement
@@ -79,6 +84,28 @@ foreach corner {slow fast} {
 }
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Hold in the scan shift mode on the global route's parasitics. The shift-mode hold repair after the
+# tree works on placement estimates, and sign-off of the release run (commit 3de2cf8) read -0.012 ns
+# at ff on two scan hops into u_pcs.elastic_head1[43]. The margin covers the change from the global
+# route's wires to the routed ones.
+eco_switch_to_shift
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts "worst shift hold paths at $corner before repair:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5 -verbose
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+detailed_placement
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_shift_hold.rpt]
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts "worst shift hold paths at $corner after repair:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
+check_placement -verbose
 report_design_area
 
 save_stage 5_1_global_route
