@@ -132,29 +132,73 @@ $(BUILD)/6_final.max.spef: $(BUILD)/6_final.odb $(call STAMP,flow/extract.tcl fl
 $(BUILD)/6_final.min.spef: $(BUILD)/6_final.odb $(call STAMP,flow/extract.tcl flow/cut_resistance.tcl)
 	$(call EXTRACT,$<,$(call RCX_RULES,min),$@)
 
-# hand-off views: a timing view per corner, each in its own session on that corner's extraction,
-# the LEF abstract and the SDC
-VIEW = VIEW_CORNER=$(1) VIEW_DB=$(2) VIEW_SPEF=$(3) VIEW_OUT=$(4) $(OPENROAD) flow/views.tcl 2>&1 | tee $(4)/views_$(1).log; test $${PIPESTATUS[0]} -eq 0
-$(BUILD)/views/utx_ss.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.max.spef $(call STAMP,flow/views.tcl constraints/utx_func.sdc)
-	mkdir -p $(@D) && $(call VIEW,ss,$<,$(BUILD)/6_final.max.spef,$(@D))
-$(BUILD)/views/utx_tt.lib: $(BUILD)/6_final.odb $(call STAMP,flow/views.tcl constraints/utx_func.sdc)
-	mkdir -p $(@D) && $(call VIEW,tt,$<,$(BUILD)/6_final.spef,$(@D))
-$(BUILD)/views/utx_ff.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.min.spef $(call STAMP,flow/views.tcl constraints/utx_func.sdc)
-	mkdir -p $(@D) && $(call VIEW,ff,$<,$(BUILD)/6_final.min.spef,$(@D))
+# Hand-off views of the frozen database in $(BUILD)/views and of the kit-update ECO database in
+# $(BUILD)/views_eco, under the same names: a timing view per corner, each in its own session on
+# that corner's extraction, the LEF abstract cut to the L, the SDC of each mode, the pin order, the
+# SerDes black box, and the GDS, netlist and extractions beside them.
+VIEW = VIEW_CORNER=$(1) VIEW_DB=$(2) VIEW_SPEF=$(3) VIEW_OUT=$(@D) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/$(4).log; test $${PIPESTATUS[0]} -eq 0
+VIEW_SOURCES = $(call STAMP,flow/views.tcl flow/plan.tcl constraints/utx_func.sdc constraints/utx_func_scan_inputs.sdc constraints/utx_shift.sdc)
+VIEW_FILES = utx.gds utx.v utx_max.spef utx_nom.spef utx_min.spef utx_ss.lib utx_tt.lib utx_ff.lib utx.lef \
+             utx_func.sdc utx_shift.sdc utx_pin_order.csv serdes/serdes_phy.lef
+SERDES_VIEWS ?= views/serdes
+
+# written with their databases
+$(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+	test -s $@
+$(BUILD)/7_kit_eco.v: $(BUILD)/7_kit_eco.odb
+	test -s $@
+
+# views of a database: $(1) folder, $(2) database, $(3) to $(5) its extractions for ss, tt and ff
+define HANDOFF_VIEWS
+$(BUILD)/$(1)/utx.gds: $(BUILD)/$(2).gds
+	mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/utx.v: $(BUILD)/$(2).v
+	mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/utx_max.spef: $(3)
+	mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/utx_nom.spef: $(4)
+	mkdir -p $$(@D) && cp $$< $$@
+$(BUILD)/$(1)/utx_min.spef: $(5)
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(BUILD)/$(1)/utx_ss.lib: $(BUILD)/$(2).odb $(3) $(VIEW_SOURCES)
+	mkdir -p $$(@D) $(BUILD)/logs && $$(call VIEW,ss,$(BUILD)/$(2).odb,$(3),$(1)_ss)
+$(BUILD)/$(1)/utx_tt.lib: $(BUILD)/$(2).odb $(4) $(VIEW_SOURCES)
+	mkdir -p $$(@D) $(BUILD)/logs && $$(call VIEW,tt,$(BUILD)/$(2).odb,$(4),$(1)_tt)
+$(BUILD)/$(1)/utx_ff.lib: $(BUILD)/$(2).odb $(5) $(VIEW_SOURCES)
+	mkdir -p $$(@D) $(BUILD)/logs && $$(call VIEW,ff,$(BUILD)/$(2).odb,$(5),$(1)_ff)
+$(BUILD)/$(1)/utx.lef: $(BUILD)/$(1)/utx_tt.lib
+	test -s $$@
+$(BUILD)/$(1)/utx_func.sdc: $(BUILD)/$(2).odb $(4) $(VIEW_SOURCES)
+	mkdir -p $$(@D) $(BUILD)/logs && VIEW_MODE=func $$(call VIEW,tt,$(BUILD)/$(2).odb,$(4),$(1)_func)
+$(BUILD)/$(1)/utx_shift.sdc: $(BUILD)/$(2).odb $(4) $(VIEW_SOURCES)
+	mkdir -p $$(@D) $(BUILD)/logs && VIEW_MODE=shift $$(call VIEW,tt,$(BUILD)/$(2).odb,$(4),$(1)_shift)
+
+$(BUILD)/$(1)/utx_pin_order.csv: $(BUILD)/$(2).odb $(call STAMP,scripts/write_pin_order.tcl flow/plan.tcl)
+	mkdir -p $(BUILD)/logs && PIN_DB=$(BUILD)/$(2).odb PIN_OUT=$$(@D) $(OPENROAD) scripts/write_pin_order.tcl 2>&1 | tee $(BUILD)/logs/$(1)_pin_order.log; test $$$${PIPESTATUS[0]} -eq 0
+# The committed black box must be the one that this database's outline and pins give.
+$(BUILD)/$(1)/serdes/serdes_phy.lef: $(BUILD)/$(2).odb $(call STAMP,scripts/write_serdes_views.tcl)
+	mkdir -p $(BUILD)/logs && SERDES_DB=$(BUILD)/$(2).odb SERDES_OUT=$$(@D) $(OPENROAD) scripts/write_serdes_views.tcl 2>&1 | tee $(BUILD)/logs/$(1)_serdes.log; test $$$${PIPESTATUS[0]} -eq 0
+	diff -r $(SERDES_VIEWS) $$(@D)
+endef
+$(eval $(call HANDOFF_VIEWS,views,6_final,$(BUILD)/6_final.max.spef,$(BUILD)/6_final.spef,$(BUILD)/6_final.min.spef))
+$(eval $(call HANDOFF_VIEWS,views_eco,7_kit_eco,$(BUILD)/7_kit_eco.kit_max.spef,$(BUILD)/7_kit_eco.kit_nom.spef,$(BUILD)/7_kit_eco.kit_min.spef))
+
 # pin order by edge, and the same with two bus bits swapped, which must fail
-$(BUILD)/views/utx_pin_order.csv: $(BUILD)/6_final.odb $(call STAMP,scripts/write_pin_order.tcl)
-	PIN_DB=$< PIN_OUT=$(BUILD)/views $(OPENROAD) scripts/write_pin_order.tcl 2>&1 | tee $(BUILD)/logs/pin_order.log; test $${PIPESTATUS[0]} -eq 0
 pin-order: $(BUILD)/views/utx_pin_order.csv
 pin-order-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/logs
 	! PIN_DB=$< PIN_OUT=$(BUILD)/logs/pin_order_bad PIN_SETUP=tests/cases/pin_order_swap.tcl $(OPENROAD) scripts/write_pin_order.tcl > $(BUILD)/logs/pin_order_bad.log 2>&1
 	grep -q '^FAIL serdes_txd\[131:66\] out of order' $(BUILD)/logs/pin_order_bad.log
 
-views: $(BUILD)/views/utx_pin_order.csv $(BUILD)/6_final.gds $(BUILD)/views/utx_ss.lib $(BUILD)/views/utx_tt.lib $(BUILD)/views/utx_ff.lib
-final: views
+.PHONY: frozen-views eco-views
+frozen-views: $(addprefix $(BUILD)/views/,$(VIEW_FILES))
+eco-views: $(addprefix $(BUILD)/views_eco/,$(VIEW_FILES))
+views: frozen-views eco-views
+final: frozen-views
 
 # the whole sign-off and the project's own checks on the routed block
-signoff: views
+signoff: frozen-views
 	UTX_BUILD=$(UTX_BUILD) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh
 
 # our own floorplan and scan check, and the early sign-off on the placed database and on the netlist

@@ -6,73 +6,113 @@ Upstream burst transmitter: integration notes
 at the lower-right corner, holds the upstream SerDes PHY. The 132-bit bus, ``laser_en`` and the
 line clock pass between the two across the notch's inner edges, and every other port sits on the
 left or top edge. These notes give the SoC team what it needs to place, connect, time and power
-the block. The design is not signed off yet (see What is open).
+the block.
 
-Figures below come from committed records, each named where it is used. "Closing run" is the
-whole sign-off of the routed block recorded in the run record *Sign-off of the routed block*.
-Figures marked *estimate* rest on the SRAMs' typical-only views.
+The design is not signed off (see What is open). Two databases are handed off. The frozen
+database is the release run's (run record *Sign-off of the routed block*, commit 3de2cf8), whose
+sign-off ended SIGNOFF OPEN. The kit-update ECO database is the kit ECO trial's (run record *Kit
+update ECO on the frozen database*). The "views run" is ``make views`` on those two databases,
+and the figures that name it come from its files. The trial's starting database, the frozen
+database of the run at 78259b3, is byte for byte the release run's (compared beside the views
+run). Figures marked *estimate* rest on the SRAMs' typical-only views.
 
-Hand-off files
-==============
+Databases and views
+===================
+
+``make views`` builds the views of both databases, ``make frozen-views`` and ``make eco-views``
+one set each. The two folders hold the same file names, so the SoC takes the ECO by switching
+folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Built as
+     - Views in
+   * - frozen
+     - ``build/flow/6_final.odb``
+     - ``build/flow/views/``
+   * - kit-update ECO
+     - ``build/flow/7_kit_eco.odb``, from the frozen one by ``make eco``
+     - ``build/flow/views_eco/``
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Made by
      - Contents
-   * - ``6_final.gds``, ``6_final.v``, ``6_final.spef``, ``6_final.sdc``
-     - ``make views``
-     - layout with the SRAMs' GDS merged in, netlist, nominal OpenRCX extraction, constraints
-   * - ``views/utx.lef``
-     - ``make views``
-     - abstract, signal pins on met2 and met3, the met5 straps as VDD and VSS pins
-   * - ``views/utx_ss.lib``, ``utx_tt.lib``, ``utx_ff.lib``
-     - ``make views``
-     - timing models, one per corner, from the functional constraints without their driving cell
-   * - ``views/utx.sdc``
-     - ``make views``
-     - the functional constraints as the block was timed
+     - Frozen and ECO
+   * - ``utx.gds``
+     - layout with the SRAMs' GDS merged in
+     - each its own
+   * - ``utx.v``
+     - netlist
+     - each its own, the ECO's without a banned cell
+   * - ``utx_max.spef``, ``utx_nom.spef``, ``utx_min.spef``
+     - OpenRCX extraction with the maximum, nominal and minimum rules
+     - the kit's rules for the frozen database, the kit update's (met1 to met4 capacitance
+       times 1.12) for the ECO
+   * - ``utx_ss.lib``, ``utx_tt.lib``, ``utx_ff.lib``
+     - timing models of the functional mode, one per corner, each made in a session of its own
+       on its corner's extraction (ss on maximum, tt on nominal, ff on minimum RC)
+     - each its own
+   * - ``utx.lef``
+     - abstract, cut to the L
+     - identical (views run)
+   * - ``utx_func.sdc``, ``utx_shift.sdc``
+     - constraints of each mode as the block was timed
+     - each its own, written from that database (the reference pins are its registers)
    * - ``utx_pin_order.csv``, ``utx_pin_order.txt``
-     - ``scripts/write_pin_order.tcl``
      - pin order by edge (below)
-   * - ``views/serdes/serdes_phy.lef``, ``.lib``, ``.v``
-     - ``scripts/write_serdes_views.tcl``
-     - black box of the SerDes PHY (below), committed
+     - identical (views run)
+   * - ``serdes/serdes_phy.lef``, ``.lib``, ``.v``
+     - black box of the SerDes PHY (below)
+     - identical, and equal to the committed ``views/serdes``
 
-The built files lie in ``build/flow`` after ``make views``. The pin order file is written with::
+The timing models leave out the constraints' driving cell, since the SoC's own drivers are in its
+netlist and a driver in the model would count twice. The SDC files keep it, with the 20 fF load,
+as the block was signed off. Their queries for standard cells name no library (``*/``), so they
+read at every corner. Read at ss with ``utx_max.spef``, each functional SDC gives its database's
+recorded setup slack, -0.61 ns for the frozen and -1.53 ns for the ECO database (views run).
 
-    PIN_DB=build/flow/6_final.odb PIN_OUT=build/flow/views openroad -exit -no_init scripts/write_pin_order.tcl
+The timing models cover the functional mode only. In it ``scan_en`` and ``test_mode`` are held
+low and the scan flops' scan data checks are off, as in sign-off, so ``scan_in``, ``scan_en`` and
+``test_mode`` carry no timing arc. The shift mode is handed off as SDC alone. ``VDD`` and ``VSS``
+appear in the timing models as input pins without arcs, and the netlist has no supply ports.
 
 Placement and connection
 ========================
 
-The bounding box is 3,349.72 x 2,094.40 um (the outline goal among the specification's limits).
-The notch is half its width and half its height, 1,674.86 x 1,047.20 um, from (1,674.86, 0) to
-(3,349.72, 1,047.20) in the block's coordinates (the SerDes black box). The PHY goes into the notch
-with its lower-left corner at (1,674.86, 0) and the block's own orientation, so that each of its
-pins abuts the block pin it faces. Signals inside the block use met1 to met4, and met5 carries
-only the power straps.
+The bounding box is 3,349.72 x 2,094.40 um. The notch is half its width and half its height,
+1,674.86 x 1,047.20 um, from (1,674.86, 0) to (3,349.72, 1,047.20) in the block's coordinates.
+The PHY goes into the notch with its lower-left corner at (1,674.86, 0) and the block's own
+orientation, so that each of its pins abuts the block pin it faces. Signals inside the block use
+met1 to met4, and met5 carries only the power straps.
 
-.. list-table::
+.. list-table:: Pins by edge (views run, both databases)
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Layer
+     - Pins
+     - Layer, least pitch
    * - left
-     - ``s_axis_*``, ``clk_client``, ``rst_client_n`` (154 pins)
-     - met3
+     - ``s_axis_*``, ``clk_client``, ``rst_client_n``
+     - 154
+     - met3, 12.92 um
    * - top
      - ``dsr_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``, ``rst_line_n``, ``scan_*``,
-       ``test_mode`` (126 pins)
-     - met2
+       ``test_mode``
+     - 126
+     - met2, 4.14 um
    * - notch, horizontal inner edge
      - ``clk_line`` at the corner, then ``serdes_txd[65:0]`` from bit 65 outwards
-     - met2
+     - 67
+     - met2, 24.38 um
    * - notch, vertical inner edge
      - ``serdes_txd[131:66]`` from bit 131 at the corner downwards, then ``laser_en``
-     - met3
+     - 67
+     - met3, 14.96 um
 
 .. list-table:: Connections to the PHY
    :header-rows: 1
@@ -90,9 +130,10 @@ only the power straps.
      - ``clk_line``
      - from the PHY
 
-The abstract in ``views/utx.lef`` has the bounding box as its size, since LEF gives a macro a
-rectangle, but its obstructions cover only the L, so the PHY's abstract fits the notch. A placer
-that checks overlap by bounding box alone will still report the two as overlapping.
+The abstract has the bounding box as its size, since LEF gives a macro a rectangle, but its
+obstructions cover only the L, so the PHY's abstract fits the notch. A placer that checks overlap
+by bounding box alone will still report the two as overlapping. The obstructions cover every layer
+from li1 to met5, so no SoC wire crosses the block.
 
 Clocks
 ======
@@ -120,8 +161,49 @@ Clocks
 The downstream receiver link (``dsr_*``) is timed on ``clk_line``. The SoC must deliver it with
 the same frequency and a fixed phase, since the block takes it without a synchronizer. Setup
 uncertainty is 3% of each period and hold uncertainty 50 ps. Each clock has its own tree from its
-port, and the timing models carry each tree's insertion delay as clock tree path arcs for the
-SoC's balancing. In scan shift the tester drives all three ports at 20 MHz from one source.
+port. The timing models carry each tree's insertion delay as clock tree path arcs for the SoC's
+balancing. Their rising-edge figures, least to greatest, are below.
+
+.. list-table:: Clock insertion delay in ns (views run)
+   :header-rows: 1
+
+   * - Clock
+     - Database
+     - ss
+     - tt
+     - ff
+   * - ``clk_line``
+     - frozen
+     - 4.15 to 4.83
+     - 2.32 to 2.69
+     - 1.51 to 1.74
+   * - ``clk_line``
+     - ECO
+     - 4.28 to 5.11
+     - 2.41 to 2.85
+     - 1.57 to 1.83
+   * - ``clk_client``
+     - frozen
+     - 4.19 to 4.71
+     - 2.37 to 2.67
+     - 1.54 to 1.72
+   * - ``clk_client``
+     - ECO
+     - 4.43 to 5.11
+     - 2.49 to 2.89
+     - 1.60 to 1.86
+   * - ``clk_ring``
+     - frozen
+     - 3.11 to 3.43
+     - 1.74 to 1.94
+     - 1.14 to 1.27
+   * - ``clk_ring``
+     - ECO
+     - 3.24 to 3.61
+     - 1.81 to 2.04
+     - 1.18 to 1.33
+
+In scan shift the tester drives all three clock ports at 20 MHz from one source.
 
 Resets
 ======
@@ -165,7 +247,7 @@ sky130_fd_sc_hd__buf_2 driver and a 20 fF load.
      - 16 ns input and output delay
      - the mean ``clk_ring`` arrival at our registers
    * - ``scan_in``, ``scan_en``, ``scan_out`` in function
-     - 5.12 ns (40% of the line period)
+     - 5.12 ns (40% of the line period), checked on ``scan_out`` alone
      - the mean ``clk_line`` arrival
    * - every port in scan shift
      - 20 ns (40% of the 50 ns period)
@@ -174,8 +256,10 @@ sky130_fd_sc_hd__buf_2 driver and a 20 fF load.
      - none, as they are asynchronous
      - inside the block each reaches its synchronizers within 12 ns of the port
 
-Every output leaves from a register and every input lands in one, with no logic between. The
-SerDes bus passes output setup at every corner in the closing run.
+The mean arrival stands in the SDC files as a reference pin, the clock pin of the register nearest
+the mean. Every output leaves from a register and every input lands in one, with no logic between.
+In the release run the SerDes bus passes output setup at every corner, and port skew is 0.294 ns
+on ``clk_line`` at ss, which passes.
 
 Test mode and scan
 ==================
@@ -192,24 +276,27 @@ Test mode and scan
    * - ``test_mode``
      - low
      - high, bypasses the reset synchronizers and holds ``laser_en`` in reset
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - ``scan_out`` carries the last flop of each chain and is unknown after reset, so the SoC
-       must not use it
+   * - ``scan_in[7:0]``
+     - not sampled
+     - chains 0 to 7
+   * - ``scan_out[7:0]``
+     - follows the last flop of each chain, known after reset, carries nothing for the SoC
      - chains 0 to 7
 
-Eight chains hold every flop but ``laser_en``, 15,041 in all (README, targets), with lockup
-latches where a chain changes clock. The scan shift simulation returns each chain's pattern and
-keeps ``laser_en`` low through shift and capture (closing run, own checks). Only the functional
-and the shift mode are timed. Capture, with ``scan_en`` low and ``test_mode`` high, has no
-constraints of its own.
+Eight chains hold every flop but ``laser_en``, with lockup latches where a chain changes clock.
+In the release run the scan shift simulation returned every chain's pattern with ``laser_en`` low
+through shift and capture (12 of 12 on the final netlist), and no control output, ``scan_out``
+included, was unknown after reset (8 of 8). Only the functional and the shift mode are timed.
+Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints of its own. The shift
+mode passes setup (+16.226 ns at ss) and misses hold by 0.012 ns at ff in the frozen database
+(release run). In the ECO database it passes (setup +15.709 ns, hold +0.026 ns at ss and +0.000 ns
+at ff, kit ECO trial).
 
 Power grid
 ==========
 
-The block takes power on the SoC's met5 grid. Each met5 strap is a block pin, horizontal, 3.2 um
-wide. VDD straps are centred every 180 um from the block's lower edge, starting at 180 um, and VSS
-straps 90 um below each, starting at 90 um. Straps in the upper leg cross the whole width, and
-straps in the lower leg stop short of the notch, where the PHY sits.
+The block takes power on the SoC's met5 grid. Each met5 strap is a block pin, horizontal and
+3.2 um wide, and the grid is the same in both databases (kit ECO trial, acceptance).
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +308,7 @@ straps in the lower leg stop short of the notch, where the PHY sits.
    * - met5
      - VDD and VSS straps, block pins
      - 3.2 um
-     - 180 um per net, VDD at 180 um and VSS at 90 um from the lower edge
+     - 180 um per net, centred from the lower edge at 180 um (VDD) and 90 um (VSS)
    * - met4
      - VDD and VSS straps in pairs 4 um apart, over the standard cells
      - 1.6 um
@@ -231,14 +318,22 @@ straps in the lower leg stop short of the notch, where the PHY sits.
      - 0.48 um
      - row height 2.72 um
 
-The SRAMs' own met4 rings join the met5 straps that cross them. Static IR drop is analysed with
-each met5 strap fed at its ends on the outline, as the SoC's straps continue there. The feed
-points are the ``[power]`` table of ``signoff/utx.toml``, written by ``scripts/ir_sources.tcl``
-(22 for VDD, 18 for VSS). Straps in the upper leg are fed at both ends (x = 1.60 and 3,348.12 um);
-in the lower leg the VDD straps are fed at the left edge and at the notch edge (x = 1,670.32 um)
-and the VSS straps at the left edge alone. The limit is 3% per rail counted from those points, so
-the SoC's own drop to them adds to it. The closing run gave VDD 1.25% (22.4 mV) and VSS 1.35%
-(24.3 mV), with 8 mW for each SRAM (*estimate*).
+The abstract has 11 VDD straps (180 to 1,980 um) and 12 VSS straps (90 to 2,070 um) (views run).
+In the upper leg every strap crosses the whole width. In the lower leg they start at the left edge
+and stop short of the notch, VDD at x = 1,671.92 um and VSS at x = 1,666.32 um. The SRAMs' own
+met4 rings join the met5 straps that cross them.
+
+Static IR drop is analysed with each met5 strap fed at its ends on the outline, where the SoC's
+straps continue. The feed points are the ``[power]`` table of ``signoff/utx.toml``, written by
+``scripts/ir_sources.tcl``, which gives the same 22 VDD and 18 VSS points on both databases (views
+run). Upper-leg straps are fed at both ends (x = 1.60 and 3,348.12 um). In the lower leg the VDD
+straps are fed at the left edge and at their notch end (x = 1,670.32 um), and the VSS straps at the
+left edge alone. Those VDD straps end 2.94 um short of the notch edge, and the script takes an end
+within 3 um of the outline as fed. Unless the SoC's grid reaches those ends, the lower leg is fed
+from the left edge alone and its drop is higher than analysed. The limit is 3% per rail counted
+from those points, so the SoC's own drop to them adds to it. The release run gave VDD 1.24% (22.4
+mV) and VSS 1.34% (24.2 mV) with 8 mW for each SRAM (*estimate*). IR drop of the ECO database has
+not been analysed.
 
 SRAMs
 =====
@@ -259,10 +354,10 @@ SRAMs
 Their LEF, GDS and Liberty come from the kit's sky130_sram_macros. The Liberty exists at the
 typical corner only, so the block's constraints give the SRAMs twice the cell derate (10%) at
 every corner. These figures rest on it and are *estimates*: every timing path from or to an SRAM,
-the half-cycle capture of read data, power (154.9 mW on the workload at tt, 72.2 mW of it the
-SRAMs' stated figure, closing run) and IR drop. The kit's Liberty limits address and mask slew to
-0.04 ns, which no driver meets at the slow corner, and the sign-off configuration states that
-exception with its reason. DRC did not check inside the SRAMs.
+the half-cycle capture of read data, power (153.8 mW on the workload at tt, release run) and IR
+drop. The kit's Liberty limits address and mask slew to 0.04 ns, which no
+driver meets at the slow corner, and the sign-off configuration states that exception with its
+reason. DRC did not check inside the SRAMs, and LVS took them as black boxes.
 
 Pin order file
 ==============
@@ -281,7 +376,8 @@ SerDes black box
 
 ``views/serdes`` holds a stand-in for the PHY until its own views arrive: a LEF abstract, a
 Liberty view and a Verilog stub of ``serdes_phy``. ``scripts/write_serdes_views.tcl`` writes them
-from the outline and the notch pins of a final database, so they change only when those do.
+from the outline and the notch pins of a database. ``make views`` writes them from each database
+and stops when they differ from the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -311,39 +407,35 @@ need no more than 4.5 ns of setup and 0 ns of hold against its clock output.
 What is open
 ============
 
-The closing run (run record *Sign-off of the routed block*) ends SIGNOFF FAIL. Each miss stands
-in the pending list (``signoff/pending``) with its figure, and the README's Open list gives the
-next steps.
+The release run ended SIGNOFF OPEN on the frozen database, and the ECO database has not been
+signed off. Each frozen miss stands in the pending list (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-     - Record
-   * - setup in the FEC parity loop
-     - -1.212 ns at ss, 46 of 32,443 endpoints
-     - closing run
-   * - hold on two scan hops in the ingress
-     - -0.024 ns at ff, in both modes
-     - closing run
+     - Frozen (release run)
+     - Kit-update ECO (kit ECO trial)
+   * - setup at ss, FEC parity loop
+     - -0.613 ns, 14 endpoints
+     - -1.528 ns, 74 endpoints
+   * - hold
+     - -0.012 ns at ff in the shift mode, two scan hops
+     - passes
    * - antennas
-     - 453 nets
-     - closing run
+     - 409 nets
+     - 280 nets
    * - slew and capacitance
-     - 191 slew and 23 capacitance misses at ss (SRAM ``clk0`` and ``dout1`` pins the worst)
-     - closing run
-   * - clock-pin slew
-     - 431.9 ps at tt, 46 of 15,221 pins over 150 ps; port skew 0.319 ns passes
-     - closing run
-   * - crossings at two scan-chain ends
-     - mended in the scan stage, not laid out yet
-     - closing run
-   * - the late kit update (ECO)
-     - the kit is derived and checked at build time; the ECO on the frozen database is not run
-     - README
-   * - burst patterns, CRC-8 and FEC bit order
-     - the CRC-8 agrees with a public EPON dissector; the sync pattern, the delimiters and the FEC
-       pad position were not found in public material on IEEE 802.3 clause 76 and must be checked
-       against the OLT's receiver before tape-out
-     - specification, FEC and Burst framer
+     - 41 and 7 misses at ss
+     - 486 and 75 against the Liberty limits, in our own report
+   * - clock tree
+     - 8 of 15,221 clock pins over 150 ps at tt, register skew on ``clk_line`` 0.672 ns
+       against 0.640 ns
+     - antenna repair moved 129 clock cells, so sign-off's frozen clock-tree check fails
+   * - sign-off
+     - SIGNOFF OPEN, 24 passed
+     - not run, apart from frozen and structure
+
+The sync pattern, the delimiters and the FEC pad position have not been found in public material
+on IEEE 802.3 clause 76 and must be checked against the OLT's receiver before tape-out. The CRC-8
+agrees with a public EPON dissector (specification, FEC and Burst framer).
