@@ -4,6 +4,12 @@ set input 5_2_detail_route
 load_stage $input
 set_parasitics
 eco_constraints func
+# Sign-off's functional mode also reads the scan data pins' constraints. Without them the repair
+# chased the scan_in to SCD paths, and a split buffer on the scan_in[0] net left 7.1 ns of slew on the
+# diodes behind it after the route.
+set func_scan_sdc [file normalize [file join [file dirname [info script]] .. constraints utx_func_scan_inputs.sdc]]
+read_constraints $func_scan_sdc
+set scan_flops {*/sky130_fd_sc_hd__sdfxtp_* */sky130_fd_sc_hd__sdfrtp_* */sky130_fd_sc_hd__sdfstp_* */sky130_fd_sc_hd__sedfxtp_*}
 dont_use_cells
 set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -32,7 +38,12 @@ dict for {net_name clock_pins} [dict get $antennas clock] {
 eco_add_diodes $pins repair
 set diode_clock_nets [dict keys [dict get $antennas clock]]
 
-# clock nets over 0.25 ns at ss, which is 100 to 120 ps at tt against sign-off's 150 ps
+# Clock nets whose far sinks are over 0.30 ns at ss on the routed wires get a buffer in front of each
+# far group of sinks (flow/clock_split.tcl); then clock nets over 0.25 ns at ss, which is 100 to
+# 120 ps at tt against sign-off's 150 ps, get their driver sized up.
+source [file join [file dirname [info script]] clock_split.tcl]
+report_clock_pin_slews "before" 20
+set split_clock_nets [split_slow_clock_nets 0.30 150]
 set ::eco_clock_sized [eco_clock_slew_upsize $clock_nets 0.25 3]
 # a sized driver's input net changes too
 set sized_clock_nets {}
@@ -54,6 +65,8 @@ eco_restore_clock_cells $snapshot $clock_nets
 # hold in the functional mode, then in scan shift
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal -verbose
 eco_report_timing "func repaired"
+# the shift mode times every SCD pin
+unset_disable_timing -from CLK -to SCD [get_lib_cells $scan_flops]
 eco_switch_to_shift
 eco_report_timing "shift before hold repair"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal -verbose
@@ -115,10 +128,11 @@ puts "ECO: $split long nets split by a buffer before their far loads"
 
 eco_legalize $snapshot
 eco_report_changes $snapshot
+report_clock_pin_slews "repaired" 20
 
 # Only the nets whose pins changed or moved lose their wires.
 set reroute [eco_changed_nets $snapshot]
-set touched [lmap name [dict keys $reroute] { if {![dict exists $clock_nets $name] || $name in $diode_clock_nets || $name in $sized_clock_nets} continue; set name }]
+set touched [lmap name [dict keys $reroute] { if {![dict exists $clock_nets $name] || $name in $diode_clock_nets || $name in $sized_clock_nets || $name in $split_clock_nets} continue; set name }]
 if {[llength $touched]} { error "ECO: clock nets changed: [join [lrange $touched 0 9] {, }]" }
 puts "ECO: [eco_destroy_wires $reroute] of [dict size $reroute] changed nets lose their wires"
 
