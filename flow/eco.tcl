@@ -38,13 +38,23 @@ dict for {net_name clock_pins} [dict get $antennas clock] {
 eco_add_diodes $pins repair
 set diode_clock_nets [dict keys [dict get $antennas clock]]
 
-# Clock nets whose far sinks are over 0.30 ns at ss on the routed wires get a buffer in front of each
-# far group of sinks (flow/clock_split.tcl); then clock nets over 0.25 ns at ss, which is 100 to
-# 120 ps at tt against sign-off's 150 ps, get their driver sized up.
+# Clock pins over 0.30 ns at ss on the routed wires, which is 130 to 140 ps at tt against sign-off's
+# 150 ps, get a buffer in front of each far group (flow/clock_split.tcl); the nets left over it get
+# their driver sized up.
 source [file join [file dirname [info script]] clock_split.tcl]
 report_clock_pin_slews "before" 20
 set split_clock_nets [split_slow_clock_nets 0.30 150]
-set ::eco_clock_sized [eco_clock_slew_upsize $clock_nets 0.25 3]
+# Sizing a driver reroutes its input and output nets, so only nets with clock pins over the limit
+# take part: in the trial of commit 55e51d1, 0.25 ns over every pin of every clock net sized trim
+# buffers whose loads sign-off does not check, and the route stalled on the nets that they rerouted.
+set leaf_clock_nets [dict filter $clock_nets script {name net} {
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_clock_tree_master [[[$iterm getInst] getMaster] getName]]} { incr clock_pins }
+  }
+  expr {$clock_pins > 0}
+}]
+set ::eco_clock_sized [eco_clock_slew_upsize $leaf_clock_nets 0.30 3]
 # a sized driver's input net changes too
 set sized_clock_nets {}
 foreach inst_name [dict keys $::eco_clock_sized] {

@@ -88,7 +88,30 @@ proc eco_detailed_route {tag {whole 0} {iterations 64}} {
   }
   set violations [drt::detailed_route_num_drvs]
   puts "ECO route $tag: $violations violations after $attempt attempts"
+  # A route that stalls leaves the same shorts from one iteration to the next (190 in the post-route
+  # trial of commit 55e51d1, between rerouted nets and kept ones). Every signal net named in the
+  # report then loses its wires, kept ones too, and the route runs again from their guides.
+  for {set stall 1} {$violations != 0 && $stall <= 2} {incr stall} {
+    set nets [eco_report_nets $drc_report]
+    puts "ECO route $tag stall $stall: [eco_destroy_wires $nets] of [dict size $nets] nets in $violations violations lose their wires"
+    detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $iterations -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "ECO route $tag stall $stall: $violations violations"
+  }
   if {$violations != 0 || [file size $drc_report] > 0} { error "ECO route: $violations violations left ($drc_report)" }
+}
+
+# signal and clock nets named in a detailed-route violation report
+proc eco_report_nets {report} {
+  set nets [dict create]
+  set file [open $report]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} { error "ECO route: net $name of $report not found" }
+    if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+  }
+  close $file
+  return $nets
 }
 
 # With ECO_ROUTE_ALL=1 the block is routed again as the flow routes it: every signal and clock wire
