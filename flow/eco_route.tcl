@@ -106,7 +106,8 @@ proc eco_report_nets {report} {
   set nets [dict create]
   set file [open $report]
   foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { error "ECO route: net $name of $report not found" }
     if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
   }
