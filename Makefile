@@ -307,7 +307,7 @@ $(BUILD)/7_2_kit_repair.odb: $(BUILD)/7_1_kit_swap.odb $(KIT_FROZEN_SPEFS) $(cal
 	$(call KIT_ECO_STAGE,kit_eco_repair,KIT_ECO_MODE=func,_func)
 $(BUILD)/7_3_kit_shift_hold.odb: $(BUILD)/7_2_kit_repair.odb $(KIT_FROZEN_SPEFS) $(call STAMP,eco/kit_eco_repair.tcl constraints/utx_shift.sdc $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_repair,KIT_ECO_MODE=shift,_shift)
-$(BUILD)/7_4_kit_global_route.odb: $(BUILD)/7_3_kit_shift_hold.odb $(call STAMP,eco/kit_eco_global_route.tcl $(KIT_ECO_TCL))
+$(BUILD)/7_4_kit_global_route.odb: $(BUILD)/7_3_kit_shift_hold.odb $(call STAMP,eco/kit_eco_global_route.tcl flow/scan_timing.tcl flow/corner_rc.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_global_route)
 $(BUILD)/7_5_kit_route.odb: $(BUILD)/7_4_kit_global_route.odb $(call STAMP,eco/kit_eco_route.tcl $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_route)

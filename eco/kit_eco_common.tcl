@@ -142,9 +142,9 @@ proc estimate_nets {nets} {
   }
 }
 
-# Cells that keep their frozen place are locked while the legalizer runs, so only new and resized
-# cells move, and get their own status back afterwards.
-proc legalize_changed {frozen} {
+# Cells that keep their frozen master and place are locked while a legalizer runs, so only new and
+# resized cells move, and get their own status back afterwards.
+proc lock_unchanged {frozen} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -156,10 +156,54 @@ proc legalize_changed {frozen} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc legalize_changed {frozen} {
+  set locked [lock_unchanged $frozen]
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  unlock $locked
   check_placement -verbose
+}
+
+# Frozen cells away from their frozen place or size, with the clock tree's cells and the registers among them
+proc report_frozen_moves {frozen label} {
+  set block [ord::get_db_block]
+  set clock_nets [eco_clock_nets]
+  set counts [dict create]
+  dict for {name placement} $frozen {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    set changes {}
+    if {[lrange $placement 1 end] ne [lrange [placement_of $inst] 1 end]} { lappend changes moved }
+    if {[lindex $placement 0] ne [[$inst getMaster] getName]} { lappend changes resized }
+    if {![llength $changes]} { continue }
+    set kind other
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      if {[$iterm isOutputSignal] && [dict exists $clock_nets [$net getName]]} {
+        set kind tree
+        break
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set kind register }
+    }
+    foreach change $changes {
+      dict incr counts $change
+      dict incr counts "$change $kind"
+    }
+  }
+  foreach change {moved resized} {
+    set count [lmap kind [list "" " tree" " register"] {
+      expr {[dict exists $counts $change$kind] ? [dict get $counts $change$kind] : 0}
+    }]
+    puts [format "frozen cells %s %s: %d (%d clock tree cells, %d registers)" $change $label {*}$count]
+  }
 }
 
 # Frozen cells of a function at their frozen place; fillers are left out, since the final stage fills again

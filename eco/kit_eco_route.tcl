@@ -1,4 +1,4 @@
-# Detailed route of the ECO database from its new global route, then diode rounds
+# Detailed route of the ECO database from its new global route, then antenna rounds in the same session
 source [file join [file dirname [info script]] kit_eco_common.tcl]
 load_stage 7_4_kit_global_route
 kit_parasitics
@@ -18,7 +18,7 @@ proc pin_net {name} {
 
 # A route that stops on a pin without access point (DRT-1231) loses the wires of the nets that it
 # names and runs again, twice at most. Any violation left fails the stage.
-proc route {tag} {
+proc route {tag iterations} {
   set retries 2
   set attempt 0
   set drc_report [file join $::build logs kit_eco_${tag}_drc.rpt]
@@ -27,7 +27,7 @@ proc route {tag} {
     set log [file join $::build logs kit_eco_${tag}_attempt_$attempt.log]
     utl::teeFileBegin $log
     set failed [catch {
-      detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
+      detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $iterations -verbose 1
     } message]
     utl::teeFileEnd
     if {!$failed} { break }
@@ -51,39 +51,34 @@ proc route {tag} {
 }
 
 # A main route that fails is saved for its markers, and the stage fails.
-if {[catch {route main} message]} {
+if {[catch {route main 64} message]} {
   save_stage 7_5_kit_route_failed
   puts $message
   exit 1
 }
 save_stage 7_5_kit_route
+report_frozen_moves $frozen "after the main route"
 
-# Diode rounds for what the new wires take over an antenna rule. Clock nets take diodes too, since
-# jumpers can't lift their met4 wires. A round that stops or can't route clean leaves the database
-# of the round before, whose antenna misses sign-off then reports.
+# The global route's diodes and jumpers are placed on its own wires, and the detailed router's wires
+# differ (280 nets over a rule after the earlier trial's main route). The antenna repair runs on the
+# routed wires in the router's own session, as the flow's detailed route stage does, so that the
+# router reroutes only the nets that the repair touched. Its legalizer holds only the failing gates
+# in place, so the frozen cells are locked while it runs. A round gets 24 iterations, since the
+# earlier trial's first diode round stalled between 20 and 64 violations from its 4th iteration to
+# its 34th. A round that stops or can't route clean leaves the database of the round before, whose
+# antenna misses sign-off then reports.
 set rounds 3
-for {set round 1} {1} {incr round} {
-  set antennas [eco_antennas kit_route_$round]
-  set pins [dict get $antennas signal]
-  dict for {net_name clock_pins} [dict get $antennas clock] {
-    foreach pin_name $clock_pins { dict set pins $pin_name $net_name }
-  }
-  if {![dict size $pins]} { break }
-  if {$round > $rounds} {
-    puts "kit update: [dict size $pins] pins still break an antenna rule after $rounds rounds of diodes"
-    break
-  }
-  set snapshot [eco_snapshot]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set nets [check_antennas -report_file [file join $build logs kit_eco_route_antennas_$round.rpt]]
+  puts "kit update: antenna round $round, $nets nets over a rule"
+  if {$nets == 0} { break }
   set failed [catch {
-    global_route -start_incremental -congestion_iterations 2 -allow_congestion
-    eco_add_diodes $pins kit_route_$round
-    eco_legalize $snapshot
-    puts "kit update: antenna round $round, [eco_destroy_wires [eco_changed_nets $snapshot]] nets lose their wires"
-    # Without a report file of its own, the end of the incremental route stopped on ODB-0269, a
-    # marker file with an unreadable name.
-    global_route -end_incremental -congestion_iterations 2 -allow_congestion \
-      -congestion_report_file [file join $build logs kit_eco_antenna_${round}_congestion.rpt]
-    route antenna_$round
+    set locked [lock_unchanged $frozen]
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -iterations 1
+    unlock $locked
+    check_placement -verbose
+    report_frozen_moves $frozen "after antenna repair $round"
+    route antenna_$round 24
   } message]
   if {$failed} {
     puts "kit update: antenna round $round stopped ($message); the database saved before it stands"
@@ -91,5 +86,8 @@ for {set round 1} {1} {incr round} {
   }
   save_stage 7_5_kit_route
 }
+set nets [check_antennas -report_file [file join $build logs kit_eco_route_antennas_final.rpt]]
+puts "kit update: $nets nets over an antenna rule after the rounds"
+report_frozen_moves $frozen "at the end of the route"
 report_frozen_share $frozen
 report_design_area

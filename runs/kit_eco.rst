@@ -180,3 +180,81 @@ The trial's global route found no clock net (``GRT-0019 Found 0 clock nets``), s
 session read no constraints, so the clock nets were routed as signals on met1 to met4. The
 global route stage now reads the functional constraints first, as the flow's post-route stage
 does; that change has not been run.
+
+Repair at global route, on the release run's database
+------------------------------------------------------
+
+The flow's global route stage now repairs on its own parasitics, and its detailed route stage
+repairs antennas in the router's session. The ECO follows both. After the fresh global route it
+repairs slew and capacitance (margins of 25% and 20%), setup and hold in the functional mode, puts
+in jumpers and diodes, repairs again and repairs hold in the shift mode (margin 0.08 ns), each
+step with an incremental global route. It works on the kit update's layer RC with the flow's
+corner factors, with the banned cells as dont-use, and with the flow's 0.7 ns setup margin on the
+FEC's capture registers. No mux4 is left after the swap, so the FEC margin sits on the plan's
+uncertainty alone and the mux4 margin is not set. Every frozen cell at its frozen place and master
+is locked at each legalization, so only new and resized cells move. The route stage ends with up
+to three antenna rounds in the router's own session, and the diode rounds in new sessions are gone.
+
+This trial started from the frozen database of the release run (commit 3de2cf8's flow), at four
+threads in a build folder of its own. That ``6_final.odb`` is byte for byte the one of the trial
+above, so the swap and the repair on estimates gave the same figures (2,696 cells replaced, 99.91%
+of frozen cells in place after repair). The global router now finds the clock nets
+(``GRT-0019 Found 6850 clock nets``). Its first pass left the same overflow as before::
+
+    Total          2498233        978437           39.17%             7 /  7 / 884
+
+The first run of the stage locked the frozen cells around a single diode call of two iterations.
+That call sets the gates that it repaired to PLACED after its legalizer, so its second legalizer
+took 15,603 cells (14,730 with the lock set again) and moved 29 frozen cells, 2 clock tree cells
+and 8 registers among them. Each round of diodes is now a call of its own with the lock set again. The
+second run moved no clock tree cell and no register, and its figures are the ones below.
+
+==============================  ========  ==========  ========  ======  =======  =======
+global route estimate, ns       clk_line  clk_client  clk_ring  SerDes  hold ss  hold ff
+==============================  ========  ==========  ========  ======  =======  =======
+fresh global route              -1.931    +0.055      -0.218    +0.635  +0.146   +0.032
+after repair, functional        +0.054    +0.095      +0.864    +0.757  +0.101   +0.050
+shift mode, before its repair                                           -0.017   -0.018
+shift mode, after its repair                                            +0.129   +0.077
+==============================  ========  ==========  ========  ======  =======  =======
+
+Setup is at ss, with the plan's uncertainty (the FEC margin is taken off for the report). The first
+``repair_design`` found 1,341 slew and 123 capacitance violations (1,083 cells resized, 363
+buffers). ``repair_timing`` started at -0.901 ns on 191 endpoints with the FEC margin and ended at
++0.050 ns (80 resized, 7 buffers, 6 hold buffers). After the diodes the second repair found 89
+slew, 5 capacitance, 6 setup and 3 hold violations. The shift mode took 328 hold buffers and stopped
+with ``RSZ-0064`` short of its margin, at +0.077 ns at ff. Three capacitance violations are left on
+SRAM ``dout1`` pins (``u_staging_2`` ``dout1[0]`` at 0.07 pF against 0.03 pF).
+
+The global router found 1,963 nets over an antenna rule. It put in 1,193 jumpers on 1,027 nets,
+then 4,446 and 1,612 diodes, and 22 nets were left (24 at the end of the stage, after the repairs).
+
+===============================  ============  ==============  ==================
+frozen cells (of 123,701)        moved         resized         at frozen place
+===============================  ============  ==============  ==================
+after repair on estimates        108           336             99.91%
+after ``repair_design``          396           1,324
+after ``repair_timing``          417           1,396
+after antenna repair             429           1,396
+end of the global route stage    457           1,470           99.63%
+===============================  ============  ==============  ==================
+
+No clock tree cell or register moved. Each frozen cell that moved had been resized or moved before.
+The stage took the block from 131,884 to 138,674 instances, with 6,058 more diodes.
+
+The detailed route started from this global route at four threads, beside two other detailed
+routes. Pin access took 15 minutes. The violations at the end of each
+iteration followed the trial above:
+
+======================  ======  ======  ======
+iteration               0       1       2
+======================  ======  ======  ======
+ECO, main route         57,064  23,833  20,915
+======================  ======  ======  ======
+
+The router held 7.2 GB. Its fourth iteration was halfway, at 15,730 violations, when this record
+was written. The rest of the route, the antenna rounds in its session, the timing of the routed ECO
+under the kit update's extraction, the acceptance checks and sign-off are not part of this record.
+In the stage as it ran, a round's ``repair_antennas`` stood outside the catch that guards the
+round's route, so an error there would fail the stage and make would delete the main route's
+database. The call now sits inside the catch. This change has not been run.
