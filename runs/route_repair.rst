@@ -1,0 +1,127 @@
+Repair at global route, antenna rounds in the router's session, and the post-route stage
+=========================================================================================
+
+Sign-off of the release run (commit 3de2cf8) left setup at -0.613 ns at ss in the FEC, 409 antenna
+nets, 41 slew and 7 capacitance misses at ss, 8 clock pins over 150 ps at tt and -0.012 ns of shift
+hold at ff. The global route stage had seen the same FEC loop at +0.073 ns on its own estimate.
+Three changes went into the flow at commit f31a6ec, and run R1 took them through sign-off:
+
+- The repair at global route aims 0.7 ns beyond the setup margin on every FEC capture register
+  (``set_fec_margins`` in ``flow/mux4_margin.tcl``), since the estimate misses the routed length and
+  coupling of the parity loop's nets by about that much.
+- Slew and capacitance are repaired at global route with margins of 25% and 20% instead of 10%,
+  and hold in the shift mode is repaired on the global route's parasitics at a margin of 0.08 ns.
+- The detailed route stage repairs antennas on its own wires in up to three rounds
+  (``check_antennas``, ``repair_antennas`` at a ratio margin of 10, ``detailed_route``), in the
+  router's session, as the stock flow does.
+
+R1 is ``make build/flow/5_2_detail_route.odb`` and then ``make signoff`` in a clone of commit
+55e51d1, at eight threads, over a copy of the release run's build folder: the content stamps kept
+the stages up to the shift-mode hold repair after the tree, and the run began at global route.
+Commit 55e51d1 changed only the post-route stage, which ``make signoff`` does not run.
+
+Global route
+------------
+
+The repair started at -1.883 ns with the margins on 1,017 endpoints and ended at +0.050 ns. After
+the antenna repair (1,550 jumpers on 1,296 nets, then 10,026 and 4,410 diodes, 108 nets left) the
+second repair left one FEC endpoint at +0.023 ns against its margin. The shift-mode repair put in
+346 hold buffers for 361 endpoints. The overflow of the first pass is unchanged at 869.
+
+Antenna rounds
+--------------
+
+A trial first ran the new detailed route stage on the release run's global route (six threads).
+Both runs converged in every round. Each round restarts the router's iterations, but on a few
+thousand violations:
+
+==============================  ===========  ===========  ===========  ===========
+nets over an antenna rule       first route  round 1      round 2      round 3
+==============================  ===========  ===========  ===========  ===========
+trial, release global route     409          47           10           6
+R1                              396          51           11           5
+R1, diodes put in                            1,678        293          118
+R1, route of the round          38 min       11 min       about 8 min  about 8 min
+==============================  ===========  ===========  ===========  ===========
+
+Sign-off reads the same five nets. Three of them end on ``din0`` pins of ``u_staging_2`` and one
+is the level-1 clock net ``clknet_1_0_0_clk_line`` (ratio 12,843 against 8,393 on met3), so one
+diode beside the pin no longer suffices.
+
+Sign-off of R1
+--------------
+
+================================  ===============================  ===============================
+sign-off item                     release run (3de2cf8)            R1 (55e51d1)
+================================  ===============================  ===============================
+setup, func, ss                   -0.613 ns, 14 endpoints          +0.155 ns (FEC step_input to
+                                                                   parity_state)
+hold, func, ff                    +0.065 ns                        +0.063 ns
+hold, shift, ff                   -0.012 ns                        +0.011 ns
+antenna                           409 nets                         5 nets
+slew at ss                        41 pins, worst 1.65 ns           6 pins on one net, 1.511 ns
+capacitance                       7 pins                           none
+clock-pin slew at tt              8 pins, worst 312.9 ps           28 pins, worst 312.6 ps
+verdict                           OPEN, 24 passed                  FAIL, 24 passed
+================================  ===============================  ===============================
+
+The verdict is FAIL only on paper: slack passes every item, and sign-off fails the pending row
+that no longer covers a miss, and the record check, whose recorded setup figure was the release
+run's. The pending file and ``runs/signoff.csv`` follow this run. Antenna, clocks and electrical
+stay open. The 6 slew pins are the FEC net driven by ``place15863`` (a buf_12 with ten loads) and
+its diodes, 11 ps over the limit.
+
+Clock pins over the limit
+-------------------------
+
+At ss on our extraction of R1's routed block, eleven clock pins see more than 0.30 ns: the ring
+leaf ``clknet_4_15__leaf_clk_ring_regs`` (a clkbuf_16 whose nine sinks lie in two groups 470 um
+apart, 264 fF of wire, 0.446 to 0.478 ns) and three clock gates on first-level ``clk_client`` nets
+(``u_axis_ingress.g_skid[0]`` and ``[1]``, ``u_ring_node.u_client_commit.g_forward.u_copy_gate``,
+0.47 to 0.59 ns). Sign-off counts register clock pins only. Its 28 pins at tt are the eight ring
+registers (301.9 to 312.6 ps), sixteen FEC ``parity_state`` registers on ``gated_clock_leaf_77``
+(150.6 to 151.0 ps) and four PCS registers on ``gated_clock_leaf_1882`` (155.0 ps). The ring pins
+read 312.6 ps at tt against 0.478 ns at ss, a ratio of 1.5 for a wire-bound slew, and the global
+route's estimate put the FEC leaf at 0.262 ns at ss, so 150 ps at tt is about 0.22 ns at ss.
+
+``flow/clock_split.tcl`` puts a clock buffer in front of each group of such pins far from their
+driver. On R1's block it chose four buffers (two for the ring leaf, one for each far gate group).
+The tree builder's placement estimate can't choose them: on the release run's tree it would have
+split 531 nets at 0.28 ns. The global route's estimate can: read back from R1's global route
+database it ranks the same eleven pins first (0.446 to 0.517 ns) and every other pin at
+0.262 ns or less.
+
+The post-route stage
+--------------------
+
+The post-route stage (``make post-route``) repairs on the routed block's extraction and routes the
+changed nets again in a new session. On R1 it added 42 cells (29 hold buffers, the four split
+buffers, 5 diodes) and sized 41, and no unchanged cell moved. Its incremental route did not
+converge:
+
+===========================================  =============  =====================================
+post-route stage                             changed nets   detailed route
+===========================================  =============  =====================================
+commit 55e51d1                               161            190 violations from iteration 4 on
+commit a4ed1c6 (only clock nets with clock   83             165 violations from iteration 4 on
+pins over the limit sized), then every net
+named in the violations rerouted, twice                     165, then 165
+===========================================  =============  =====================================
+
+The same 165 shorts came back after their 105 nets had lost their wires twice, so the stall does
+not depend on the wires that the router keeps. A trial on the antenna-round block of the release
+run, with 546 changed nets, reached 134 violations at its fourth iteration before it was stopped.
+Both routes first stopped on ``DRT-1231`` at ``u_queue_manager.counters[54]``'s ``RESET_B``, an
+untouched flop, and went on once its net had lost its wires. The final database therefore still
+comes from the detailed route, and the clock-pin slew stays open.
+
+Left open
+---------
+
+- Clock-pin slew at tt (28 pins). The split and the sizing of leaf drivers belong in the global
+  route stage, on the global route's estimate, at about 0.22 ns at ss, so that the first detailed
+  route routes them; not yet done.
+- Five antenna nets after three rounds; the stock flow allows five.
+- One FEC net 11 ps over the slew limit at ss.
+- The incremental route of the post-route stage stalls on the same shorts whatever wires it is
+  given; not diagnosed.
