@@ -19,9 +19,10 @@ save_stage 5_2_detail_route_first
 # rule on the routed block (met3 side area on 256 of 466 pins, up to 13.7 times the limit). The
 # stock flow repairs them here, in the router's own session, where the router keeps its state and
 # reroutes only the nets that the repair touched. (An earlier trial from a new session began again
-# at 61,427 violations on 1,942 nets and was stopped; runs/routing.rst.) Three rounds at most; what
-# is left is counted and reported, and sign-off's antenna check judges it.
-set rounds 3
+# at 61,427 violations on 1,942 nets and was stopped; runs/routing.rst.) Five rounds at most, as
+# in the stock flow, since three left 5 nets on run R1 (runs/route_repair.rst). What is left is
+# counted and reported, and sign-off's antenna check judges it.
+set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
   set report [file join $build logs detail_route_antennas_$round.rpt]
   set nets [check_antennas -report_file $report]
