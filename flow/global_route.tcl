@@ -53,6 +53,15 @@ global_route -end_incremental -congestion_iterations 2 -allow_congestion -conges
 estimate_parasitics -global_routing
 report_clock_pin_slews "after the clock buffers" 30
 
+# The new buffers' nets have wires only now: on R1's placement a clkbuf_8 of the split drove 15
+# ring registers at 0.253 ns, so their drivers get a second pass.
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+eco_clock_slew_upsize [dict filter [eco_clock_nets] script {name net} { string match clock_split_* $name }] 0.22 3
+detailed_placement
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_clock_split_sizing.rpt]
+estimate_parasitics -global_routing
+report_clock_pin_slews "after sizing the new buffers" 30
+
 report_stage_timing
 foreach corner {slow fast} {
   puts "worst hold paths at $corner:"

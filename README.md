@@ -10,79 +10,78 @@ an L-shaped outline around the SerDes PHY.
 ![Routed layout](runs/utx_routed.png)
 
 The design is **not signed off**. The RTL is frozen at 0ddade7 and the outline at 3,349.72 x
-2,094.40 um. The release run is one `make signoff` in a clean checkout of commit 3de2cf8. Its
-build folder held the stages up to the detailed route from the run at commit 78259b3, itself one
-`make signoff` in a clean checkout that built every stage at eight threads, and those stages'
-sources are the same in both commits (content stamps). The release run made the final database,
-views, GDS, the whole sign-off and our own checks (`runs/signoff.rst`, recorded in
-`runs/signoff.csv`). Sign-off's verdict is SIGNOFF OPEN, which is not a sign-off: 24 checks
-pass, none fails, and slack, antenna, clocks and electrical are open, each with its figure in
-`signoff/pending`. Of our own checks, the clock-tree report fails (register skew on `clk_line`)
-and, counted as the script now counts it, so does the sign-off step. Commits after 3de2cf8 change
-the records, that script and the kit-update ECO's rules, none of which the frozen database's
-stages read. The design is flat, so timing across a hierarchy and views of inner blocks do not
-arise.
+2,094.40 um. The figures below come from run R1 (`runs/route_repair.rst`): `make
+build/flow/5_2_detail_route.odb` and then `make signoff` in a clone of commit 55e51d1, at eight
+threads, over a copy of the earlier release run's build folder, from which the content stamps kept
+the stages up to the hold repair after the tree. R1 made the global route, detailed route, final
+database, views, GDS, the whole sign-off and our own checks. Its sign-off was then run once more
+with `--record` over the same build at commit cb0c4e4, whose pending rows follow R1, to renew
+`runs/signoff.csv`. Sign-off's verdict on R1 is not a sign-off: slack now passes every item, and
+antenna (5 nets), clocks (28 clock pins over 150 ps at tt) and electrical (6 slew pins, 11 ps
+over) are open, each with its figure in `signoff/pending`. Of our own checks, the clock-tree report
+fails (register skew on `clk_line`) and so does the sign-off step. Commit cb0c4e4 changes the
+global route and detailed route stages (clock buffers on the global route's estimate, five antenna
+rounds); that flow has not been run through sign-off. The design is flat, so timing across a
+hierarchy and views of inner blocks do not arise.
 
 ## Targets and results
 
 Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is
-named. Figures marked *estimate* rest on the SRAMs' typical-only views. "Release run" is the run
-of `runs/signoff.rst`, commit 3de2cf8.
+named. Figures marked *estimate* rest on the SRAMs' typical-only views. "R1" is the run of
+`runs/route_repair.rst`; the release run before it (commit 3de2cf8) is in `runs/signoff.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | -0.613 ns at ss (14 of 17,225 endpoints, 2.755 ns in all), the FEC parity loop; +2.656 ns at tt | release run | 3de2cf8 |
-| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above), and no client or ring path is among the misses | release run | 3de2cf8 |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | passes at every corner | release run | 3de2cf8 |
-| Hold, 50 ps | no negative slack | func +0.159 ns (ss), +0.065 ns (ff); shift -0.012 ns at ff on two scan hops into `u_pcs.elastic_head1[43]` | release run | 3de2cf8 |
-| Scan shift at 20 MHz | no negative slack | setup +16.226 ns at ss; hold as above | release run | 3de2cf8 |
-| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 64,400 in the final netlist (44,312 without buffers and ties) | release run | 3de2cf8 |
-| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | release run | 3de2cf8 |
-| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | release run, `test=workload` | 3de2cf8 |
-| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | release run | 3de2cf8 |
-| Grant fit | within 78 cycles | 14 cycles in the workload | release run | 3de2cf8 |
-| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | release run | 3de2cf8 |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | release run | 3de2cf8 |
-| Gate-level bench | passes on both netlists | 24 of 24 | release run | 3de2cf8 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (15,373 of 15,690 register next states proved, 317 on 64 random runs of 20,000 cycles) | release run | 3de2cf8 |
-| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | release run | 3de2cf8 |
-| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock | release run | 3de2cf8 |
-| Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 12 of 12 on the final netlist | release run (`make signoff`) | 3de2cf8 |
-| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included | release run (`make signoff`) | 3de2cf8 |
-| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | release run | 3de2cf8 |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.782 ns (0 of 1,990 endpoints below 5%); two levels worst +1.081 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | release run (`make signoff`) | 3de2cf8 |
-| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.672 ns at ss against 0.640 ns (fails); `clk_client` 0.523 ns and `clk_ring` 0.316 ns pass | release run (`make signoff`) | 3de2cf8 |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.294 ns (`clk_line`) at ss, passes; clock-pin slew 312.9 ps at tt, 8 of 15,221 pins over 150 ps | release run | 3de2cf8 |
-| Slew and capacitance | sign-off's bars | 41 slew (worst 1.65 ns) and 7 capacitance misses at ss, two of them SRAM `dout1` pins at up to 37.8 fF against 27.56 fF | release run | 3de2cf8 |
-| Power | reported | 153.8 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | release run | 3de2cf8 |
-| Static IR drop | 3% per rail | VDD 1.24% (22.4 mV), VSS 1.34% (24.2 mV), fed at the met5 straps' ends on the outline (*estimate*, SRAM power as Liberty states it) | release run | 3de2cf8 |
-| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 409 nets | release run | 3de2cf8 |
-| Late kit update (ECO) | the acceptance checks | trial on the frozen database of 78259b3 at four threads: 2,696 banned cells replaced and none left, outline, pins, macros and grid unchanged, 95.93% of the frozen cells in place; setup -1.528 ns at ss under the new RC, 280 antenna nets; the ECO's sign-off not run (`runs/kit_eco.rst`) | kit ECO trial | 48af562 |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.155 ns at ss (`u_fec.step_input[102]` to `u_fec.parity_state[185]`); +2.896 ns at tt | R1 | 55e51d1 |
+| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | R1 | 55e51d1 |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.466 ns at ss; passes at every corner | R1 | 55e51d1 |
+| Hold, 50 ps | no negative slack | func +0.143 ns (ss), +0.063 ns (ff); shift +0.127 ns (ss), +0.011 ns (ff) | R1 | 55e51d1 |
+| Scan shift at 20 MHz | no negative slack | setup +16.585 ns at ss; hold as above | R1 | 55e51d1 |
+| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 64,942 in the final netlist (44,229 without buffers and ties) | R1 | 55e51d1 |
+| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | R1 | 55e51d1 |
+| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | R1, `test=workload` | 55e51d1 |
+| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | R1 | 55e51d1 |
+| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most | R1 | 55e51d1 |
+| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | R1 | 55e51d1 |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | R1 | 55e51d1 |
+| Gate-level bench | passes on both netlists | 24 of 24 | R1 | 55e51d1 |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (15,373 of 15,690 register next states proved, the rest in 64 random runs of 20,000 cycles) | R1 | 55e51d1 |
+| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | R1 | 55e51d1 |
+| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock | R1 | 55e51d1 |
+| Scan shift simulation, `laser_en` low (R10) | every chain shifts, `laser_en` low | 12 of 12 on the final netlist | R1 (`make signoff`) | 55e51d1 |
+| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included | R1 (`make signoff`) | 55e51d1 |
+| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | R1 | 55e51d1 |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.854 ns (0 of 1,990 endpoints below 5%); two levels worst +1.059 ns (0 of 185 below 8%); 35 of 35 cluster bins with 10% free sites | R1 (`make signoff`) | 55e51d1 |
+| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.682 ns at ss against 0.640 ns (fails); `clk_client` 0.519 ns and `clk_ring` 0.321 ns pass | R1 (`make signoff`) | 55e51d1 |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.299 ns (`clk_line`) at ss, passes; clock-pin slew 312.6 ps at tt, 28 of 15,221 pins over 150 ps | R1 | 55e51d1 |
+| Slew and capacitance | sign-off's bars | 6 slew pins at ss on one FEC net, worst 1.511 ns against 1.5 ns; capacitance passes | R1 | 55e51d1 |
+| Power | reported | 154.0 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | R1 | 55e51d1 |
+| Static IR drop | 3% per rail | VDD 1.24% (22.4 mV), VSS 1.34% (24.2 mV), fed at the met5 straps' ends on the outline (*estimate*, SRAM power as Liberty states it) | R1 | 55e51d1 |
+| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 5 nets | R1 | 55e51d1 |
+| Late kit update (ECO) | the acceptance checks | trial on the release run's frozen database (commit 3de2cf8's flow) at four threads: 2,696 banned cells replaced, 99.63% of the frozen cells in place with no clock cell or register moved, clk_line +0.054 ns at ss on the global route's estimate under the new RC; the route had not finished when recorded, and the ECO's sign-off has not run (`runs/kit_eco.rst`) | kit ECO trial | 73757f2 |
 
 ## Open
 
-Each sign-off miss stands in `signoff/pending` with its figure; `runs/signoff.rst` has the run.
+Each sign-off miss stands in `signoff/pending` with its figure; `runs/route_repair.rst` has the run.
 
-- Setup misses by 0.613 ns at ss in the FEC parity loop (`u_fec.parity_state[186]` to `[178]`,
-  14 endpoints). The post-route stage (`make post-route`) repairs it on the routed block's own
-  extraction (+0.089 ns), but then routes the whole block again, and its run ended at -0.980 ns
-  with 418 slew misses (`runs/signoff.rst`). The final database therefore comes from the detailed
-  route. A post-route route that keeps the untouched wires is what is missing: routes from
-  incremental global routes stalled on nets that those routes laid over an SRAM.
-- Hold misses by 0.012 ns at ff in the shift mode, on two scan hops into
-  `u_pcs.elastic_head1[43]`.
-- 409 nets break an antenna rule after the detailed route. The post-route stage took that to 240,
-  but its diode round could not route the new diodes clean (one net guided over `u_staging_2`).
-- Electrical: 41 slew and 7 capacitance misses at ss, two of them SRAM `dout1` pins.
-- Clocks: 8 of 15,221 clock pins over 150 ps at tt (312.9 ps at `u_ring_reset_sync.first_stage`),
-  on a `clkbuf_16` leaf whose wire to its far sinks makes the slew. Port skew passes. Our register
-  skew on `clk_line` is 0.672 ns at ss against 0.640 ns.
-- Global route leaves 869 overflows; the detailed router ends with 0 violations in 7 iterations.
+- Clocks: 28 of 15,221 register clock pins over 150 ps at tt. Eight are the ring leaf
+  `clknet_4_15__leaf_clk_ring_regs`, whose sinks lie in two groups 470 um apart (312.6 ps); twenty
+  are on two gated leaves just over the limit (151 and 155 ps). Port skew passes. Our register skew
+  on `clk_line` is 0.682 ns at ss against 0.640 ns.
+- Five nets break an antenna rule after three antenna rounds in the router's session (from 396).
+- Six slew pins at ss, 11 ps over 1.5 ns, on one FEC net.
+- The post-route stage (`make post-route`) can't route its changes: its incremental route stalls at
+  165 shorts, also after the nets they name lose their wires, so the final database comes from the
+  detailed route and the clock buffers that it chooses are not in it.
+- Commit cb0c4e4 moves the clock buffers and the leaf-driver sizing into the global route stage,
+  on the global route's estimate, and allows five antenna rounds. That flow has not been run
+  through sign-off.
+- Global route leaves 869 overflows; the detailed router ends with 0 violations.
 - The late kit update: `make eco` builds the ECO database from the frozen one and `make eco-checks`
-  runs its acceptance checks. Its trial met them, but missed setup by 1.528 ns at ss under the new
-  RC, left 280 antenna nets, and its global route's antenna repair moved 129 clock cells, which
-  sign-off's frozen clock-tree check fails (`runs/kit_eco.rst`). The ECO's whole sign-off has not
-  run, `make signoff` does not build the ECO yet, and release 1.0 is not tagged.
+  runs its acceptance checks. Its stages now repair on the fresh global route and repair antennas
+  in the router's session; the trial of that reached the fourth iteration of its detailed route
+  (`runs/kit_eco.rst`). The ECO's whole sign-off has not run, `make signoff` does not build the ECO
+  yet, and release 1.0 is not tagged.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
   (`runs/mutants.rst`). The sync pattern, the delimiters and the FEC pad position have not been
   found in public material on IEEE 802.3 clause 76; the CRC-8 agrees with a public EPON dissector
@@ -113,10 +112,10 @@ since a placement or a route repeats exactly only at one thread count.
 | `make floorplan` | outline, pins, macros, power grid, taps, scan flop swap |
 | `make place` | timing- and routability-driven global placement (the SerDes output registers beside their pins, the notch strips kept free), scan stitching, repair, detailed placement |
 | `make cts` | leaf buffers below each clock gate with the gate at their centroid, clock trees, the SRAM clock pins on the register tree, a latency trim, repair after the tree, hold repair in the shift mode |
-| `make route` | global route (clocks on met3 and met4) with slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, and the mux4 paths' margins as repair targets; detailed route |
-| `make post-route` | repair on the routed block's own extraction (the kit's maximum and minimum rules): antenna diodes, clock drivers sized up for the clock-pin slew, slew, capacitance, setup, hold in both modes; the block routed again from a fresh global route with its antenna repair, then diode rounds. The final database takes it only with `FINAL_FROM=5_4_post_route`, since the new route undid its repair (`runs/signoff.rst`) |
-| `make views` | final database (filler), GDS, netlist, SPEF (nominal, and maximum and minimum for the ss and ff views), SDC, LEF abstract cut to the L, a Liberty view per corner, the pin order (`views/utx_pin_order.csv`) |
-| `make signoff` | everything above, then `signoff run signoff/utx.toml` and our own checks (`scripts/signoff_all.sh`) |
+| `make route` | global route (clocks on met3 and met4) with clock buffers and leaf drivers for clock pins over 0.22 ns at ss on its estimate, slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, the mux4 paths' and the FEC's margins as repair targets, hold in the shift mode; detailed route with up to five antenna rounds in the router's session |
+| `make post-route` | repair on the routed block's own extraction (the kit's maximum and minimum rules): antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (the whole block with `POST_ROUTE_ALL=1`), then diode rounds. The final database takes it only with `FINAL_FROM=5_4_post_route`; its route does not converge (`runs/route_repair.rst`) |
+| `make views` | for the frozen database in `build/flow/views/` and the kit-update ECO database in `build/flow/views_eco/` (`make frozen-views`, `make eco-views` for one of them): GDS, netlist, SPEF (nominal, maximum and minimum), a Liberty view per corner, LEF abstract cut to the L, SDC of each mode, the pin order and the SerDes black box |
+| `make signoff` | everything above for the frozen database, then `signoff run signoff/utx.toml` and our own checks (`scripts/signoff_all.sh`); it does not build the ECO yet |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | early sign-off on the placed database and the netlist |
 | `make scan-placed`, `make xprop` | scan shift and four-state reset simulations on the placed and synthesized netlists |
@@ -133,10 +132,12 @@ previous one; a stage is redone when the content of its sources changes (`build/
 with `-D build=build/flow-NAME`. The flow's runs in `runs/` name their thread counts, since a
 placement or a route repeats exactly only at the same count.
 
-Hand-off files, in `build/flow/` after `make views`: `6_final.gds`, `6_final.v` (netlist),
-`6_final.spef` (nominal OpenRCX extraction), `6_final.sdc`, `views/utx.lef` (abstract),
-`views/utx_ss.lib`, `utx_tt.lib`, `utx_ff.lib` (each written in a session of its own, from the
-functional SDC without its driving cell) and `views/utx.sdc`.
+Hand-off files, in `build/flow/views/` (frozen) and `build/flow/views_eco/` (kit-update ECO)
+after `make views`, under the same names: `utx.gds`, `utx.v`, `utx_max.spef`, `utx_nom.spef`,
+`utx_min.spef`, `utx_ss.lib`, `utx_tt.lib`, `utx_ff.lib` (each written in a session of its own,
+from the functional constraints as sign-off reads them, without the driving cell), `utx.lef`,
+`utx_func.sdc`, `utx_shift.sdc`, `utx_pin_order.csv` and `serdes/` (the SerDes black box).
+`doc/integration.rst` tells the chip team how to place and connect the block.
 
 ## Repository
 
