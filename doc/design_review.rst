@@ -242,3 +242,23 @@ the run, the change, and the run that covers it.
        20 MHz. A false path from the scan inputs, tried first, left a line-to-client crossing
        without a bound, which sign-off's constrained check fails.
      - sign-off's slack, constrained and exceptions checks
+   * - L7
+     - Even on the scaled layer RC, the global route's estimate misses the routed length and
+       coupling of the FEC parity loop's nets: repair at global route left it at +0.073 ns, and
+       sign-off read -0.613 ns. The global route's antenna repair works on its own wires, and the
+       routed block still broke the rule on 409 nets.
+     - serious
+     - Repair at global route aims 0.7 ns beyond the setup margin on the FEC's capture registers.
+       The detailed route stage repairs antennas on its own wires, in the router's session, a few
+       rounds at most. Run R1 passed every slack item (+0.155 ns at ss) and left 5 antenna nets.
+     - runs/route_repair.rst; sign-off's slack and antenna checks
+   * - L8
+     - The tree builder clusters a small tree's registers by the buffers' load limit and leaves
+       clock gates on first-level nets across the die, so a few clock pins see 0.45 to 0.6 ns at ss.
+       Its own estimate can't find them, and the post-route stage's buffers for them can't be
+       routed.
+     - serious
+     - The global route stage, on its own estimate, puts a clock buffer in front of each far group
+       of clock pins over 0.22 ns at ss (about 150 ps at tt) and sizes the leaf drivers still
+       over it. Not yet run through sign-off.
+     - runs/route_repair.rst; sign-off's clocks check

@@ -65,6 +65,13 @@ clock-pin slew at tt              8 pins, worst 312.9 ps           28 pins, wors
 verdict                           OPEN, 24 passed                  FAIL, 24 passed
 ================================  ===============================  ===============================
 
+Our own checks in the same ``make signoff`` ended "7 passed, 2 failed": the sign-off step (its
+verdict) and the clock-tree report, whose register skew on ``clk_line`` is 0.682 ns at ss against
+0.640 ns (0.672 ns in the release run). Scan shift (12 of 12), the four-state reset (8 of 8), the
+floorplan check, the cell counts (64,942 final, 44,229 without buffers and ties) and the mux4
+report (worst +0.854 and +1.059 ns) pass. Sign-off's lock check was not applicable, since the
+clone lies outside the folder that holds the locked limits.
+
 The verdict is FAIL only on paper: slack passes every item, and sign-off fails the pending row
 that no longer covers a miss, and the record check, whose recorded setup figure was the release
 run's. The pending file and ``runs/signoff.csv`` follow this run. Antenna, clocks and electrical

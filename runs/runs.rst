@@ -38,6 +38,11 @@ post-route repair                  bf7e5fc   eco repair    +0.089    0         +
 post-route route, fresh guides     bf7e5fc   post-route    n/a       n/a       n/a    906       0    n/a        routing.rst
 the same, signed off               7abdf6a   final         -0.980    -7.03     +0.02  906       0    n/a        signoff.rst
 release run, from detailed route   3de2cf8   final         -0.613    -2.76     -0.01  869       0    n/a        signoff.rst
+antenna rounds, release route      f31a6ec*  det. route    -0.595    n/a       +0.07  869       0    n/a        route_repair.rst
+R1, FEC margin, antenna rounds     f31a6ec   global route  +0.084    0         n/a    869       n/a  n/a        route_repair.rst
+R1, signed off                     55e51d1   final         +0.155    0         +0.01  869       0    36.2%      route_repair.rst
+R1 post-route stage                a4ed1c6*  post-route    n/a       n/a       n/a    n/a       165  n/a        route_repair.rst
+kit ECO, repair at global route    73757f2*  global route  +0.054    n/a       +0.08  884       n/a  n/a        kit_eco.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
