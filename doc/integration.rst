@@ -11,8 +11,8 @@ the block.
 The design is not signed off (see What is open). Two databases are handed off. The frozen
 database is the release run's (run record *Sign-off of the routed block*, commit 3de2cf8), whose
 sign-off ended SIGNOFF OPEN. The kit-update ECO database is the kit ECO trial's (run record *Kit
-update ECO on the frozen database*). The "views run" is ``make views`` on those two databases,
-and the figures that name it come from its files. The trial's starting database, the frozen
+update ECO on the frozen database*). The "views run" is ``make views`` on those two databases
+(run record *Hand-off views of both databases*), and the figures that name it come from its files. The trial's starting database, the frozen
 database of the run at 78259b3, is byte for byte the release run's (compared beside the views
 run). Figures marked *estimate* rest on the SRAMs' typical-only views.
 
