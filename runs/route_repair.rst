@@ -116,7 +116,11 @@ named in the violations rerouted, twice                     165, then 165
 ===========================================  =============  =====================================
 
 The same 165 shorts came back after their 105 nets had lost their wires twice, so the stall does
-not depend on the wires that the router keeps. A trial on the antenna-round block of the release
+not depend on the wires that the router keeps, and is likely to lie in the guides that the
+incremental global route gave the changed nets. The shorts sit at fixed places: 63 on met3, 54 on
+met1, 21 on met4 along the left edge (x of 16.9 and 19.6 um, every 48 um or so, where the
+ingress's input nets come in), and 34 of them involve ``clknet_1_0_0_clk_line``, a first-level
+clock net with 40 pins that the stage rerouted for one antenna diode. A trial on the antenna-round block of the release
 run, with 546 changed nets, reached 134 violations at its fourth iteration before it was stopped.
 Both routes first stopped on ``DRT-1231`` at ``u_queue_manager.counters[54]``'s ``RESET_B``, an
 untouched flop, and went on once its net had lost its wires. The final database therefore still
