@@ -36,10 +36,8 @@ estimate_parasitics -global_routing
 # clock pins first; the tree builder's placement estimate could not.
 source [file join [file dirname [info script]] clock_split.tcl]
 report_clock_pin_slews "at global route" 30
-global_route -start_incremental -congestion_iterations 2 -allow_congestion
 set split_clock_nets [split_slow_clock_nets 0.22 150]
-set clock_nets [eco_clock_nets]
-set leaf_clock_nets [dict filter $clock_nets script {name net} {
+set leaf_clock_nets [dict filter [eco_clock_nets] script {name net} {
   set clock_pins 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![is_clock_tree_master [[[$iterm getInst] getMaster] getName]]} { incr clock_pins }
@@ -49,18 +47,20 @@ set leaf_clock_nets [dict filter $clock_nets script {name net} {
 eco_clock_slew_upsize $leaf_clock_nets 0.22 3
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_clock_split.rpt]
+
+# The block is routed again whole: repair after an incremental route round these edits stopped
+# with EST-0104 (inconsistent parasitics state). The new buffers' nets have wires only now, and on
+# R1's placement a clkbuf_8 of the split drove 15 ring registers at 0.253 ns, so their drivers get
+# a second pass.
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_clock_split.rpt]
 estimate_parasitics -global_routing
 report_clock_pin_slews "after the clock buffers" 30
-
-# The new buffers' nets have wires only now: on R1's placement a clkbuf_8 of the split drove 15
-# ring registers at 0.253 ns, so their drivers get a second pass.
-global_route -start_incremental -congestion_iterations 2 -allow_congestion
-eco_clock_slew_upsize [dict filter [eco_clock_nets] script {name net} { string match clock_split_* $name }] 0.22 3
-detailed_placement
-global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_clock_split_sizing.rpt]
-estimate_parasitics -global_routing
-report_clock_pin_slews "after sizing the new buffers" 30
+if {[llength [dict keys [eco_clock_slew_upsize [dict filter [eco_clock_nets] script {name net} { string match clock_split_* $name }] 0.22 3]]]} {
+  detailed_placement
+  global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_clock_sizing.rpt]
+  estimate_parasitics -global_routing
+  report_clock_pin_slews "after sizing the new buffers" 30
+}
 
 report_stage_timing
 foreach corner {slow fast} {
