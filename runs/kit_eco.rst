@@ -252,8 +252,8 @@ iteration               0       1       2
 ECO, main route         57,064  23,833  20,915
 ======================  ======  ======  ======
 
-The router held 7.2 GB. Its fourth iteration was halfway, at 15,730 violations, when this record
-was written. The rest of the route, the antenna rounds in its session, the timing of the routed ECO
+The router held 7.2 GB. It was stopped halfway through its fourth iteration, at 15,730
+violations, when the session that ran it ended. The rest of the route, the antenna rounds in its session, the timing of the routed ECO
 under the kit update's extraction, the acceptance checks and sign-off are not part of this record.
 In the stage as it ran, a round's ``repair_antennas`` stood outside the catch that guards the
 round's route, so an error there would fail the stage and make would delete the main route's
