@@ -58,7 +58,7 @@ named. Figures marked *estimate* rest on the SRAMs' typical-only views. "R1" is 
 | Power | reported | 154.0 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | R1 | 55e51d1 |
 | Static IR drop | 3% per rail | VDD 1.24% (22.4 mV), VSS 1.34% (24.2 mV), fed at the met5 straps' ends on the outline (*estimate*, SRAM power as Liberty states it) | R1 | 55e51d1 |
 | DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 5 nets | R1 | 55e51d1 |
-| Late kit update (ECO) | the acceptance checks | trial on the release run's frozen database (commit 3de2cf8's flow) at four threads: 2,696 banned cells replaced, 99.63% of the frozen cells in place with no clock cell or register moved, clk_line +0.054 ns at ss on the global route's estimate under the new RC; the route had not finished when recorded, and the ECO's sign-off has not run (`runs/kit_eco.rst`) | kit ECO trial | 73757f2 |
+| Late kit update (ECO) | the acceptance checks | trial on the release run's frozen database (commit 3de2cf8's flow) at four threads: 2,696 banned cells replaced, 99.63% of the frozen cells in place with no clock cell or register moved, clk_line +0.054 ns at ss on the global route's estimate under the new RC; its detailed route was stopped in its fourth iteration, and the ECO's sign-off has not run (`runs/kit_eco.rst`) | kit ECO trial | 73757f2 |
 
 ## Open
 
@@ -79,7 +79,7 @@ Each sign-off miss stands in `signoff/pending` with its figure; `runs/route_repa
 - Global route leaves 869 overflows; the detailed router ends with 0 violations.
 - The late kit update: `make eco` builds the ECO database from the frozen one and `make eco-checks`
   runs its acceptance checks. Its stages now repair on the fresh global route and repair antennas
-  in the router's session; the trial of that reached the fourth iteration of its detailed route
+  in the router's session; the trial of that was stopped in the fourth iteration of its detailed route
   (`runs/kit_eco.rst`). The ECO's whole sign-off has not run, `make signoff` does not build the ECO
   yet, and release 1.0 is not tagged.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
