@@ -1,7 +1,7 @@
 # Global route, the repair that its parasitics call for, and antenna repair
 # eco_common.tcl brings common.tcl and the switch to the shift constraints
 source [file join [file dirname [info script]] eco_common.tcl]
-load_stage 4_3_shift_hold
+load_stage 4_4_clock_slew
 source [file join [file dirname [info script]] corner_rc.tcl]
 set_corner_parasitics
 set ::clock_tree_built 1
@@ -29,39 +29,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
-
-# Clock pins over 0.22 ns at ss on the global route's estimate, which is about 150 ps at tt for a
-# wire-bound slew (runs/route_repair.rst), get a clock buffer in front of each far group, and the
-# leaf nets still over it a larger driver. The estimate ranked the routed block's eleven slowest
-# clock pins first; the tree builder's placement estimate could not.
-source [file join [file dirname [info script]] clock_split.tcl]
-report_clock_pin_slews "at global route" 30
-set split_clock_nets [split_slow_clock_nets 0.22 150]
-set leaf_clock_nets [dict filter [eco_clock_nets] script {name net} {
-  set clock_pins 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_clock_tree_master [[[$iterm getInst] getMaster] getName]]} { incr clock_pins }
-  }
-  expr {$clock_pins > 0}
-}]
-eco_clock_slew_upsize $leaf_clock_nets 0.22 3
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-
-# The block is routed again whole: repair after an incremental route round these edits stopped
-# with EST-0104 (inconsistent parasitics state). The new buffers' nets have wires only now, and on
-# R1's placement a clkbuf_8 of the split drove 15 ring registers at 0.253 ns, so their drivers get
-# a second pass.
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_clock_split.rpt]
-estimate_parasitics -global_routing
-report_clock_pin_slews "after the clock buffers" 30
-if {[llength [dict keys [eco_clock_slew_upsize [dict filter [eco_clock_nets] script {name net} { string match clock_split_* $name }] 0.22 3]]]} {
-  detailed_placement
-  global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_clock_sizing.rpt]
-  estimate_parasitics -global_routing
-  report_clock_pin_slews "after sizing the new buffers" 30
-}
-
 report_stage_timing
 foreach corner {slow fast} {
   puts "worst hold paths at $corner:"
