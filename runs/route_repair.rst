@@ -126,6 +126,32 @@ Both routes first stopped on ``DRT-1231`` at ``u_queue_manager.counters[54]``'s 
 untouched flop, and went on once its net had lost its wires. The final database therefore still
 comes from the detailed route, and the clock-pin slew stays open.
 
+Clock buffers before the route
+------------------------------
+
+The clock buffers and the sizing now come before the detailed route, on the global route's
+estimate, at 0.22 ns at ss. Inside the global route stage they failed twice: the repair after an
+incremental route round the edits stopped with ``EST-0104`` (inconsistent parasitics state), and
+a second whole global route in the same session left about a thousand nets without routes
+(``EST-0026``), followed by the same stop. They now form a stage of their own
+(``flow/clock_slew.tcl``, saved as ``4_4_clock_slew``), which the global route stage routes
+afresh. Run R2 (commit 8bcb5c5, eight threads, stages up to the tree from R1's build) gave, on the
+global route's estimate at ss:
+
+==============================================  =========================================
+clock pins, global route's estimate at ss       R2
+==============================================  =========================================
+before                                          worst 0.471 ns
+clock buffers                                   7 (ring leaves, far gates, one line leaf)
+leaf drivers sized                              26 of the 28 leaf nets then over 0.22 ns (the
+                                                other two are clkbuf_16 already), then 1 of
+                                                the new buffers
+after                                           worst 0.237 ns on clock gates, 0.222 ns on
+                                                registers
+==============================================  =========================================
+
+R2's global route, detailed route and sign-off had not finished when this record was written.
+
 Left open
 ---------
 
