@@ -74,7 +74,9 @@ clone lies outside the folder that holds the locked limits.
 
 The verdict is FAIL only on paper: slack passes every item, and sign-off fails the pending row
 that no longer covers a miss, and the record check, whose recorded setup figure was the release
-run's. The pending file and ``runs/signoff.csv`` follow this run. Antenna, clocks and electrical
+run's. The pending file follows this run, and sign-off ran once more over R1's build at commit
+cb0c4e4 with ``--record``, which renewed ``runs/signoff.csv``. That run ended "SIGNOFF OPEN utx
+(not signed off): 25 passed; open: antenna, clocks, electrical". Antenna, clocks and electrical
 stay open. The 6 slew pins are the FEC net driven by ``place15863`` (a buf_12 with ten loads) and
 its diodes, 11 ps over the limit.
 

@@ -16,9 +16,9 @@ threads, over a copy of the earlier release run's build folder, from which the c
 the stages up to the hold repair after the tree. R1 made the global route, detailed route, final
 database, views, GDS, the whole sign-off and our own checks. Its sign-off was then run once more
 with `--record` over the same build at commit cb0c4e4, whose pending rows follow R1, to renew
-`runs/signoff.csv`. Sign-off's verdict on R1 is not a sign-off: slack now passes every item, and
-antenna (5 nets), clocks (28 clock pins over 150 ps at tt) and electrical (6 slew pins, 11 ps
-over) are open, each with its figure in `signoff/pending`. Of our own checks, the clock-tree report
+`runs/signoff.csv`. Its verdict is SIGNOFF OPEN, which is not a sign-off: 25 checks pass, slack
+among them at every item, and antenna (5 nets), clocks (28 clock pins over 150 ps at tt) and
+electrical (6 slew pins, 11 ps over) are open, each with its figure in `signoff/pending`. Of our own checks, the clock-tree report
 fails (register skew on `clk_line`) and so does the sign-off step. Commit cb0c4e4 changes the
 global route and detailed route stages (clock buffers on the global route's estimate, five antenna
 rounds); that flow has not been run through sign-off. The design is flat, so timing across a
