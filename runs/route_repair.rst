@@ -152,7 +152,9 @@ after                                           worst 0.237 ns on clock gates, 0
                                                 registers
 ==============================================  =========================================
 
-R2's global route, detailed route and sign-off had not finished when this record was written.
+R2's global route then left 967 overflows (869 on R1), started at -2.033 ns on ``clk_line`` and
+ended its repair at +0.083 ns (R1: -1.551 and +0.084 ns). Its detailed route and sign-off have not
+run; the detailed route was stopped when the session ended.
 
 Left open
 ---------
