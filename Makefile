@@ -85,7 +85,7 @@ $(BUILD)/4_3_shift_hold.odb: $(BUILD)/4_2_cts_repair.odb $(call STAMP,flow/shift
 cts: $(BUILD)/4_3_shift_hold.odb
 
 # routing
-$(BUILD)/4_4_clock_slew.odb: $(BUILD)/4_3_shift_hold.odb $(call STAMP,flow/clock_slew.tcl flow/clock_split.tcl flow/eco_common.tcl flow/corner_rc.tcl $(FLOW_TCL))
+$(BUILD)/4_4_clock_slew.odb: $(BUILD)/4_3_shift_hold.odb $(call STAMP,flow/clock_slew.tcl flow/clock_split.tcl flow/clock_gates.tcl flow/eco_common.tcl flow/corner_rc.tcl $(FLOW_TCL))
 	$(call STAGE,clock_slew)
 $(BUILD)/5_1_global_route.odb: $(BUILD)/4_4_clock_slew.odb $(call STAMP,flow/global_route.tcl flow/eco_common.tcl constraints/utx_shift.sdc flow/corner_rc.tcl flow/mux4_margin.tcl flow/scan_timing.tcl $(FLOW_TCL))
 	$(call STAGE,global_route)
@@ -111,10 +111,12 @@ post-route: $(BUILD)/5_4_post_route.odb
 route: $(BUILD)/5_2_detail_route.odb
 
 # final database with its netlist, DEF, SPEF and SDC; the GDS streamed by the stock flow's KLayout step
-# The final database comes from the detailed route. With the post-route stage in front (FINAL_FROM =
-# 5_4_post_route) sign-off read -0.980 ns of setup and 418 slew misses at ss, against -0.613 ns and
-# 41 without it, since the block is routed again after its repair (runs/routing.rst).
-FINAL_FROM ?= 5_2_detail_route
+# The final database comes from the post-route stage. Its first version routed the whole block again
+# and undid its repair (-0.980 ns, 418 slew misses at ss, runs/routing.rst); routing only the changed
+# nets, each route stopped by DRT-1231 again in a new session, it cleared R2's antenna nets and slew
+# pins with setup +0.073 ns and hold +0.049 ns (runs/run_r2.rst). FINAL_FROM=5_2_detail_route
+# takes the detailed route's database instead.
+FINAL_FROM ?= 5_4_post_route
 export FINAL_FROM
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(call STAMP,flow/final.tcl flow/cut_resistance.tcl $(FLOW_TCL))
 	$(call STAGE,final)

@@ -51,6 +51,37 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs clock_slew_sizing.rpt]
 estimate_parasitics -global_routing
 report_clock_pin_slews "after sizing the new buffers" 30
+
+# Long wires to far tree cells move off the leaf nets that are still slow at the largest driver.
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+isolate_far_tree_loads 0.22 150
+detailed_placement
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs clock_slew_isolate.rpt]
+estimate_parasitics -global_routing
+report_clock_pin_slews "after isolating far tree cells" 30
+
+# Latency trim once more, on the global route's estimate. The clock stage's splits and sizing came
+# after the tree stage's trim, and run R2's routed block read a register skew of 0.735 ns on clk_line
+# and 0.727 ns on clk_client at ss (5% of the periods is 0.640 and 0.600 ns): its earliest leaves,
+# clknet_leaf_4xx_clk_line_regs, arrived at about 4.23 ns and the gated leaves at about 4.97 ns
+# (runs/run_r2.rst). The trim's own names go on from the tree stage's.
+source [file join [file dirname [info script]] clock_gates.tcl]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_trim_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $::trim_count} { set ::trim_count $index }
+}
+report_clock_skew
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+balance_clock_trees 0.22
+detailed_placement
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs clock_slew_trim.rpt]
+estimate_parasitics -global_routing
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+balance_clock_trees 0.22
+detailed_placement
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs clock_slew_trim2.rpt]
+estimate_parasitics -global_routing
+report_clock_skew
+report_clock_pin_slews "after the latency trim" 30
 check_placement -verbose
 
 save_stage 4_4_clock_slew

@@ -106,3 +106,65 @@ proc report_clock_pin_slews {label {count 10}} {
     puts [format "  %.3f ns %s (%s)" {*}$entry]
   }
 }
+
+# A split leaves the long wire to the far group's buffer on the net that it came from, and run R2
+# showed what that does: the clkbuf_16 leaf clknet_leaf_326_clk_line_regs drove 140 fF, 290 um of it
+# to clock_split_0_buffer, and its registers 104 um from the driver read 159.8 ps at tt
+# (runs/run_r2.rst). On each clock net whose clock pins are still over the limit (ns, worst at any
+# loaded corner) with its driver at its family's largest size, the tree cells farther than the span
+# (um) from the driver move to a net of their own, driven by a clock buffer beside the driver. The
+# long wires then hang on that buffer, which drives nothing but them.
+proc isolate_far_tree_loads {limit span} {
+  set block [ord::get_db_block]
+  set span_dbu [ord::microns_to_dbu $span]
+  set changed {}
+  set count 0
+  set candidates [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; set net }]
+  foreach net $candidates {
+    set driver ""
+    set worst 0.0
+    set far {}
+    set far_cap 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; break }
+    }
+    if {$driver eq ""} { continue }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    # only drivers that sizing can't help: the largest clock buffer, or a clock gate
+    if {![regexp {__clkbuf_16$|__sdlclkp_4$} $driver_master]} { continue }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set master [[[$iterm getInst] getMaster] getName]
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {[regexp {__diode} $master]} { continue }
+      if {[is_clock_tree_master $master]} {
+        if {$distance > $span_dbu} { lappend far $iterm }
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && $pin ne "NULL" && [get_property $pin slew_max] > $worst} { set worst [get_property $pin slew_max] }
+    }
+    if {$worst <= $limit || ![llength $far]} { continue }
+    set name clock_isolate_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] ${name}_buffer]
+    set new_net [odb::dbNet_create $block $name]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock isolate: %s %.3f ns, %d tree cells over %.0f um from %s behind %s" \
+      [$net getName] $worst [llength $far] $span [[$driver getInst] getName] ${name}_buffer]
+    lappend changed $name [$net getName]
+    incr count
+  }
+  puts "clock isolate: $count buffers beside drivers with clock pins over $limit ns"
+  return $changed
+}

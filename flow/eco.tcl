@@ -42,6 +42,11 @@ set diode_clock_nets [dict keys [dict get $antennas clock]]
 # 150 ps, get a buffer in front of each far group (flow/clock_split.tcl); the nets left over it get
 # their driver sized up.
 source [file join [file dirname [info script]] clock_split.tcl]
+# The clock stage's buffers are named clock_split_N and clock_isolate_N already, so this stage's
+# carry the prefix eco_.
+foreach command {split_slow_clock_nets isolate_far_tree_loads} {
+  proc $command [info args $command] [string map {clock_split_ eco_clock_split_ clock_isolate_ eco_clock_isolate_} [info body $command]]
+}
 report_clock_pin_slews "before" 20
 set split_clock_nets [split_slow_clock_nets 0.30 150]
 # Sizing a driver reroutes its input and output nets, so only nets with clock pins over the limit
@@ -63,6 +68,10 @@ foreach inst_name [dict keys $::eco_clock_sized] {
   }
 }
 set sized_clock_nets [lsort -unique $sized_clock_nets]
+# Far tree cells move off leaf nets whose driver can't be sized further. The limit is 0.22 ns here:
+# on run R2's routed block, pins at 0.257 ns at ss read 159.8 ps at tt, since a wire's slew grows
+# less than a cell's from tt to ss, and the split above found nothing to do on them.
+set split_clock_nets [concat $split_clock_nets [isolate_far_tree_loads 0.22 150]]
 
 # slew and capacitance, then setup in the functional mode
 repair_design -slew_margin 10 -cap_margin 10
