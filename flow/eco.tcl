@@ -73,28 +73,6 @@ set sized_clock_nets [lsort -unique $sized_clock_nets]
 # less than a cell's from tt to ss, and the split above found nothing to do on them.
 set split_clock_nets [concat $split_clock_nets [isolate_far_tree_loads 0.22 150]]
 
-# Latency trim on the routed block's extraction. The clock stage's trim on the global route's
-# estimate left clk_line's registers 4.602 to 5.377 ns at ss on this stage's input (0.775 ns against
-# our 0.640 ns): 672 registers of the grant scheduler, on clknet_leaf_374 to _384_clk_line_regs,
-# arrived at 4.60 to 4.70 ns, early by more than the estimate showed, and the latest are PCS pair
-# registers on gated leaves. One pass, since a net that the pass changes has no extracted
-# parasitics left for a second one. The nets in front of each new chain are let through the check
-# on changed clock nets below.
-source [file join [file dirname [info script]] clock_gates.tcl]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clock_trim_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $::trim_count} { set ::trim_count $index }
-}
-set trim_first [expr {$::trim_count + 1}]
-balance_clock_trees 0.22
-set trim_clock_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clock_trim_([0-9]+)_buffer$} [$inst getName] -> index] && $index >= $trim_first} {
-    lappend trim_clock_nets [[[$inst findITerm A] getNet] getName]
-  }
-}
-set trim_clock_nets [lsort -unique $trim_clock_nets]
-puts "ECO: [llength $trim_clock_nets] clock nets in front of new trim stages"
-
 # slew and capacitance, then setup in the functional mode
 repair_design -slew_margin 10 -cap_margin 10
 source [file join [file dirname [info script]] mux4_margin.tcl]
@@ -173,7 +151,7 @@ report_clock_pin_slews "repaired" 20
 
 # Only the nets whose pins changed or moved lose their wires.
 set reroute [eco_changed_nets $snapshot]
-set touched [lmap name [dict keys $reroute] { if {![dict exists $clock_nets $name] || $name in $diode_clock_nets || $name in $sized_clock_nets || $name in $split_clock_nets || $name in $trim_clock_nets} continue; set name }]
+set touched [lmap name [dict keys $reroute] { if {![dict exists $clock_nets $name] || $name in $diode_clock_nets || $name in $sized_clock_nets || $name in $split_clock_nets} continue; set name }]
 if {[llength $touched]} { error "ECO: clock nets changed: [join [lrange $touched 0 9] {, }]" }
 puts "ECO: [eco_destroy_wires $reroute] of [dict size $reroute] changed nets lose their wires"
 

@@ -49,6 +49,8 @@ R2, signed off                     2601f3a   final         +0.080    0         +
 R2, post-route stage (--only)      9ee87ff*  final         +0.073    n/a       +0.05  n/a       0    n/a        run_r2.rst
 R2, kit-update ECO                 2ea2516   final         -0.063    -0.063    -0.03  880       0    37%        kit_eco.rst
 clocks on met1 to met4, R2's tree  2601f3a*  global route  -0.552    n/a       n/a    15        n/a  n/a        global_route_overflow.rst
+R3, isolate and trim at GR        1518225   global route  +0.250    0         n/a    942       n/a  n/a        run_r3.rst
+R3, post-route trim, --only       83c0840   final         n/a       n/a       -0.16  942       0    n/a        run_r3.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

@@ -62,6 +62,16 @@ database, "ECO" the kit-update ECO database made from it.
 
 Each sign-off miss stands in `signoff/pending` with its figure; `runs/run_r2.rst` has the run.
 
+- Run R3 (`runs/run_r3.rst`) rebuilt the frozen database with two clock-stage changes (far tree
+  cells moved off slow leaf nets, and the latency trim again on the global route's estimate,
+  commit 1518225) and, at commit 83c0840, a latency trim in the post-route stage. The whole
+  sign-off did not run on R3, so the table above still gives R2. Sign-off `--only` on R3's final
+  database found shift-mode hold failing (-0.157 ns at ss), 16 antenna nets and 4 slew pins, and
+  our register skew on `clk_line` at 0.801 ns; the post-route trim is taken out again. The trim
+  gives single registers their own chains wherever the tree builder left a dummy load on their
+  net, which is a fault in the trim not yet mended. The default final database now comes from the
+  post-route stage (`FINAL_FROM`), whose whole sign-off has not run.
+
 - Antenna: 3 nets into SRAM inputs on met4 after five rounds, each already with its diodes; the
   repair adds no second diode to a net. A buffer beside each SRAM input is not in the flow.
 - Electrical: 1 slew pin, the SRAM input net of one of those antenna misses with its diodes.
