@@ -186,11 +186,14 @@ proc insert_trim {input stages} {
 }
 
 # Top down, a pin takes as many stages as the latest register below it can afford. A register
-# that hangs on an upper net of the tree, beside its buffers, gets its own chain.
+# that hangs on an upper net of the tree, beside its buffers, gets its own chain. The tree builder's
+# dummy loads drive nothing and do not make a leaf net an upper one: counted as tree cells, they gave
+# every register on their leaf a chain of its own (6,793 stages on the routed block of run R3).
 proc trim_below {net target added step} {
   set upper 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [clock_input_of [$iterm getInst]] eq $iterm} { set upper 1 }
+    if {![$iterm isInputSignal] || [clock_input_of [$iterm getInst]] ne $iterm} { continue }
+    if {[output_net_of [$iterm getInst]] ne "NULL"} { set upper 1 }
   }
   foreach iterm [$net getITerms] {
     if {![dict exists $::trim_latest $iterm]} { continue }
@@ -222,7 +225,12 @@ proc balance_clock_trees {step} {
     set root [[$block findBTerm $clock] getNet]
     set latest [latest_below $root $clock]
     if {![info exists ::trim_target($clock)]} { set ::trim_target($clock) [expr {$latest - $::trim_tolerance}] }
-    puts [format "clock trim: %s latest register %.3f ns, target %.3f ns" $clock $latest $::trim_target($clock)]
+    set earliest ""
+    dict for {iterm below} $::trim_latest {
+      if {$below eq "" || [clock_input_of [$iterm getInst]] eq $iterm} { continue }
+      if {$earliest eq "" || $below < $earliest} { set earliest $below }
+    }
+    puts [format "clock trim: %s registers %.3f to %.3f ns, target %.3f ns" $clock $earliest $latest $::trim_target($clock)]
     trim_below $root $::trim_target($clock) 0.0 $step
   }
   puts [format "clock trim: %d stages of %s added, %.3f ns each" [expr {$::trim_count - $before}] $::trim_master $step]
