@@ -322,8 +322,20 @@ $(BUILD)/7_4_kit_global_route.odb: $(BUILD)/7_3_kit_shift_hold.odb $(call STAMP,
 $(BUILD)/7_5_kit_route.odb: $(BUILD)/7_4_kit_global_route.odb $(call STAMP,eco/kit_eco_route.tcl $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_route)
 
+# Repair of the routed ECO database on its own extraction with the kit update's rules, and the
+# incremental route of the nets that it changed. KIT_ECO_FROM=7_5_kit_route takes the route before it.
+$(BUILD)/7_5_kit_route.kit_max.spef: $(BUILD)/7_5_kit_route.odb $(KIT_EXTRACT_SOURCES)
+	$(call KIT_EXTRACT,7_5_kit_route,max)
+$(BUILD)/7_5_kit_route.kit_min.spef: $(BUILD)/7_5_kit_route.odb $(KIT_EXTRACT_SOURCES)
+	$(call KIT_EXTRACT,7_5_kit_route,min)
+$(BUILD)/7_6_kit_post_repair.odb: $(BUILD)/7_5_kit_route.odb $(BUILD)/7_5_kit_route.kit_max.spef $(BUILD)/7_5_kit_route.kit_min.spef \
+    $(call STAMP,eco/kit_eco_post_repair.tcl flow/clock_split.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(KIT_ECO_TCL))
+	$(call KIT_ECO_STAGE,kit_eco_post_repair)
+$(BUILD)/7_7_kit_post_route.odb: $(BUILD)/7_6_kit_post_repair.odb $(call STAMP,eco/kit_eco_route.tcl $(KIT_ECO_TCL))
+	$(call KIT_ECO_STAGE,kit_eco_route,KIT_ECO_ROUTE_FROM=7_6_kit_post_repair KIT_ECO_ROUTE_TO=7_7_kit_post_route,_post)
+
 # ECO database with its netlist, DEF and SDC, its extractions and its GDS
-KIT_ECO_FROM ?= 7_5_kit_route
+KIT_ECO_FROM ?= 7_7_kit_post_route
 export KIT_ECO_FROM
 $(BUILD)/7_kit_eco.odb: $(BUILD)/$(KIT_ECO_FROM).odb $(call STAMP,eco/kit_eco_final.tcl $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_final)

@@ -1,4 +1,11 @@
-# Detailed route of the ECO database from its new global route, then antenna rounds in the same session
+# Detailed route of the ECO database from its new global route, then antenna rounds in the same
+# session. KIT_ECO_ROUTE_FROM and KIT_ECO_ROUTE_TO name the input and output stages: the route after
+# the global route stage (7_4_kit_global_route to 7_5_kit_route, the default) and the incremental
+# route after the post-route repair (7_6_kit_post_repair to 7_7_kit_post_route).
+foreach {variable default} {KIT_ECO_ROUTE_FROM 7_4_kit_global_route KIT_ECO_ROUTE_TO 7_5_kit_route} {
+  if {![info exists ::env($variable)]} { set ::env($variable) $default }
+}
+set output $::env(KIT_ECO_ROUTE_TO)
 
 # The router keeps the markers of a detailed route that stopped, and a second detailed_route in
 # the same session starts from them and never clears them (run R1's post-route stage: the 165
@@ -6,14 +13,14 @@
 # So this session only starts the route sessions, and a route that stops starts again in a new one.
 if {![info exists ::env(KIT_ECO_ROUTE_INPUT)]} {
   set sessions 3
-  set ::env(KIT_ECO_ROUTE_INPUT) 7_4_kit_global_route
+  set ::env(KIT_ECO_ROUTE_INPUT) $::env(KIT_ECO_ROUTE_FROM)
   for {set session 1} {1} {incr session} {
     set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] [file normalize [info script]] >@ stdout 2>@ stderr} message options]
     if {!$failed} { break }
     set code [dict get $options -errorcode]
     if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code end] != 3} { error "kit update: route session $session failed" }
     if {$session == $sessions} { error "kit update: DRT-1231 in each of $sessions route sessions" }
-    set ::env(KIT_ECO_ROUTE_INPUT) 7_5_kit_route_restart
+    set ::env(KIT_ECO_ROUTE_INPUT) ${output}_restart
   }
   exit 0
 }
@@ -63,8 +70,8 @@ proc route {tag iterations} {
 # the pin crosses a routing window's edge and its access points lie in the next window. The nets
 # that it names lose their wires, and the route starts again in a new session. A main route that
 # fails otherwise is saved for its markers, and the stage fails.
-if {[catch {route main 64} pins]} {
-  save_stage 7_5_kit_route_failed
+if {[catch {route ${output}_main 64} pins]} {
+  save_stage ${output}_failed
   puts $pins
   exit 1
 }
@@ -75,10 +82,10 @@ if {[llength $pins]} {
     dict set nets [$net getName] $net
   }
   puts "kit update: [eco_destroy_wires $nets] nets at those pins lose their wires, and the route starts again in a new session"
-  save_stage 7_5_kit_route_restart
+  save_stage ${output}_restart
   exit 3
 }
-save_stage 7_5_kit_route
+save_stage $output
 report_frozen_moves $frozen "after the main route"
 
 # The global route's diodes and jumpers are placed on its own wires, and the detailed router's wires
@@ -91,7 +98,7 @@ report_frozen_moves $frozen "after the main route"
 # antenna misses sign-off then reports.
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
-  set nets [check_antennas -report_file [file join $build logs kit_eco_route_antennas_$round.rpt]]
+  set nets [check_antennas -report_file [file join $build logs kit_eco_${output}_antennas_$round.rpt]]
   puts "kit update: antenna round $round, $nets nets over a rule"
   if {$nets == 0} { break }
   set failed [catch {
@@ -100,15 +107,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     unlock $locked
     check_legal
     report_frozen_moves $frozen "after antenna repair $round"
-    if {[llength [route antenna_$round 24]]} { error "DRT-1231" }
+    if {[llength [route ${output}_antenna_$round 24]]} { error "DRT-1231" }
   } message]
   if {$failed} {
     puts "kit update: antenna round $round stopped ($message); the database saved before it stands"
     exit 0
   }
-  save_stage 7_5_kit_route
+  save_stage $output
 }
-set nets [check_antennas -report_file [file join $build logs kit_eco_route_antennas_final.rpt]]
+set nets [check_antennas -report_file [file join $build logs kit_eco_${output}_antennas_final.rpt]]
 puts "kit update: $nets nets over an antenna rule after the rounds"
 report_frozen_moves $frozen "at the end of the route"
 report_frozen_share $frozen

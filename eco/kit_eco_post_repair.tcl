@@ -1,0 +1,93 @@
+# Repair of the routed ECO database on its own extraction with the kit update's rules, up to an
+# incremental global route; kit_eco_route.tcl then routes the nets that it changed.
+# The ECO's route runs from a global route on estimates, and run R2's ECO database failed sign-off
+# on what only its routed wires show: setup -0.063 ns at ss, shift-mode hold -0.034 ns at ff, 7 slew
+# pins, 4 clock pins and 3 antenna nets (runs/kit_eco.rst). The frozen flow's post-route stage
+# (flow/eco.tcl) repairs the same items on the frozen block; this stage does so with the ban in
+# force, the frozen cells locked at each legalization, and names of its own.
+source [file join [file dirname [info script]] kit_eco_common.tcl]
+set input 7_5_kit_route
+load_stage $input
+kit_parasitics
+eco_constraints func
+# Sign-off's functional mode also reads the scan data pins' constraints (flow/eco.tcl).
+read_constraints [file normalize [file join [file dirname [info script]] .. constraints utx_func_scan_inputs.sdc]]
+set scan_flops {*/sky130_fd_sc_hd__sdfxtp_* */sky130_fd_sc_hd__sdfrtp_* */sky130_fd_sc_hd__sdfstp_* */sky130_fd_sc_hd__sedfxtp_*}
+kit_dont_use
+set_routing_layers -signal met1-met4 -clock met3-met4
+read_kit_spefs $input
+set frozen [frozen_placements]
+
+eco_report_timing "kit before"
+eco_report_electrical "kit before"
+
+set snapshot [eco_snapshot]
+set clock_nets [eco_clock_nets]
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+
+# Diodes for what the route's antenna rounds left, clock nets included (jumpers can't lift a clock
+# wire above met4).
+set antennas [eco_antennas kit_before]
+set pins [dict get $antennas signal]
+dict for {net_name clock_pins} [dict get $antennas clock] {
+  foreach pin_name $clock_pins { dict set pins $pin_name $net_name }
+}
+eco_add_diodes $pins kit_repair
+set diode_clock_nets [dict keys [dict get $antennas clock]]
+
+# Clock pins over 0.30 ns at ss: a buffer before each far group, then the driver one size up on nets
+# still over; far tree cells off leaf nets over 0.22 ns. The frozen database carries the clock
+# stage's and the post-route stage's names already, so this stage's buffers carry kit_.
+source [file join [file dirname [info script]] .. flow clock_split.tcl]
+foreach command {split_slow_clock_nets isolate_far_tree_loads} {
+  proc $command [info args $command] [string map {clock_split_ kit_clock_split_ clock_isolate_ kit_clock_isolate_} [info body $command]]
+}
+report_clock_pin_slews "kit before" 20
+set split_clock_nets [split_slow_clock_nets 0.30 150]
+set leaf_clock_nets [dict filter $clock_nets script {name net} {
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_clock_tree_master [[[$iterm getInst] getMaster] getName]]} { incr clock_pins }
+  }
+  expr {$clock_pins > 0}
+}]
+set sized [eco_clock_slew_upsize $leaf_clock_nets 0.30 3]
+set sized_clock_nets {}
+foreach inst_name [dict keys $sized] {
+  foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend sized_clock_nets [[$iterm getNet] getName] }
+  }
+}
+set sized_clock_nets [lsort -unique $sized_clock_nets]
+set split_clock_nets [concat $split_clock_nets [isolate_far_tree_loads 0.22 150]]
+
+# slew and capacitance, setup in the functional mode, then hold in both modes. No mux4 is left, so
+# no mux4 margin applies.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 4 -verbose
+eco_restore_clock_cells $snapshot $clock_nets
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal -verbose
+eco_report_timing "kit func repaired"
+unset_disable_timing -from CLK -to SCD [get_lib_cells $scan_flops]
+eco_switch_to_shift
+eco_report_timing "kit shift before hold repair"
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal -verbose
+eco_restore_clock_cells $snapshot $clock_nets
+eco_report_timing "kit shift repaired"
+eco_report_electrical "kit repaired"
+
+# The frozen cells that keep their master stay locked while the new and resized cells are legalized.
+legalize_changed $frozen
+eco_report_changes $snapshot
+report_clock_pin_slews "kit repaired" 20
+report_frozen_moves $frozen "after the post-route repair"
+
+set reroute [eco_changed_nets $snapshot]
+set touched [lmap name [dict keys $reroute] { if {![dict exists $clock_nets $name] || $name in $diode_clock_nets || $name in $sized_clock_nets || $name in $split_clock_nets} continue; set name }]
+if {[llength $touched]} { error "kit update: clock nets changed: [join [lrange $touched 0 9] {, }]" }
+puts "kit update: [eco_destroy_wires $reroute] of [dict size $reroute] changed nets lose their wires"
+
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs kit_eco_post_repair_congestion.rpt]
+report_frozen_share $frozen
+report_design_area
+save_stage 7_6_kit_post_repair
