@@ -118,13 +118,13 @@ since a placement or a route repeats exactly only at one thread count.
 | `make place` | timing- and routability-driven global placement (the SerDes output registers beside their pins, the notch strips kept free), scan stitching, repair, detailed placement |
 | `make cts` | leaf buffers below each clock gate with the gate at their centroid, clock trees, the SRAM clock pins on the register tree, a latency trim, repair after the tree, hold repair in the shift mode |
 | `make route` | global route (clocks on met3 and met4) with clock buffers and leaf drivers for clock pins over 0.22 ns at ss on its estimate, slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, the mux4 paths' and the FEC's margins as repair targets, hold in the shift mode; detailed route with up to five antenna rounds in the router's session |
-| `make post-route` | repair on the routed block's own extraction (the kit's maximum and minimum rules): antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (the whole block with `POST_ROUTE_ALL=1`), a route stopped by `DRT-1231` again in a new session, then diode rounds. The final database takes it only with `FINAL_FROM=5_4_post_route` (`runs/route_repair.rst`) |
+| `make post-route` | repair on the routed block's own extraction (the kit's maximum and minimum rules): antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (the whole block with `POST_ROUTE_ALL=1`), a route stopped by `DRT-1231` again in a new session, then diode rounds. The final database comes from it (`FINAL_FROM=5_2_detail_route` takes the detailed route instead; `runs/route_repair.rst`) |
 | `make views` | for the frozen database in `build/flow/views/` and the kit-update ECO database in `build/flow/views_eco/` (`make frozen-views`, `make eco-views` for one of them): GDS, netlist, SPEF (nominal, maximum and minimum), a Liberty view per corner, LEF abstract cut to the L, SDC of each mode, the pin order and the SerDes black box |
 | `make signoff` | both databases and their views, then two parts side by side (`scripts/signoff_all.sh`): `make signoff-frozen` (`signoff run signoff/utx.toml` and our own checks on the frozen database) and `make signoff-eco` (the ECO's acceptance checks, its timing under the new RC and `signoff run signoff/utx_eco.toml`); the last line totals both parts, and a part that did not reach its end counts as failed |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | early sign-off on the placed database and the netlist |
 | `make scan-placed`, `make xprop` | scan shift and four-state reset simulations on the placed and synthesized netlists |
-| `make eco` | the late kit update as an ECO on the frozen final database: banned cells replaced beside the old ones, repair under the new RC in both modes, the block routed again, the ECO database `7_kit_eco` with its GDS and its SPEF from the scaled rules |
+| `make eco` | the late kit update as an ECO on the frozen final database: banned cells replaced beside the old ones, repair under the new RC in both modes, the block routed again, then a post-route repair on its own extraction with the scaled rules (antenna diodes, clock buffers, slew, setup, hold in both modes) and a route of the nets that it changed (`KIT_ECO_FROM=7_5_kit_route` leaves it out), the ECO database `7_kit_eco` with its GDS and its SPEF from the scaled rules |
 | `make eco-checks` | the ECO's acceptance checks (no banned cell, outline, pins, macros and grid unchanged, 90% of the frozen cells in place), each also run on a bad input that must fail |
 | `make kit-update` | the late kit update derived from the installed kit (banned cells, met1 to met4 capacitance times 1.12) and its checks; `make kit-update-bad` shows them failing |
 | `make pin-order-bad` | the pin order check on a database with two bus bits swapped, which must fail |
