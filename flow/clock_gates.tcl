@@ -151,6 +151,9 @@ proc latest_below {net clock} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
+    # Antenna diodes on the clock nets have no clock pin to time. Counted as registers, each on an
+    # upper net got a chain of its own (6,034 stages in a trial after the global route's diodes).
+    if {[string match *__diode_* [[$inst getMaster] getName]]} { continue }
     if {[clock_input_of $inst] eq $iterm} {
       # the tree builder's dummy loads drive nothing
       set output [output_net_of $inst]
