@@ -41,7 +41,27 @@ if {[info exists ::env(VIEW_MODE)]} {
   foreach sdc [dict get $mode_files func] { read_sdc $sdc }
   rename set_driving_cell {}
   rename utx_set_driving_cell set_driving_cell
-  write_timing_model -library_name utx_$corner [file join $output utx_$corner.lib]
+  set lib_file [file join $output utx_$corner.lib]
+  write_timing_model -library_name utx_$corner $lib_file
+
+  # The timing model lists the supply pins as signal inputs. They become power and ground pins on
+  # voltage maps at the library's nominal voltage, as the kit's own cell libraries give them.
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "views: no nom_voltage in $lib_file" }
+  set supplies 0
+  foreach {name type} {VDD primary_power VSS primary_ground} {
+    set pattern [format {pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} $name]
+    set replacement [format "pg_pin(\"%s\") {\n      pg_type : %s;\n      voltage_name : \"%s\";\n    }" $name $type $name]
+    incr supplies [regsub $pattern $text $replacement text]
+  }
+  if {$supplies != 2} { error "views: $supplies of 2 supply pins found in $lib_file" }
+  set maps [format "  voltage_map (VDD, %s);\n  voltage_map (VSS, 0.0);\n" $voltage]
+  if {![regsub {(library \(utx_[a-z]+\) \{\n)} $text "\\1$maps" text]} { error "views: no library header in $lib_file" }
+  set channel [open $lib_file w]
+  puts -nonewline $channel $text
+  close $channel
 
   if {$corner eq "tt"} {
     set lef [file join $output utx.lef]

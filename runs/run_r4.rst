@@ -1,0 +1,80 @@
+Run R4: the latency trim's faults, and why the global route's estimate misses register skew
+==========================================================================================
+
+Run R4 rebuilt the frozen database from an empty build folder at eight threads in the main
+checkout at commit d5e1cb4 (the trim no longer counts the tree builder's dummy loads as tree
+cells), through the post-route stage, the final database and its views. Its flow files are those
+of commit 5f264d7, whose clean clone then ran the frozen sign-off and the kit ECO over the same
+build folder (below). Run R5 (``runs/run_r5.rst``) takes the fixes that R4's diagnosis found.
+
+Stage figures
+-------------
+
+=================================================  ==========================================
+stage                                              R4
+=================================================  ==========================================
+tree stage trim (placement estimate)               991 and 957 clkbuf_1 stages
+clock stage trim (global route estimate)           1,454 and 476 stages
+global route overflow                              925
+setup at global route after repair, ss             clk_line +0.220 ns, clk_client +0.657,
+                                                   clk_ring +0.761, serdes +0.511
+diodes at global route                             10,043 and 4,414
+detailed route                                     0 violations; antenna rounds 390, 51, 6,
+                                                   3, 1 nets, then 0 after round 5
+post-route repair, before (routed extraction)      setup +0.266 ns ss; hold +0.130 ns ss,
+                                                   +0.014 ns ff; 0 slew, 0 antenna nets
+post-route repair, after                           func hold +0.213 ss, +0.062 ff; shift hold
+                                                   +0.139 ss, +0.050 ff; 84 nets rerouted,
+                                                   0 violations, 0 antenna nets
+worst clock-pin slew at ss, routed extraction      0.224 ns (no split or isolation needed)
+=================================================  ==========================================
+
+Register skew
+-------------
+
+Our clock-tree report on R4's final database (``scripts/report_clock_tree.tcl`` with the final
+maximum and minimum extractions):
+
+=============  =========  =========  =========  =========
+clock, ss      R2         R3 (det.)  R4         limit
+=============  =========  =========  =========  =========
+clk_line       0.735 ns   0.775 ns   0.692 ns   0.640 ns
+clk_client     0.727 ns   0.562 ns   0.466 ns   0.600 ns
+clk_ring       0.649 ns   0.426 ns   0.442 ns   2.000 ns
+=============  =========  =========  =========  =========
+
+The global route stage's own estimate of the same database read clk_line's register skew at
+0.464 ns, clk_client at 0.610 ns and clk_ring at 0.424 ns; the first detailed route's extraction
+(maximum rules, before the antenna rounds) read 0.673, 0.398 and 0.438 ns. The trims balance the
+estimate, so the diagnosis compared each clock pin's arrival at ss on the global route's estimate
+with its arrival on the first detailed route's extraction.
+
+Three causes, in order of size:
+
+1. **The trim stages' nets are estimated ten times too heavy.** Each trim stage is a clkbuf_1
+   placed at the cell that it drives, and its net is 1 to 3 um long. The global route gives it the
+   clock layers (met3 and met4) over two global cells, and the estimate from those guides read
+   4.6 fF of wire on ``clock_trim_1312`` where the extraction read 0.4 fF. A stage read 0.22 to
+   0.23 ns on the estimate and 0.14 to 0.16 ns routed, so a branch with a chain arrived about
+   0.075 ns early for each stage. clk_line registers moved by -0.007 to -0.703 ns from the estimate
+   to the route (mean -0.312 ns, standard deviation 0.119 ns). The placement estimate of the same
+   net read 0.6 fF. With the nets within 20 um estimated from placement, the global route's
+   estimate read clk_line at 0.591 ns and the spread of the difference fell to -0.431 to +0.036 ns
+   (standard deviation 0.088 ns).
+2. **Antenna diodes on clock nets came after the last trim.** The global route stage puts 1,596
+   diodes on clk_line's nets after the clock stage's trim; clk_client's gated leaves
+   ``gated_clock_leaf_2944`` to ``2949`` read up to 5.457 ns against the clock stage's target of
+   5.015 ns.
+3. **Long tree nets are estimated slower than they route**: each upper net reads 0.02 to 0.07 ns
+   less routed than estimated, and deep branches collect more of it. clk_line registers right of
+   the clock port (x above 1,600 um) moved by -0.25 to -0.35 ns on average, those on the left by
+   -0.12 to -0.17 ns. This is left as it is.
+
+Two faults in the trim came out on the way. Both count pins that are not clock pins as registers
+on an upper net of the tree, each of which then gets a chain of its own:
+
+- the tree builder's dummy loads (mended at d5e1cb4, before R4's tree stage);
+- antenna diodes on clock nets (mended at 0cb0db2): a trial of a third trim after the global route
+  stage's diodes added 6,034 stages, most of them to diodes.
+
+Neither affected R4's own trims, which run before the diodes exist.
