@@ -71,21 +71,6 @@ repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin 30 -iteratio
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30 -iterations 2 -allow_congestion
 check_antennas -report_file [file join $build logs global_route_antennas.rpt]
 
-# Latency trim once more, with the diodes in. The clock nets take diodes too (1,596 on clk_line's
-# nets on run R4), and they and this stage's repair came after the clock stage's trim; R4's first
-# detailed route read clk_line's register skew at 0.673 ns at ss against 0.640 ns (5% of the
-# period). The trim's names go on from the clock stage's, and its target is again the latest
-# register less the tolerance.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clock_trim_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $::trim_count} { set ::trim_count $index }
-}
-estimate_parasitics -global_routing
-estimate_local_clock_nets
-global_route -start_incremental -congestion_iterations 2 -allow_congestion
-balance_clock_trees $trim_step
-detailed_placement
-global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_trim.rpt]
-
 # The diodes load their nets: on the flow's build they took the line clock from +0.056 ns to
 # -0.972 ns and left 298 slew misses, so the repair runs once more after them.
 estimate_parasitics -global_routing
@@ -129,6 +114,29 @@ foreach corner {slow fast} {
   puts "worst shift hold paths at $corner after repair:"
   report_checks -path_delay min -scenes $corner -format end -group_path_count 3
 }
+# Latency trim once more, at the end of the stage with the diodes and the repairs in. The clock nets
+# take diodes too (1,596 on clk_line's nets on run R4), and they and this stage's repairs came
+# after the clock stage's trim; R4's first detailed route read clk_line's register skew at 0.673 ns
+# at ss against 0.640 ns (5% of the period). A repair after the trim in the same session stopped on
+# EST-0104 (inconsistent parasitics state), so the trim comes last, in the shift mode's constraints,
+# which time the same clock trees; the post-route stage repairs setup and hold on the routed
+# extraction. The trim's names go on from the clock stage's, and its target is again the latest
+# register less the tolerance.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_trim_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $::trim_count} { set ::trim_count $index }
+}
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+balance_clock_trees $trim_step
+detailed_placement
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_trim.rpt]
+estimate_parasitics -global_routing
+estimate_local_clock_nets
+report_clock_skew
+foreach corner {slow fast} {
+  puts "worst shift hold paths at $corner after the trim:"
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
+
 check_placement -verbose
 report_design_area
 
