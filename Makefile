@@ -87,7 +87,7 @@ cts: $(BUILD)/4_3_shift_hold.odb
 # routing
 $(BUILD)/4_4_clock_slew.odb: $(BUILD)/4_3_shift_hold.odb $(call STAMP,flow/clock_slew.tcl flow/clock_split.tcl flow/clock_gates.tcl flow/eco_common.tcl flow/corner_rc.tcl $(FLOW_TCL))
 	$(call STAGE,clock_slew)
-$(BUILD)/5_1_global_route.odb: $(BUILD)/4_4_clock_slew.odb $(call STAMP,flow/global_route.tcl flow/clock_gates.tcl flow/eco_common.tcl constraints/utx_shift.sdc flow/corner_rc.tcl flow/mux4_margin.tcl flow/scan_timing.tcl $(FLOW_TCL))
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_4_clock_slew.odb $(call STAMP,flow/global_route.tcl flow/eco_common.tcl constraints/utx_shift.sdc flow/corner_rc.tcl flow/mux4_margin.tcl flow/scan_timing.tcl $(FLOW_TCL))
 	$(call STAGE,global_route)
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call STAMP,flow/detail_route.tcl $(FLOW_TCL))
 	$(call STAGE,detail_route)

@@ -151,9 +151,6 @@ proc latest_below {net clock} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
-    # Antenna diodes on the clock nets have no clock pin to time. Counted as registers, each on an
-    # upper net got a chain of its own (6,034 stages in a trial after the global route's diodes).
-    if {[string match *__diode_* [[$inst getMaster] getName]]} { continue }
     if {[clock_input_of $inst] eq $iterm} {
       # the tree builder's dummy loads drive nothing
       set output [output_net_of $inst]
@@ -213,47 +210,10 @@ proc trim_below {net target added step} {
   }
 }
 
-# The global route's estimate of a clock net takes the clock layers, met3 and met4, from the pins'
-# global cells, while the detailed router joins pins a few microns apart in their own cell. On run
-# R4 a trim stage's net, 2 um from driver to load, read 4.6 fF of wire on the global route's
-# estimate and 0.4 fF on the first detailed route's extraction, and the clkbuf_1 stage read 0.22 to
-# 0.23 ns against 0.15 ns; clk_line's registers arrived up to 0.7 ns earlier than estimated where
-# their branches held chains, and its register skew went from 0.464 to 0.673 ns. Clock nets whose
-# pins lie within the span (um, half-perimeter) take the placement estimate instead, which read
-# 0.6 fF on that net. Called after each estimate on the global route.
-proc estimate_local_clock_nets {{span 20.0}} {
-  set limit [ord::microns_to_dbu $span]
-  set count 0
-  est::set_parasitics_src placement
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} { continue }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} { continue }
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs] < 2} { continue }
-    set span_dbu [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span_dbu > $limit} { continue }
-    set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL" || $sta_net eq ""} { error "clock trim: net [$net getName] not found in timing" }
-    est::estimate_parasitic_net $sta_net
-    incr count
-  }
-  est::set_parasitics_src global_routing
-  puts "clock trim: $count clock nets within $span um estimated from placement"
-}
-
 # One pass over each clock from its port, with step the delay of one trim stage in ns. The target
 # stays trim_tolerance below the latest register, which keeps the added insertion delay small, and a
 # second pass keeps the first pass's target.
 set trim_tolerance 0.15
-# A clkbuf_1 stage driving the next read 0.14 to 0.16 ns at ss on run R4's first detailed route
-# (0.22 ns on the global route's estimate before estimate_local_clock_nets).
-set trim_step 0.16
 
 proc balance_clock_trees {step} {
   set block [ord::get_db_block]

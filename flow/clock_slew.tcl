@@ -69,20 +69,17 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^clock_trim_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $::trim_count} { set ::trim_count $index }
 }
-estimate_local_clock_nets
 report_clock_skew
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
-balance_clock_trees $trim_step
+balance_clock_trees 0.22
 detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs clock_slew_trim.rpt]
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
-balance_clock_trees $trim_step
+balance_clock_trees 0.22
 detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs clock_slew_trim2.rpt]
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 report_clock_skew
 report_clock_pin_slews "after the latency trim" 30
 check_placement -verbose

@@ -1,9 +1,6 @@
 # Global route, the repair that its parasitics call for, and antenna repair
 # eco_common.tcl brings common.tcl and the switch to the shift constraints
 source [file join [file dirname [info script]] eco_common.tcl]
-# Each estimate below takes the placement estimate for clock nets whose pins lie a few microns
-# apart, as the detailed router joins them (estimate_local_clock_nets, flow/clock_gates.tcl).
-source [file join [file dirname [info script]] clock_gates.tcl]
 load_stage 4_4_clock_slew
 source [file join [file dirname [info script]] corner_rc.tcl]
 set_corner_parasitics
@@ -32,7 +29,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 report_stage_timing
 foreach corner {slow fast} {
   puts "worst hold paths at $corner:"
@@ -53,7 +49,6 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_repair_design.rpt]
 
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 source [file join [file dirname [info script]] mux4_margin.tcl]
 set_mux4_margins slow
 set_fec_margins
@@ -74,7 +69,6 @@ check_antennas -report_file [file join $build logs global_route_antennas.rpt]
 # The diodes load their nets: on the flow's build they took the line clock from +0.056 ns to
 # -0.972 ns and left 298 slew misses, so the repair runs once more after them.
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
@@ -82,7 +76,6 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_final.rpt]
 
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 clear_mux4_margins
 report_stage_timing
 foreach corner {slow fast} {
@@ -98,7 +91,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # route's wires to the routed ones.
 eco_switch_to_shift
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 foreach corner {slow fast} {
   puts "worst shift hold paths at $corner before repair:"
   report_checks -path_delay min -scenes $corner -format end -group_path_count 3
@@ -109,34 +101,10 @@ global_route -start_incremental -congestion_iterations 2 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_shift_hold.rpt]
 estimate_parasitics -global_routing
-estimate_local_clock_nets
 foreach corner {slow fast} {
   puts "worst shift hold paths at $corner after repair:"
   report_checks -path_delay min -scenes $corner -format end -group_path_count 3
 }
-# Latency trim once more, at the end of the stage with the diodes and the repairs in. The clock nets
-# take diodes too (1,596 on clk_line's nets on run R4), and they and this stage's repairs came
-# after the clock stage's trim; R4's first detailed route read clk_line's register skew at 0.673 ns
-# at ss against 0.640 ns (5% of the period). A repair after the trim in the same session stopped on
-# EST-0104 (inconsistent parasitics state), so the trim comes last, in the shift mode's constraints,
-# which time the same clock trees; the post-route stage repairs setup and hold on the routed
-# extraction. The trim's names go on from the clock stage's, and its target is again the latest
-# register less the tolerance.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clock_trim_([0-9]+)_buffer$} [$inst getName] -> index] && $index > $::trim_count} { set ::trim_count $index }
-}
-global_route -start_incremental -congestion_iterations 2 -allow_congestion
-balance_clock_trees $trim_step
-detailed_placement
-global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_trim.rpt]
-estimate_parasitics -global_routing
-estimate_local_clock_nets
-report_clock_skew
-foreach corner {slow fast} {
-  puts "worst shift hold paths at $corner after the trim:"
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
-}
-
 check_placement -verbose
 report_design_area
 

@@ -5,7 +5,8 @@ Run R4 rebuilt the frozen database from an empty build folder at eight threads i
 checkout at commit d5e1cb4 (the trim no longer counts the tree builder's dummy loads as tree
 cells), through the post-route stage, the final database and its views. Its flow files are those
 of commit 5f264d7, whose clean clone then ran the frozen sign-off and the kit ECO over the same
-build folder (below). Run R5 (``runs/run_r5.rst``) takes the fixes that R4's diagnosis found.
+build folder (below). Run R5, at the end of this record, tried the fixes that R4's diagnosis
+found.
 
 Stage figures
 -------------
@@ -78,3 +79,72 @@ on an upper net of the tree, each of which then gets a chain of its own:
   stage's diodes added 6,034 stages, most of them to diodes.
 
 Neither affected R4's own trims, which run before the diodes exist.
+
+Sign-off of the frozen database
+-------------------------------
+
+A clean clone at commit 5f264d7, over R4's build folder, ran ``make signoff-frozen`` with
+``SIGNOFF_RECORD=1`` at four sign-off cores. It found the final database and its views built and
+ended ``SIGNOFF FAIL utx (not signed off): 25 passed; failed: antenna, clocks, electrical``. Each
+of the three failed only on its row in ``signoff/pending``: "nothing fails under the pending row:
+remove the row". Every item under them passed:
+
+================================  ==========================================================
+sign-off item                     R4 (5f264d7)
+================================  ==========================================================
+setup, func, ss                   +0.265 ns (``u_fec.parity_state[206]`` to ``[210]``)
+hold, func, ss / tt / ff          +0.213 / +0.051 / +0.062 ns
+hold, shift, ss / tt / ff         +0.139 / +0.051 / +0.050 ns
+SerDes output setup, ss           +1.189 ns
+antenna                           0 nets
+slew, ss                          0 pins over; worst ``u_descriptor_0`` ``addr1[7]`` 1.154 ns
+clock-pin slew, tt                133.1 ps, 0 of 15,221 pins over 150 ps
+port skew, clk_line, ss           0.342 ns (limit 0.5 ns)
+IR drop                           VDD 1.25%, VSS 1.35%
+DRC, LVS, rtl, equiv, gatesim     pass
+================================  ==========================================================
+
+Our own checks on the same database: scan shift 12 of 12, the four-state reset 8 of 8, the
+floorplan check and the mux4 report (7 of 7) pass; the clock-tree report fails on clk_line's
+register skew at ss, 0.692 ns against 0.640 ns (32 of 33 items). The rows of ``signoff/pending``
+were taken out, and the frozen sign-off ran again as the record (below).
+
+Run R5: the estimate mended, judged at global route and on the first route
+--------------------------------------------------------------------------
+
+Run R5 took R4's build folder from the clock stage on at commits f510506 and cc0edd0: clock nets
+whose pins lie within 20 um take the placement estimate after each estimate on the global route
+(``estimate_local_clock_nets``), the trim's step is 0.16 ns, and a third trim runs at the end of
+the global route stage, after the diodes and the repairs. Two trials before it failed and are
+left out: the third trim right after the antenna repair gave each diode on an upper net a chain of
+its own (6,034 stages, the fault mended at 0cb0db2), and with that mended, the repair after the
+trim in the same session stopped on EST-0104 (inconsistent parasitics state), which a test on
+R4's global route reproduced with and without the local estimate.
+
+=========================================  ==========  ==========  ==========
+register skew at ss                        clk_line    clk_client  clk_ring
+=========================================  ==========  ==========  ==========
+R4, global route, its own estimate         0.464 ns    0.610 ns    0.424 ns
+R4, global route, local nets mended        0.591 ns    0.409 ns    0.328 ns
+R4, first detailed route                   0.673 ns    0.398 ns    0.438 ns
+R5, global route, local nets mended        0.422 ns    0.288 ns    0.300 ns
+R5, first detailed route                   0.667 ns    0.318 ns    0.323 ns
+limit (5% of the period)                   0.640 ns    0.600 ns    2.000 ns
+=========================================  ==========  ==========  ==========
+
+The trims added 2,109 and 561 stages in the clock stage and 1,155 at the end of the global route
+stage; global route left 911 overflows and setup +0.240 ns on clk_line after its repair. The
+estimate balanced clk_line to 0.422 ns, and the first route still read 0.667 ns: the difference
+from the estimate to the route now runs from -0.423 to +0.049 ns (mean -0.186 ns, standard
+deviation 0.094 ns) and follows the position on the die. The earliest routed leaves lie at the
+right end (``clknet_leaf_438`` and ``_488`` to ``_555_clk_line_regs``, x 3,100 to 3,300 um), whose
+registers route 0.35 to 0.40 ns faster than estimated; the latest lie at the left end (x 230 to
+600 um), within 0.05 ns of their estimate. That is cause 3 above: the long upper nets toward the
+right end read slower on the global route's estimate than on their routed wires, and the trim can
+only balance what the estimate shows. R5 was stopped after its first route, since it would not
+meet the limit either. R4 stays the frozen database, and the flow files go back to R4's (commit
+5f264d7), so that ``make`` rebuilds the database that was signed off. R5's changes stay in the
+history at commit cc0edd0 for the next attempt: they mend the estimate of every trim stage and
+clk_client (0.318 against R4's 0.398 ns on the first route), and the next step is the estimate of
+the long upper clock nets. The diode fault of the trim (mended at 0cb0db2) goes back with them;
+R4's flow runs no trim after the diodes, so it does not arise there.

@@ -51,6 +51,9 @@ R2, kit-update ECO                 2ea2516   final         -0.063    -0.063    -
 clocks on met1 to met4, R2's tree  2601f3a*  global route  -0.552    n/a       n/a    15        n/a  n/a        global_route_overflow.rst
 R3, isolate and trim at GR        1518225   global route  +0.250    0         n/a    942       n/a  n/a        run_r3.rst
 R3, post-route trim, --only       83c0840   final         n/a       n/a       -0.16  942       0    n/a        run_r3.rst
+R4, trim faults mended            d5e1cb4   global route  +0.220    n/a       n/a    925       n/a  n/a        run_r4.rst
+R4, signed off                    8ca7fa0   final         +0.265    0         +0.05  925       0    36.4%      run_r4.rst
+R5, local clock nets, GR trim     cc0edd0   global route  +0.240    n/a       n/a    911       n/a  n/a        run_r4.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
