@@ -76,8 +76,11 @@ eco_restore_clock_cells $snapshot $clock_nets
 eco_report_timing "kit shift repaired"
 eco_report_electrical "kit repaired"
 
-# The frozen cells that keep their master stay locked while the new and resized cells are legalized.
-legalize_changed $frozen
+# Every cell that this stage did not add or resize stays locked while the new and resized cells are
+# legalized. Locking only the cells that keep their frozen master and place, as the stages before
+# the route do, left the swap's replacements free, and the legalizer moved one on
+# clknet_0_u_fec.state_clock, a clock net that the stage may not reroute (run R4's ECO).
+eco_legalize $snapshot
 eco_report_changes $snapshot
 report_clock_pin_slews "kit repaired" 20
 report_frozen_moves $frozen "after the post-route repair"
