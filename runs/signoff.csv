@@ -3,19 +3,19 @@ utx,bench_burst_bubbles,0
 utx,bench_burst_cycles,7233
 utx,bench_grant_fit_cycles,14
 utx,bench_laser_to_sync_cycles,0
-utx,cell_area_um2,942333
+utx,cell_area_um2,953487
 utx,core_area_um2,6.95621e+06
 utx,die_area_um2,7.01565e+06
-utx,excepted_endpoints,1660
+utx,excepted_endpoints,1618
 utx,exceptions,9
-utx,hold_slack_ns,0.022521
+utx,hold_slack_ns,0.050149
 utx,max_delays_ns,12
 utx,period_ns,12.8
-utx,power_mw,154.211
-utx,setup_slack_ns,0.079513
+utx,power_mw,154.975
+utx,setup_slack_ns,0.265276
 utx,synth_cells,45817
-utx,timed_endpoints,57920
-utx,wire_length_um,6.80106e+06
+utx,timed_endpoints,57899
+utx,wire_length_um,6.80397e+06
 utx_eco,bench_burst_bubbles,0
 utx_eco,bench_burst_cycles,7233
 utx_eco,bench_grant_fit_cycles,14
