@@ -107,7 +107,15 @@ DRC, LVS, rtl, equiv, gatesim     pass
 Our own checks on the same database: scan shift 12 of 12, the four-state reset 8 of 8, the
 floorplan check and the mux4 report (7 of 7) pass; the clock-tree report fails on clk_line's
 register skew at ss, 0.692 ns against 0.640 ns (32 of 33 items). The rows of ``signoff/pending``
-were taken out, and the frozen sign-off ran again as the record (below).
+were taken out (commit 8ca7fa0), and the frozen sign-off ran again as the record.
+
+The record
+----------
+
+``make signoff-frozen`` with ``SIGNOFF_RECORD=1`` in a clean clone at commit 8ca7fa0, over R4's
+build folder, at six sign-off cores: ``SIGNOFF PASS utx: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record`` (3,944 s). Every figure of ``runs/signoff.csv`` equals the first
+run's. Our checks: ``frozen: 8 passed, 1 failed``, the clock-tree report failing as above.
 
 Run R5: the estimate mended, judged at global route and on the first route
 --------------------------------------------------------------------------

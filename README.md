@@ -9,83 +9,86 @@ an L-shaped outline around the SerDes PHY.
 
 ![Routed layout](runs/utx_routed.png)
 
-The design is **not signed off**. The RTL is frozen at 0ddade7 and the outline at 3,349.72 x
-2,094.40 um. The figures below come from run R2 (`runs/run_r2.rst`): `make build/flow/5_2_detail_route.odb`
-at commit 8bcb5c5, `make frozen-views` and `make eco` at commits 2601f3a and 2ea2516 (the same
-flow and ECO files), then one `make signoff` with `SIGNOFF_RECORD=1` in the same clean clone at
-commit e926185, at eight threads, which found both databases built, made the ECO's extraction and
-views, and ran both sign-offs and our own checks. R2's build folder began as a copy of run R1's, whose content stamps
-kept the stages up to the hold repair after the tree. Sign-off of the frozen database ends SIGNOFF
-OPEN, which is not a sign-off: 25 checks pass (the record check is not applicable in a recording run), slack among them at every item, and antenna (3
-nets into SRAM inputs), clocks (3 clock pins at 159.8 ps at tt) and electrical (1 slew pin on one
-of those nets) are open, each with its figure in `signoff/pending`. Of our own checks, the
-clock-tree report fails on register skew. The ECO database's sign-off is SIGNOFF FAIL (25 passed; antenna, slack, clocks and electrical fail, and their rows in `signoff/pending` came in after the run); the ECO passes its acceptance checks. `make signoff` ended "9 passed, 3 failed": the frozen sign-off's verdict, our frozen register skew and the ECO sign-off's verdict. The
-design is flat, so timing across a hierarchy and views of inner blocks do not arise.
+The frozen database of run R4 is signed off: `signoff run signoff/utx.toml` ends **SIGNOFF
+PASS** for `utx` (`runs/run_r4.rst`). The RTL is frozen at 0ddade7 and the outline at 3,349.72 x
+2,094.40 um. R4 rebuilt the frozen database from an empty build folder at eight threads (`make
+frozen-views` in the main checkout, flow files as at commit 5f264d7); then one `make
+signoff-frozen` with `SIGNOFF_RECORD=1` ran in a clean clone at commit 8ca7fa0 over the same build
+folder, which found the final database and its views built. Its last line was `SIGNOFF PASS utx:
+28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. Our own checks on the
+same database ended "frozen: 8 passed, 1 failed": the clock-tree report's register skew on
+`clk_line` at ss is 0.692 ns against 0.640 ns (5% of the period), so the design is not closed on
+every target. The kit-update ECO of R4 was built by `make eco` in the same clone; its
+acceptance checks and its sign-off had not ended when these figures were written (see Open), and
+release 1.0 is not tagged. The design is flat, so timing across a hierarchy and views of inner
+blocks do not arise.
 
 ## Targets and results
 
 Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is
 named. Figures marked *estimate* rest on the SRAMs' typical-only views. Every figure is from run
-R2's `make signoff` at commit e926185 unless the row says otherwise; "frozen" is the final
-database, "ECO" the kit-update ECO database made from it.
+R4's frozen sign-off at commit 8ca7fa0 (`runs/run_r4.rst`) unless the row says otherwise; "frozen"
+is the final database. Run R2's ECO figures, the last whole ECO sign-off, are in
+`runs/kit_eco.rst`.
 
-| Target | Specification | Frozen | ECO |
-|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.080 ns at ss (`u_fec.parity_state[225]` to `parity_state[64]`); +3.399 ns at tt | -0.063 ns at ss on one FEC endpoint (`u_fec.step_input[47]` to `parity_state[207]`), fails |
-| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | as frozen |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.575 ns at ss; passes at every corner | +1.374 ns at ss (our report on the kit update's extraction); sign-off's output setup passes |
-| Hold, 50 ps | no negative slack | func +0.153 ns (ss), +0.061 ns (ff); shift +0.117 ns (ss), +0.023 ns (ff) | func +0.149 ns (ss), +0.054 ns (ff), our report; shift fails, -0.034 ns at ff on three scan hops, -0.002 ns at tt on one |
-| Scan shift at 20 MHz | no negative slack | setup +16.477 ns at ss; hold as above | setup +17.393 ns on `clk_line` at ss (our report); hold as above |
-| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 65,007 in the final netlist (44,223 without buffers and ties) | 70,801 in the ECO netlist (49,472 without buffers and ties) |
-| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | unchanged (ECO check) |
-| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | RTL unchanged |
-| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | RTL unchanged |
-| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most | RTL unchanged |
-| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | RTL unchanged |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | RTL unchanged |
-| Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (317 of 46,607 compare points rest on 20,000 random cycles) | equiv 6 of 6; rtl 7 of 7 |
-| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
-| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | chains as frozen; the shift simulation was not run on the ECO netlist |
-| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included | not run on the ECO netlist |
-| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; routing check passes, 0 router violations |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.718 ns (0 of 1,990 endpoints below 5%); two levels worst +1.075 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left |
-| Clock skew over every register | our own report, 5% of the period | fails: `clk_line` 0.735 ns at ss against 0.640 ns, `clk_client` 0.727 ns against 0.600 ns; `clk_ring` 0.649 ns passes | not run on the ECO database |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.313 ns (`clk_line`) at ss, passes; clock-pin slew 159.8 ps at tt, 3 of 15,221 pins over 150 ps | clock-pin slew 153.8 ps at tt, 4 of 15,221 pins over 150 ps; port skew passes |
-| Slew and capacitance | sign-off's bars | 1 slew pin at ss, `u_staging_0` `din0[5]` 1.598 ns against 1.5 ns; capacitance passes | 7 slew pins at ss, worst 1.852 ns against 1.5 ns; capacitance passes |
-| Power | reported | 154.2 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 158.5 mW (*estimate*) |
-| Static IR drop | 3% per rail | VDD 1.24% (22.4 mV), VSS 1.35% (24.2 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.6 mV), VSS 1.36% (24.6 mV) (*estimate*) |
-| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 3 nets | DRC clean (236 rules); LVS passes; antennas: 3 nets at SRAM inputs |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | n/a | no banned cell among 494,209 instances; 126,405 of 126,696 frozen instances in place (99.77%), no clock-tree cell or register moved; outline, pins, macros and grid unchanged; each check also fails on a bad input |
+| Target | Specification | Frozen (R4, 8ca7fa0) |
+|---|---|---|
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt |
+| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.189 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | func +0.213 ns (ss), +0.051 ns (tt), +0.062 ns (ff); shift +0.139 ns (ss), +0.051 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | setup +16.287 ns at ss; hold as above |
+| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 67,507 in the final netlist (44,227 without buffers and ties) |
+| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) |
+| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles |
+| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles |
+| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most |
+| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` |
+| Gate-level bench | passes on both netlists | 24 of 24 |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) |
+| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 |
+| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) |
+| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included |
+| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites |
+| Clock skew over every register | our own report, 5% of the period | fails on `clk_line`: 0.692 ns at ss against 0.640 ns; `clk_client` 0.466 ns and `clk_ring` 0.442 ns pass |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.342 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes |
+| Power | reported | 155.0 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) |
+| Static IR drop | 3% per rail | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) |
+| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | R4's ECO: not ended when written (Open) |
 
 ## Open
 
-Each sign-off miss stands in `signoff/pending` with its figure; `runs/run_r2.rst` has the run.
+`signoff/pending` has no row: nothing of R4's frozen sign-off is open. What is open:
 
-- Run R3 (`runs/run_r3.rst`) rebuilt the frozen database with two clock-stage changes (far tree
-  cells moved off slow leaf nets, and the latency trim again on the global route's estimate,
-  commit 1518225) and, at commit 83c0840, a latency trim in the post-route stage. The whole
-  sign-off did not run on R3, so the table above still gives R2. Sign-off `--only` on R3's final
-  database found shift-mode hold failing (-0.157 ns at ss), 16 antenna nets and 4 slew pins, and
-  our register skew on `clk_line` at 0.801 ns; the post-route trim is taken out again. The trim
-  gives single registers their own chains wherever the tree builder left a dummy load on their
-  net, which is a fault in the trim not yet mended. The default final database now comes from the
-  post-route stage (`FINAL_FROM`), whose whole sign-off has not run.
-
-- Antenna: 3 nets into SRAM inputs on met4 after five rounds, each already with its diodes; the
-  repair adds no second diode to a net. A buffer beside each SRAM input is not in the flow.
-- Electrical: 1 slew pin, the SRAM input net of one of those antenna misses with its diodes.
-- Clocks: 3 register clock pins at 159.8 ps at tt. Our register skew fails on `clk_line` and
-  `clk_client`, since the clock stage sized leaf drivers after the latency trim.
-- The post-route stage now routes its changes to 0 violations (`runs/route_repair.rst`). On R2 it
-  cleared the antenna and slew misses with slack passing (sign-off `--only`, `runs/run_r2.rst`), but
-  the final database still comes from the detailed route (`FINAL_FROM`), and the whole sign-off of
-  that database has not run. Its change to the placement check (commit 9ee87ff) came after R2 and
-  makes `make` redo the stages from the clock stage on.
-- Global route leaves 967 overflows, where the PCS pair and plan FIFO clock trees cross on met3
-  and met4 (`runs/global_route_overflow.rst`); the cause is the placement of those clock gates, and
-  the detailed router ends with 0 violations.
-- The late kit update: the ECO database passes its acceptance checks, but its sign-off fails on setup (-0.063 ns, one FEC endpoint), shift-mode hold (-0.034 ns at ff), 7 slew pins, 4 clock pins at 153.8 ps and 3 antenna nets at SRAM inputs (`runs/kit_eco.rst`, rows under `utx_eco` in `signoff/pending`). The ECO repairs on the global route's estimate and has no repair after its route. Release 1.0 is not tagged, since neither database is signed off.
+- Register skew on `clk_line`, our own clock-tree check: 0.692 ns at ss on R4's final database
+  against 0.640 ns. Three earlier attempts are recorded (the clock stage's trim, R2; the
+  post-route trim, R3; the trim's faults mended, R4). R4's diagnosis (`runs/run_r4.rst`) found
+  that the global route's estimate reads the trim stages' 2 um nets ten times too heavy, so
+  branches with chains arrive up to 0.7 ns earlier when routed than estimated. Run R5 (commit
+  cc0edd0: clock nets within 20 um estimated from placement, a step of 0.16 ns, a third trim at
+  the end of the global route stage) read 0.422 ns at its global route and 0.667 ns on its first
+  detailed route: long upper tree nets toward the die's right end read up to 0.4 ns slower on the
+  estimate than routed, and that is not corrected. R5 was stopped, and the flow files are R4's
+  again, so that `make` rebuilds the signed-off database; R5's changes are in the history.
+- The late kit update on R4's frozen database: `make eco` now ends with a post-route stage (repair
+  on the routed ECO database's own extraction with the scaled rules, then a route of the changed
+  nets). Its first run on R4 stopped: the stage's legalizer moved a cell on
+  `clknet_0_u_fec.state_clock`, a clock net that it may not reroute (mended at 4821cd2). Its
+  repair had taken setup under the kit update's extraction from -0.030 to +0.097 ns at ss, with
+  hold at +0.054 ns (shift, ss) and +0.051 ns (ff) and 0 slew pins. It runs again, and neither the
+  ECO's acceptance checks nor its sign-off (`make signoff-eco`) had run on R4 when this was
+  written. R2's ECO sign-off failed on setup (-0.063
+  ns), shift-mode hold (-0.034 ns at ff), 7 slew pins, 4 clock pins and 3 antenna nets
+  (`runs/kit_eco.rst`); the post-route stage is the answer to those items and is not yet judged.
+  Release 1.0 is not tagged.
+- Not one `make signoff`: R4's frozen record is `make signoff-frozen` in a clean clone whose build
+  folder already held the final database; the ECO part had not run when it was written.
+- Global route leaves 925 overflows (R4), where the PCS pair and plan FIFO clock trees cross on
+  met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends with 0 violations.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
   (`runs/mutants.rst`). The sync pattern, the delimiters and the FEC pad position have not been
   found in public material on IEEE 802.3 clause 76; the CRC-8 agrees with a public EPON dissector
