@@ -79,8 +79,9 @@ own timing report on the kit update's extraction (run R2).
 The timing models cover the functional mode only. In it ``scan_en`` and ``test_mode`` are held
 low and the scan flops' scan data checks are off, as in sign-off, so ``scan_in``, ``scan_en`` and
 ``test_mode`` carry no timing arc. The shift mode is handed off as SDC alone. ``VDD`` and ``VSS``
-appear in the timing models as power and ground pins (``pg_pin``) on voltage maps at each
-corner's nominal voltage (1.60, 1.80 and 1.95 V), and the netlist has no supply ports.
+appear in R2's timing models as input pins without arcs; the views stage now writes them as power
+and ground pins (``pg_pin``) on voltage maps at each corner's nominal voltage (1.60, 1.80 and
+1.95 V), which no handed-off set has yet. The netlist has no supply ports.
 
 Placement and connection
 ========================
