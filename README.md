@@ -87,6 +87,8 @@ is the final database. Run R2's ECO figures, the last whole ECO sign-off, are in
   Release 1.0 is not tagged.
 - Not one `make signoff`: R4's frozen record is `make signoff-frozen` in a clean clone whose build
   folder already held the final database; the ECO part had not run when it was written.
+- `doc/integration.rst` still gives run R2's databases and figures (pins, insertion delays,
+  slack read from the views); it has not been redone for R4.
 - Global route leaves 925 overflows (R4), where the PCS pair and plan FIFO clock trees cross on
   met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends with 0 violations.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
