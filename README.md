@@ -18,9 +18,9 @@ folder, which found the final database and its views built. Its last line was `S
 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. Our own checks on the
 same database ended "frozen: 8 passed, 1 failed": the clock-tree report's register skew on
 `clk_line` at ss is 0.692 ns against 0.640 ns (5% of the period), so the design is not closed on
-every target. The kit-update ECO of R4 was built by `make eco` in the same clone; its
-acceptance checks and its sign-off had not ended when these figures were written (see Open), and
-release 1.0 is not tagged. The design is flat, so timing across a hierarchy and views of inner
+every target. The kit-update ECO of R4 ran `make eco` in the same clone up to its new
+post-route stage, which stopped and was started again after a fix; its acceptance checks and its
+sign-off had not run when these figures were written (see Open), and release 1.0 is not tagged. The design is flat, so timing across a hierarchy and views of inner
 blocks do not arise.
 
 ## Targets and results
