@@ -25,6 +25,34 @@ set snapshot [eco_snapshot]
 set clock_nets [eco_clock_nets]
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 
+# SRAM inputs near the slew limit get the largest buffer as their driver, judged on the routed
+# extraction before any edit. The route after this stage adds diodes and reroutes what changed: on
+# run R4's ECO, u_staging_2.u_macro/din0[24] read 1.44 ns at ss here, below the repair's margin on
+# this stage's estimate once its net had a diode, and 1.59 ns against 1.5 ns at sign-off.
+set macro_slew_limit 1.20
+set macro_drivers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $clock_nets [$net getName]]} { continue }
+    set slew [eco_net_worst_slew $net]
+    if {$slew <= $macro_slew_limit} { continue }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} $master] && $master ne "sky130_fd_sc_hd__buf_16"} {
+        dict set macro_drivers [[$driver getInst] getName] [format "%s %.3f ns, %s" [$iterm getName] $slew $master]
+      }
+    }
+  }
+}
+dict for {name reason} $macro_drivers {
+  puts "kit update: SRAM input $reason at $name, sized to buf_16"
+  replace_cell [sta::find_instance $name] sky130_fd_sc_hd__buf_16
+}
+puts "kit update: [dict size $macro_drivers] drivers of SRAM inputs over $macro_slew_limit ns sized up"
+
 # Diodes for what the route's antenna rounds left, clock nets included (jumpers can't lift a clock
 # wire above met4).
 set antennas [eco_antennas kit_before]
@@ -35,8 +63,9 @@ dict for {net_name clock_pins} [dict get $antennas clock] {
 eco_add_diodes $pins kit_repair
 set diode_clock_nets [dict keys [dict get $antennas clock]]
 
-# Clock pins over 0.30 ns at ss: a buffer before each far group, then the driver one size up on nets
-# still over; far tree cells off leaf nets over 0.22 ns. The frozen database carries the clock
+# Clock pins over 0.30 ns at ss: a buffer before each far group; then the driver one size up on nets
+# over 0.23 ns, since on run R4's ECO pins at 0.253 ns at ss read 150.09 ps at tt against sign-off's
+# 150 ps; far tree cells off leaf nets over 0.22 ns. The frozen database carries the clock
 # stage's and the post-route stage's names already, so this stage's buffers carry kit_.
 source [file join [file dirname [info script]] .. flow clock_split.tcl]
 foreach command {split_slow_clock_nets isolate_far_tree_loads} {
@@ -51,7 +80,7 @@ set leaf_clock_nets [dict filter $clock_nets script {name net} {
   }
   expr {$clock_pins > 0}
 }]
-set sized [eco_clock_slew_upsize $leaf_clock_nets 0.30 3]
+set sized [eco_clock_slew_upsize $leaf_clock_nets 0.23 3]
 set sized_clock_nets {}
 foreach inst_name [dict keys $sized] {
   foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {

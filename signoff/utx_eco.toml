@@ -25,10 +25,12 @@ name = "ff_n40C_1v95"
 rcx = "$build/kit_update/rules.openrcx.sky130A.min.calibre"
 
 # The banned cells are replaced and repair adds and resizes cells, so placement and the netlist may change.
-# What the SoC sees of the block may not.
+# What the SoC sees of the block may not. The clock trees may: under the kit update's extraction
+# the clock pins of run R4's PCS pair leaves read 150.09 ps at tt against 150 ps, and the ECO sizes
+# their drivers up and isolates far tree cells, as the requirements' ban reaches into the trees too.
 [frozen]
 start = "$build/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the kit update replaces cells inside the block, and what the SoC sees of it stays as frozen"
 
 [[mode]]
