@@ -80,9 +80,10 @@ set leaf_clock_nets [dict filter $clock_nets script {name net} {
   }
   expr {$clock_pins > 0}
 }]
-set sized [eco_clock_slew_upsize $leaf_clock_nets 0.23 3]
+# eco_restore_clock_cells keeps the sizes listed in ::eco_clock_sized
+set ::eco_clock_sized [eco_clock_slew_upsize $leaf_clock_nets 0.23 3]
 set sized_clock_nets {}
-foreach inst_name [dict keys $sized] {
+foreach inst_name [dict keys $::eco_clock_sized] {
   foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
     if {[$iterm getNet] ne "NULL"} { lappend sized_clock_nets [[$iterm getNet] getName] }
   }
