@@ -8,13 +8,12 @@ line clock pass between the two across the notch's inner edges, and every other 
 left or top edge. These notes give the SoC team what it needs to place, connect, time and power
 the block.
 
-The design is not signed off (see What is open). Two databases are handed off, both from run R2
-(run record *Run R2 through sign-off*). R2 routed the frozen database with the flow of commit
-8bcb5c5 and finished it at commit 2601f3a, whose flow files are the same, and its sign-off ended
-SIGNOFF OPEN. The kit-update ECO database is ``make eco`` on that frozen database with the ECO
-scripts of commit 2ea2516. The views of both are R2's too (run record *Hand-off views of both
-databases*), and the figures that name run R2 come from its files. The ECO database's sign-off
-ended SIGNOFF FAIL. Figures marked *estimate* rest on the SRAMs' typical-only views.
+Release 1.0 hands off two databases, both from run R4 (run records *Run R4* and *Kit update ECO
+on the frozen database*). The frozen database is signed off (SIGNOFF PASS). The kit-update ECO
+database is ``make eco`` on it, and its sign-off ended SIGNOFF PASS as well. The figures that name R4
+come from the release's ``make signoff`` at commit 2fd5a78, which built both databases' views
+and ran both sign-offs. What is open is listed at the end. Figures marked *estimate* rest on the
+SRAMs' typical-only views.
 
 Databases and views
 ===================
@@ -58,13 +57,13 @@ folders.
      - each its own
    * - ``utx.lef``
      - abstract, cut to the L
-     - identical (run R2)
+     - identical (run R4)
    * - ``utx_func.sdc``, ``utx_shift.sdc``
      - constraints of each mode as the block was timed
      - each its own, written from that database (the reference pins are its registers)
    * - ``utx_pin_order.csv``, ``utx_pin_order.txt``
      - pin order by edge (below)
-     - identical (run R2)
+     - identical (run R4)
    * - ``serdes/serdes_phy.lef``, ``.lib``, ``.v``
      - black box of the SerDes PHY (below)
      - identical, and equal to the committed ``views/serdes``
@@ -72,16 +71,14 @@ folders.
 The timing models leave out the constraints' driving cell, since the SoC's own drivers are in its
 netlist and a driver in the model would count twice. The SDC files keep it, with the 20 fF load,
 as the block was signed off. Their queries for standard cells name no library (``*/``), so they
-read at every corner. Read at ss with ``utx_max.spef``, the frozen database's functional SDC gives
-the setup slack that sign-off recorded, +0.080 ns, and the ECO's gives -0.063 ns, the figure of our
-own timing report on the kit update's extraction (run R2).
+read at every corner. Sign-off recorded setup slack of +0.265 ns at ss on the frozen database and
++0.095 ns on the ECO database (run R4).
 
 The timing models cover the functional mode only. In it ``scan_en`` and ``test_mode`` are held
 low and the scan flops' scan data checks are off, as in sign-off, so ``scan_in``, ``scan_en`` and
 ``test_mode`` carry no timing arc. The shift mode is handed off as SDC alone. ``VDD`` and ``VSS``
-appear in R2's timing models as input pins without arcs; the views stage now writes them as power
-and ground pins (``pg_pin``) on voltage maps at each corner's nominal voltage (1.60, 1.80 and
-1.95 V), which no handed-off set has yet. The netlist has no supply ports.
+are power and ground pins (``pg_pin``) on voltage maps at each corner's nominal voltage (1.60,
+1.80 and 1.95 V). The netlist has no supply ports.
 
 Placement and connection
 ========================
@@ -92,7 +89,7 @@ The PHY goes into the notch with its lower-left corner at (1,674.86, 0) and the 
 orientation, so that each of its pins abuts the block pin it faces. Signals inside the block use
 met1 to met4, and met5 carries only the power straps.
 
-.. list-table:: Pins by edge (run R2, both databases)
+.. list-table:: Pins by edge (run R4, both databases)
    :header-rows: 1
 
    * - Edge
@@ -167,7 +164,7 @@ uncertainty is 3% of each period and hold uncertainty 50 ps. Each clock has its 
 port. The timing models carry each tree's insertion delay as clock tree path arcs for the SoC's
 balancing. Their rising-edge figures, least to greatest, are below.
 
-.. list-table:: Clock insertion delay in ns (run R2)
+.. list-table:: Clock insertion delay in ns (run R4)
    :header-rows: 1
 
    * - Clock
@@ -177,34 +174,34 @@ balancing. Their rising-edge figures, least to greatest, are below.
      - ff
    * - ``clk_line``
      - frozen
-     - 4.13 to 4.86
-     - 2.32 to 2.72
-     - 1.50 to 1.76
+     - 4.47 to 5.17
+     - 2.45 to 2.87
+     - 1.60 to 1.87
    * - ``clk_line``
      - ECO
-     - 4.32 to 5.04
-     - 2.44 to 2.81
-     - 1.58 to 1.82
+     - 4.68 to 5.47
+     - 2.58 to 3.01
+     - 1.66 to 1.96
    * - ``clk_client``
      - frozen
-     - 4.20 to 4.93
-     - 2.37 to 2.69
-     - 1.55 to 1.74
+     - 4.50 to 5.01
+     - 2.51 to 2.85
+     - 1.63 to 1.84
    * - ``clk_client``
      - ECO
-     - 4.40 to 5.15
-     - 2.49 to 2.84
-     - 1.61 to 1.83
+     - 4.72 to 5.17
+     - 2.57 to 2.88
+     - 1.65 to 1.87
    * - ``clk_ring``
      - frozen
-     - 3.11 to 3.76
-     - 1.74 to 2.09
-     - 1.14 to 1.36
+     - 3.35 to 3.79
+     - 1.86 to 2.10
+     - 1.23 to 1.37
    * - ``clk_ring``
      - ECO
-     - 3.25 to 3.93
-     - 1.80 to 2.18
-     - 1.18 to 1.41
+     - 3.49 to 4.12
+     - 1.94 to 2.26
+     - 1.28 to 1.46
 
 In scan shift the tester drives all three clock ports at 20 MHz from one source.
 
@@ -263,11 +260,11 @@ The mean arrival stands in the SDC files as a reference pin, the clock pin of th
 the mean. The SDC files are written at tt, so they keep the tt choice at every corner, while
 sign-off picks the register nearest the mean at each corner. A path from or to a port (the SerDes
 outputs aside) can therefore read a little apart from sign-off at ss and ff. In run R2 the shift
-mode's recovery from ``rst_line_n`` at ss reads 0.072 ns less from the frozen database's
-``utx_shift.sdc`` than in sign-off, and 0.199 ns less from the ECO's than in our own timing
-report. Every output leaves from a register and every input lands in one, with no logic between.
-In run R2 the SerDes bus passes output setup at every corner (+1.575 ns at ss), and port skew is
-0.313 ns on ``clk_line`` at ss, which passes.
+mode's recovery from ``rst_line_n`` at ss read 0.072 ns less from the frozen database's
+``utx_shift.sdc`` than in sign-off. Every output leaves from a register and every input lands in
+one, with no logic between. In run R4 the SerDes bus passes output setup at every corner (+1.189 ns
+at ss on the frozen database, +0.823 ns on the ECO's), and port skew is 0.342 ns on ``clk_line`` at
+ss on the frozen database, which passes (limit 0.5 ns).
 
 Test mode and scan
 ==================
@@ -292,20 +289,18 @@ Test mode and scan
      - chains 0 to 7
 
 Eight chains hold every flop but ``laser_en``, with lockup latches where a chain changes clock.
-In run R2 the scan shift simulation returned every chain's pattern with ``laser_en`` low through
-shift and capture (12 of 12 on the final netlist), and no control output, ``scan_out`` included,
-was unknown after reset (8 of 8). Only the functional and the shift mode are timed. Capture, with
-``scan_en`` low and ``test_mode`` high, has no constraints of its own. The shift mode passes in
-the frozen database, with setup at +18.069 ns and recovery at +16.477 ns at ss, and hold at +0.023
-ns at ff (run R2). In the ECO database our own timing report has it miss hold at ff by 0.034 ns on
-three scan hops into the FEC's ``step_input`` registers, while setup and recovery pass at ss
-(worst +16.596 ns, a recovery) (run R2).
+In run R4 the scan shift simulation returned every chain's pattern with ``laser_en`` low through
+shift and capture (12 of 12 on the frozen final netlist), and no control output, ``scan_out``
+included, was unknown after reset (8 of 8). Only the functional and the shift mode are timed.
+Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints of its own. The shift mode
+passes in the frozen database, with setup at +16.287 ns at ss and hold at +0.050 ns at ff, and in
+the ECO database with setup at +18.043 ns at ss and hold at +0.050 ns at ff (run R4).
 
 Power grid
 ==========
 
 The block takes power on the SoC's met5 grid. Each met5 strap is a block pin, horizontal and
-3.2 um wide, and the grid is the same in both databases (run R2, acceptance).
+3.2 um wide, and the grid is the same in both databases (run R4, acceptance).
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +322,7 @@ The block takes power on the SoC's met5 grid. Each met5 strap is a block pin, ho
      - 0.48 um
      - row height 2.72 um
 
-The abstract has 11 VDD straps (180 to 1,980 um) and 12 VSS straps (90 to 2,070 um) (run R2).
+The abstract has 11 VDD straps (180 to 1,980 um) and 12 VSS straps (90 to 2,070 um) (run R4).
 In the upper leg every strap crosses the whole width. In the lower leg they start at the left edge
 and stop short of the notch, VDD at x = 1,671.92 um and VSS at x = 1,666.32 um. The SRAMs' own
 met4 rings join the met5 straps that cross them.
@@ -335,14 +330,14 @@ met4 rings join the met5 straps that cross them.
 Static IR drop is analysed with each met5 strap fed at its ends on the outline, where the SoC's
 straps continue. The feed points are the ``[power]`` table of ``signoff/utx.toml``, written by
 ``scripts/ir_sources.tcl``, which gives the same 22 VDD and 18 VSS points on both databases (run
-R2). Upper-leg straps are fed at both ends (x = 1.60 and 3,348.12 um). In the lower leg the VDD
+R4). Upper-leg straps are fed at both ends (x = 1.60 and 3,348.12 um). In the lower leg the VDD
 straps are fed at the left edge and at their notch end (x = 1,670.32 um), and the VSS straps at the
 left edge alone. Those VDD straps end 2.94 um short of the notch edge, and the script takes an end
 within 3 um of the outline as fed. Unless the SoC's grid reaches those ends, the lower leg is fed
 from the left edge alone and its drop is higher than analysed. The limit is 3% per rail counted
-from those points, so the SoC's own drop to them adds to it. Run R2 gave VDD 1.24% (22.4 mV) and
-VSS 1.35% (24.2 mV) on the frozen database with 8 mW for each SRAM (*estimate*), and VDD 1.26%
-(22.6 mV) and VSS 1.36% (24.6 mV) on the ECO database.
+from those points, so the SoC's own drop to them adds to it. Run R4 gave VDD 1.25% (22.5 mV) and
+VSS 1.35% (24.3 mV) on the frozen database with 8 mW for each SRAM (*estimate*), and VDD 1.26% (22.7 mV) and VSS 1.37% (24.7 mV) on
+the ECO database.
 
 SRAMs
 =====
@@ -363,7 +358,7 @@ SRAMs
 Their LEF, GDS and Liberty come from the kit's sky130_sram_macros. The Liberty exists at the
 typical corner only, so the block's constraints give the SRAMs twice the cell derate (10%) at
 every corner. These figures rest on it and are *estimates*: every timing path from or to an SRAM,
-the half-cycle capture of read data, power (154.2 mW on the workload at tt, run R2) and IR
+the half-cycle capture of read data, power (155.0 mW on the workload at tt on the frozen database, run R4) and IR
 drop. The kit's Liberty limits address and mask slew to 0.04 ns, which no
 driver meets at the slow corner, and the sign-off configuration states that exception with its
 reason. DRC did not check inside the SRAMs, and LVS took them as black boxes.
@@ -416,38 +411,13 @@ need no more than 4.5 ns of setup and 0 ns of hold against its clock output.
 What is open
 ============
 
-Run R2's sign-off ended SIGNOFF OPEN on the frozen database, with antennas, clocks and electrical
-open. Each frozen miss stands in the pending list (``signoff/pending``).
-Our own clock-tree report fails on register skew. In the ECO database the acceptance checks pass:
-no banned cell among 494,209 instances, outline, pins, macros and power grid unchanged, and 99.77%
-of the frozen cells outside the banned families at their frozen place. Its sign-off ended SIGNOFF
-FAIL on the items below, which now stand in the pending list under ``utx_eco``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Frozen (run R2)
-     - Kit-update ECO (run R2)
-   * - setup at ss, FEC parity loop
-     - passes, +0.080 ns
-     - -0.063 ns on one ``parity_state`` endpoint
-   * - hold
-     - passes, +0.023 ns at ff in the shift mode
-     - -0.034 ns at ff in the shift mode, three scan hops (-0.002 ns at tt on one)
-   * - antennas
-     - 3 nets, on met4 into two SRAM data pins and one SRAM address pin
-     - 3 nets, into two SRAM data pins on met4 and one SRAM address pin on met3
-   * - slew and capacitance
-     - 1 slew miss at ss (an SRAM data pin, 1.598 ns against 1.5 ns), capacitance passes
-     - 7 slew misses at ss (worst 1.852 ns), capacitance passes
-   * - clock tree
-     - 3 of 15,221 clock pins over 150 ps at tt (worst 159.8 ps), register skew at ss 0.735 ns on
-       ``clk_line`` against 0.640 ns and 0.727 ns on ``clk_client`` against 0.600 ns
-     - 4 of 15,221 clock pins over 150 ps at tt (worst 153.8 ps); register skew not reported
-   * - sign-off
-     - SIGNOFF OPEN, 25 passed (the record written, not compared)
-     - SIGNOFF FAIL, 25 passed (the pending rows came in after the run)
+Both sign-offs of release 1.0 passed, and the pending list (``signoff/pending``) is empty.
+Our own clock-tree report fails on the frozen database: register skew on ``clk_line`` is 0.692 ns
+at ss against 0.640 ns (5% of the period). A later flow (run R6) reads 0.581 ns, and its database
+has not been handed off. The report, the scan shift simulation and the four-state reset simulation
+ran on the frozen database only. The ECO database's acceptance checks pass: no banned cell among
+495,603 instances, outline, pins, macros and power grid unchanged, and 99.77% of the frozen cells
+outside the banned families at their frozen place.
 
 The sync pattern, the delimiters and the FEC pad position have not been found in public material
 on IEEE 802.3 clause 76 and must be checked against the OLT's receiver before tape-out. The CRC-8

@@ -4,9 +4,102 @@ Kit update ECO on the frozen database
 The late kit update bans the xor3, xnor3, mux4 and dlygate4sd1 families and raises met1 to met4
 capacitance by 12%. ``make eco`` applies it to the frozen final database with the stages in
 ``eco/``, saved as ``7_*`` in the build folder, and ``make eco-checks`` runs the acceptance checks
-and their failing cases. Run R2 below is ``make eco`` on run R2's frozen database (``runs/run_r2.rst``) at eight threads,
-followed by the ECO's views, acceptance checks, timing and sign-off in R2's ``make signoff``. The
-sections after it record the earlier trial on the release run's database.
+and their failing cases. Run R4 below is the ECO of release 1.0. Run R2 is ``make eco`` on run
+R2's frozen database (``runs/run_r2.rst``), and the earlier trial ran on the database of commit
+78259b3.
+
+Run R4
+------
+
+``make eco`` ran on run R4's signed-off frozen database (``runs/run_r4.rst``) at eight threads.
+Its stages up to the route (``7_1`` to ``7_5``) ran in a clean clone at commit c8b3cf7, and the
+post-route stages (``7_6``, ``7_7``) and the ECO database were made by the release's ``make
+signoff`` at commit 2fd5a78 over the same build folder, after the fixes below.
+
+The swap replaced 2,696 banned instances with 7,999 cells: 2,602 mux4_2 and 5 mux4_4 (S0 late in
+1,578, S1 in 1,029), 83 xnor3_1, 1 xnor3_2 and 5 xor3_1, with the same choices as in run R2. The new
+cells moved 0.80 um from the old ones on average, 21.5 um at most.
+
+==============================================  ==========  ==========  ==========  ==========
+stage, worst slack (ns)                         clk_line    clk_client  clk_ring    hold ff
+==============================================  ==========  ==========  ==========  ==========
+frozen database, kit update's extraction        -0.474      -1.295      +8.407      +0.033
+frozen cells swapped, placement estimates       -0.567      +0.501      +1.115      +0.033
+after the repair on placement estimates         +0.061      +0.501      +1.115      +0.050
+fresh global route, new RC                      -0.441      +0.036      -0.245      +0.030
+after repair and antennas at global route       +0.057      +0.119      +0.924      +0.042
+==============================================  ==========  ==========  ==========  ==========
+
+On the routed extraction with the kit update's rules, the worst setup slack over all clocks was
+-0.030 ns at ss after the route (``7_5``, hold +0.046 ns at ff), +0.097 ns after the post-route
+repair (``7_6``, hold +0.051 ns) and +0.095 ns on the ECO database (``make eco-timing``, hold
++0.050 ns in both modes).
+
+The global route left 902 overflows. Its repair and antenna repair (1,130 jumpers, 4,285 and 1,385
+diodes) moved 285 frozen cells and resized 866, none of them a clock-tree cell or a register. The
+route reached 0 violations, and its antenna rounds went from 233 to 21 to 2 nets, with 3 nets left
+over a rule. The post-route stage added 4 diodes for 4 of them, repaired setup from -0.030 to
++0.097 ns at ss on the routed extraction, and held shift-mode hold at +0.053 ns (ss) and
++0.050 ns (ff). Its route of the changed nets reached 0 violations, and its antenna rounds (3, 1,
+then 0 nets) left none. 128,244 of 128,544 frozen instances outside the banned families stand at
+their frozen place (99.77%).
+
+First sign-off and the fixes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The post-route stage's first complete run on R4 (commit 4821cd2), followed by ``make
+signoff-eco`` without the record, passed the acceptance checks (99.78% in place) and our timing
+report (setup +0.095 ns at ss, hold +0.050 ns at ff in both modes). Sign-off ended ``SIGNOFF FAIL
+utx_eco (not signed off): 26 passed; failed: frozen, clocks, electrical, record`` with setup
++0.095 ns, 0 antenna nets and every other check passing:
+
+=============  =====================================================================  ===========================================
+check          miss                                                                   fix (commits 7c82d4f, 2fd5a78)
+=============  =====================================================================  ===========================================
+electrical     ``u_staging_2.u_macro/din0[24]`` 1.59 ns at ss against 1.5 ns. It      SRAM inputs over 1.20 ns at ss on the routed
+               read 1.443 ns on the routed extraction before the stage; the stage's   extraction get a buf_16 driver (9 drivers)
+               repair saw its net on an estimate once a diode was added, and the
+               route put in one more diode and a new path
+clocks         4 clock pins of ``u_pcs.pair[16]`` at 150.09 ps at tt against 150 ps,  clock leaf drivers size up from 0.23 ns at ss
+               0.253 ns at ss, below the stage's 0.30 ns threshold                    (10 drivers, clkbuf_4 to clkbuf_8); the stage
+                                                                                      now keeps their size, which it had given back
+frozen         the isolate buffer on ``clknet_leaf_1_clk_ring`` changed the clock     the ECO configuration keeps ports, pins, pin
+               tree, which ``signoff/utx_eco.toml`` kept                              order and outline; the ECO repairs the trees
+record         1,664 excepted endpoints against R2's 1,704                            the release run records its own figures
+=============  =====================================================================  ===========================================
+
+Acceptance, timing and sign-off of run R4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release's ``make signoff`` with ``SIGNOFF_RECORD=1`` at commit 2fd5a78 ran the ECO's part
+beside the frozen one, at six sign-off cores. ``make eco-checks`` passed: no banned instance among
+495,603 instances of the ECO netlist; outline (1,726 entries), pins (437), macros (6) and power grid
+(166,368 entries) as frozen; and 128,244 of 128,544 frozen instances outside the banned families at
+their frozen place (99.77%, against 90%). Each check also failed, as it must, on the frozen netlist
+and on a database broken on every item. ``make eco-timing`` gave setup +0.095 ns at ss and hold
++0.050 ns at ff in both modes.
+
+Sign-off ended ``SIGNOFF PASS utx_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
+record`` (about 3,900 s).
+
+================================  ==========================================================
+item                              ECO database (release 1.0)
+================================  ==========================================================
+setup, ss                         +0.095 ns (``u_fec.step_input[1]`` to ``parity_state[251]``)
+output setup, ss                  +0.823 ns (``serdes_txd[95]``)
+hold, func                        +0.237 ns (ss), +0.140 ns (tt), +0.050 ns (ff)
+hold, shift                       +0.053 ns (ss), +0.051 ns (tt), +0.050 ns (ff)
+slew, ss                          0 pins over; worst ``u_staging_2`` ``addr1[6]`` 1.165 ns
+clock-pin slew, tt                135.7 ps, 0 of 15,221 pins over 150 ps
+port skew, clk_line, ss           0.414 ns (limit 0.5 ns)
+antenna                           0 nets
+IR drop                           VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV)
+power, tt                         159.4 mW (*estimate*)
+frozen against ``6_final``        ports, pins, pin order and outline unchanged
+DRC, LVS, equiv, rtl, gatesim     pass (rtl: 316 of 15,690 registers on the random runs)
+================================  ==========================================================
+
+``runs/signoff.csv`` holds the figures of both parts of that run.
 
 Run R2
 ------
@@ -150,12 +243,12 @@ in jumpers, then diodes::
 The frozen run's global route had left 869 overflows. The detailed route from the new guides
 converged (violations at the end of each iteration):
 
-======================  ======  ======  ======  =====  ===  ===  ===  ===
-iteration               0       1       2       3      4    5    6    7
-======================  ======  ======  ======  =====  ===  ===  ===  ===
-ECO, main route         57,387  24,155  21,183  1,646  36   4    4    0
-frozen flow (8 threads) 53,243  18,812  16,036  964    73   9    0
-======================  ======  ======  ======  =====  ===  ===  ===  ===
+=======================  ======  ======  ======  =====  ===  ===  ===  ===
+iteration                0       1       2       3      4    5    6    7
+=======================  ======  ======  ======  =====  ===  ===  ===  ===
+ECO, main route          57,387  24,155  21,183  1,646  36   4    4    0
+frozen flow (8 threads)  53,243  18,812  16,036  964    73   9    0
+=======================  ======  ======  ======  =====  ===  ===  ===  ===
 
 Pin access took 14 minutes and the eight iterations 69, at four threads beside two other flow runs.
 The first session routed the whole block in one go and reached 0 too. Its first diode round then
@@ -329,7 +422,7 @@ routes. Pin access took 15 minutes. The violations at the end of each
 iteration followed the trial above:
 
 ======================  ======  ======  ======
-iteration               0       1       2
+iteration                0       1       2
 ======================  ======  ======  ======
 ECO, main route         57,064  23,833  20,915
 ======================  ======  ======  ======

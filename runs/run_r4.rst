@@ -117,6 +117,12 @@ build folder, at six sign-off cores: ``SIGNOFF PASS utx: 28 passed; not applicab
 rebuilt, levels, faults, record`` (3,944 s). Every figure of ``runs/signoff.csv`` equals the first
 run's. Our checks: ``frozen: 8 passed, 1 failed``, the clock-tree report failing as above.
 
+Release 1.0's ``make signoff`` (``SIGNOFF_RECORD=1``, commit 2fd5a78, a clean clone over the same
+build folder, six sign-off cores) judged this database again beside the ECO's part: ``SIGNOFF
+PASS utx: 28 passed`` in 3,744 s with the same figures, and ``frozen: 8 passed, 1 failed`` in our
+checks. With the ECO's part (3 of 3) the run ended ``11 passed, 1 failed``
+(``runs/kit_eco.rst``).
+
 Run R5: the estimate mended, judged at global route and on the first route
 --------------------------------------------------------------------------
 

@@ -49,11 +49,14 @@ R2, signed off                     2601f3a   final         +0.080    0         +
 R2, post-route stage (--only)      9ee87ff*  final         +0.073    n/a       +0.05  n/a       0    n/a        run_r2.rst
 R2, kit-update ECO                 2ea2516   final         -0.063    -0.063    -0.03  880       0    37%        kit_eco.rst
 clocks on met1 to met4, R2's tree  2601f3a*  global route  -0.552    n/a       n/a    15        n/a  n/a        global_route_overflow.rst
-R3, isolate and trim at GR        1518225   global route  +0.250    0         n/a    942       n/a  n/a        run_r3.rst
-R3, post-route trim, --only       83c0840   final         n/a       n/a       -0.16  942       0    n/a        run_r3.rst
-R4, trim faults mended            d5e1cb4   global route  +0.220    n/a       n/a    925       n/a  n/a        run_r4.rst
-R4, signed off                    8ca7fa0   final         +0.265    0         +0.05  925       0    36.4%      run_r4.rst
-R5, local clock nets, GR trim     cc0edd0   global route  +0.240    n/a       n/a    911       n/a  n/a        run_r4.rst
+R3, isolate and trim at GR         1518225   global route  +0.250    0         n/a    942       n/a  n/a        run_r3.rst
+R3, post-route trim, --only        83c0840   final         n/a       n/a       -0.16  942       0    n/a        run_r3.rst
+R4, trim faults mended             d5e1cb4   global route  +0.220    n/a       n/a    925       n/a  n/a        run_r4.rst
+R4, signed off                     8ca7fa0   final         +0.265    0         +0.05  925       0    36.4%      run_r4.rst
+R5, local clock nets, GR trim      cc0edd0   global route  +0.240    n/a       n/a    911       n/a  n/a        run_r4.rst
+R4, kit-update ECO, release 1.0    2fd5a78   final         +0.095    0         +0.05  902       0    37.3%      kit_eco.rst
+R6, routed trim, first trial       5f717f1   post-route    +0.266    n/a       +0.05  925       0    n/a        run_r6.rst
+R6, routed trim, off late nets     3482af8   final         +0.265    0         +0.04  925       0    36.4%      run_r6.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

@@ -20,16 +20,16 @@ utx_eco,bench_burst_bubbles,0
 utx_eco,bench_burst_cycles,7233
 utx_eco,bench_grant_fit_cycles,14
 utx_eco,bench_laser_to_sync_cycles,0
-utx_eco,cell_area_um2,999421
+utx_eco,cell_area_um2,1.01255e+06
 utx_eco,core_area_um2,6.95621e+06
 utx_eco,die_area_um2,7.01565e+06
-utx_eco,excepted_endpoints,1704
+utx_eco,excepted_endpoints,1664
 utx_eco,exceptions,9
-utx_eco,hold_slack_ns,-0.033954
+utx_eco,hold_slack_ns,0.049728
 utx_eco,max_delays_ns,12
 utx_eco,period_ns,12.8
-utx_eco,power_mw,158.475
-utx_eco,setup_slack_ns,-0.063389
+utx_eco,power_mw,159.365
+utx_eco,setup_slack_ns,0.094676
 utx_eco,synth_cells,45817
-utx_eco,timed_endpoints,57942
-utx_eco,wire_length_um,6.893e+06
+utx_eco,timed_endpoints,57922
+utx_eco,wire_length_um,6.8948e+06

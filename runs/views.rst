@@ -1,6 +1,35 @@
 Hand-off views of both databases
 ================================
 
+Release 1.0 (run R4)
+--------------------
+
+The views of release 1.0 were built by its ``make signoff`` at commit 2fd5a78, the frozen set from
+run R4's final database and the ECO set from the kit-update ECO database, each OpenROAD session at
+the Makefile's eight threads. Every file was built and none is empty:
+
+===============================  ==============  ==============
+file                             views/          views_eco/
+===============================  ==============  ==============
+utx.gds                          152,213,406     156,989,584
+utx.v                            31,007,140      32,034,917
+utx_max.spef                     112,596,472     119,136,344
+utx_ss.lib                       306,417         306,437
+utx.lef                          69,766          69,766
+utx_func.sdc                     174,307         175,811
+utx_shift.sdc                    192,990         193,698
+utx_pin_order.csv                23,033          23,033
+===============================  ==============  ==============
+
+The LEF abstracts and the pin orders of the two databases are byte for byte the same
+(``utx_pin_order.txt`` apart from its first line, which names the database), and make compared
+the SerDes black box written from each database with the committed ``views/serdes``. The timing
+models now give ``VDD`` and ``VSS`` as power and ground pins on voltage maps. The read-back of each
+mode's SDC at another corner, below for run R2, was not repeated for release 1.0.
+
+Run R2
+------
+
 The views are run R2's. In a clean clone, R2 made the global route and the detailed route with
 the flow of commit 8bcb5c5, and then ran ``make frozen-views`` at commit 2601f3a, whose flow files
 are the same. That target made the final database, its GDS and extractions, and the frozen

@@ -1,0 +1,103 @@
+Run R6: register-skew trim on the routed block
+==============================================
+
+Run R6 took run R4's build folder from the detailed route on and added a latency trim to the
+post-route stage (``flow/clock_trim_routed.tcl``, sourced by ``flow/eco.tcl``). The earlier trims
+run at the clock and global-route stages on the global route's estimate, and on R4 the routed
+clock wires then drifted from that estimate by -0.42 to +0.05 ns (``runs/run_r4.rst``). Here the
+arrivals are the routed extraction's, and only the pins whose registers lead the latest register
+by more than a tolerance take clkbuf_1 stages. The stage then repairs, and the changed nets are
+routed again as before. The flow of commit 3482af8 gives clk_line a register skew of 0.581 ns at
+ss on the final database, against 0.640 ns (5% of the period). The flow files are R4's otherwise.
+
+Trials on R4's routed block
+---------------------------
+
+Each trial loaded R4's detailed route with its own extraction and ran the trim alone.
+
+=========  =====  ======  ==========================================================
+tolerance  step   stages  clk_line registers after the trim, new nets unextracted
+=========  =====  ======  ==========================================================
+0.40 ns    0.16   115     4.615 to 5.269 ns
+0.35 ns    0.16   272     4.581 to 5.269 ns
+0.40 ns    0.20   59      4.580 to 5.269 ns
+=========  =====  ======  ==========================================================
+
+A clkbuf_1 stage read 0.20 to 0.22 ns at ss, so the step is 0.20 ns. The figures after the
+trim understate the trimmed branches: the net ahead of each new chain loses its extraction when a
+pin leaves it, and ``clknet_6_63_0_clk_line_regs`` then read 0.17 ns faster than on its routed
+wires. A tolerance of 0.40 ns left leaves at 4.671 ns untrimmed, 0.002 ns short of a stage, so the
+stage uses 0.35 ns.
+
+First trial (commit 5f717f1)
+----------------------------
+
+The trim added 150 stages ahead of 150 pins (213 nets changed). The stage's repair left setup at
++0.266 ns at ss, hold at +0.199 ns (ss) and +0.053 ns (ff) in the functional mode and +0.101 ns
+(ss) and +0.050 ns (ff) in the shift mode. The route reached 0 violations, and three antenna rounds
+cleared 9, 2 and 1 clock nets at the new chains' inputs. On the final database our clock-tree report
+read:
+
+==========================  ==================  ==================
+clk_line registers at ss    R4                  R6, first trial
+==========================  ==================  ==================
+earliest                    4.577 ns            4.670 ns
+latest                      5.269 ns            5.364 ns
+skew                        0.692 ns            0.693 ns
+==========================  ==================  ==================
+
+The early side came up as planned, but the latest register moved by 0.095 ns. Along the path to
+it (``u_pcs.pair[16].even_block[26]``), ``clknet_1_0_0_clk_line`` now read 0.09 ns slower and
+``clknet_0_clk_line`` 0.017 ns slower. Both lost their wires, since a chain went on each, and were
+routed again on another path. That net also carries the PCS pair gates, whose registers are the
+latest in the block.
+
+Second trial (commit 3482af8)
+-----------------------------
+
+No chain goes on a net whose latest register lies within 0.25 ns of its clock's latest register.
+The stages that such a node would take go one level down, onto its own output net, whose registers
+are all early. Nine chains moved down, and the stage again added 150 stages. Its repair gave the
+same figures as the first trial's (setup +0.266 ns at ss, hold +0.199 and +0.053 ns functional,
++0.101 and +0.050 ns shift). The route reached 0 violations, and one antenna round cleared 7 clock
+nets.
+
+=====================  ===============================  ===============================
+register skew          R4 final database                R6 final database (3482af8)
+=====================  ===============================  ===============================
+clk_line, ss           0.692 ns (4.577 to 5.269 ns)     0.581 ns (4.688 to 5.269 ns)
+clk_line, ff           0.277 ns                         0.251 ns
+clk_client, ss         0.466 ns                         0.466 ns
+clk_ring, ss           0.442 ns                         0.442 ns
+limits (5%)            0.640, 0.600 and 2.000 ns        the same
+=====================  ===============================  ===============================
+
+The report passes every item on all three clocks (``scripts/report_clock_tree.tcl`` on the final
+database with the kit's maximum and minimum extraction).
+
+Frozen sign-off of R6
+---------------------
+
+``make signoff-frozen`` at four sign-off cores in a clone at commit 3482af8, without the record,
+over R6's build folder (about 4,600 s in all):
+
+====================================  ====================================================
+check                                 R6 final database
+====================================  ====================================================
+``signoff run signoff/utx.toml``      ``SIGNOFF PASS utx: 29 passed``; its record check
+                                      compares the figures with R4's ``runs/signoff.csv``
+                                      and passes (19 of 19)
+setup slack, ss                       +0.265 ns (R4: +0.265 ns)
+hold slack, worst of modes, corners   +0.042 ns
+power at tt                           155.08 mW (*estimate*)
+our checks                            ``frozen: 9 passed, 0 failed``: scan shift 12 of 12,
+                                      four-state reset 8 of 8, floorplan, clock tree 33 of
+                                      33, cell counts, mux4 7 of 7
+====================================  ====================================================
+
+What was not run
+----------------
+
+R6 has had no ``make signoff`` with the record, its views are not handed off, and the kit-update
+ECO on it had not ended when this was written. Release 1.0 is R4's database, whose register skew
+on clk_line fails our clock-tree report. The post-route trim goes into the flow after the release.

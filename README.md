@@ -9,92 +9,94 @@ an L-shaped outline around the SerDes PHY.
 
 ![Routed layout](runs/utx_routed.png)
 
-The frozen database of run R4 is signed off: `signoff run signoff/utx.toml` ends **SIGNOFF
-PASS** for `utx` (`runs/run_r4.rst`). The RTL is frozen at 0ddade7 and the outline at 3,349.72 x
-2,094.40 um. R4 rebuilt the frozen database from an empty build folder at eight threads (`make
-frozen-views` in the main checkout, flow files as at commit 5f264d7); then one `make
-signoff-frozen` with `SIGNOFF_RECORD=1` ran in a clean clone at commit 8ca7fa0 over the same build
-folder, which found the final database and its views built. Its last line was `SIGNOFF PASS utx:
-28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. Our own checks on the
-same database ended "frozen: 8 passed, 1 failed": the clock-tree report's register skew on
-`clk_line` at ss is 0.692 ns against 0.640 ns (5% of the period), so the design is not closed on
-every target. The kit-update ECO of R4 ran `make eco` in the same clone up to its new
-post-route stage, which stopped and was started again after a fix; its acceptance checks and its
-sign-off had not run when these figures were written (see Open), and release 1.0 is not tagged. The design is flat, so timing across a hierarchy and views of inner
-blocks do not arise.
+Release 1.0 (tag `v1.0`) hands off two databases of run R4, both built and judged by one `make
+signoff` at commit 2fd5a78 in a clean clone, whose build folder held R4's database up to its final
+stage and the kit-update ECO up to its route:
+
+- The frozen database is signed off: `signoff run signoff/utx.toml` ended **SIGNOFF PASS utx, 28
+  passed** (`runs/run_r4.rst`). Our own checks on it ended "frozen: 8 passed, 1 failed": the
+  clock-tree report reads register skew on `clk_line` at ss of 0.692 ns against 0.640 ns (5% of
+  the period).
+- The kit-update ECO database (`make eco` on the frozen one) is signed off too: `signoff run
+  signoff/utx_eco.toml`, with the kit update's extraction rules at every corner, ended **SIGNOFF
+  PASS utx_eco, 29 passed**, and its acceptance checks and our timing report on it pass
+  (`runs/kit_eco.rst`).
+
+The release run's last line was `11 passed, 1 failed`. The RTL is frozen at 0ddade7 and the
+outline at 3,349.72 x 2,094.40 um. Run R6 (commit 3482af8, not in release 1.0's flow) adds a
+latency trim on the routed extraction to the post-route stage (`runs/run_r6.rst`). Its frozen
+database reads 0.581 ns of `clk_line` register skew and passes every own check and `signoff run
+signoff/utx.toml` (SIGNOFF PASS, 29 passed), but it has had no `make signoff` with its ECO, so the
+release stays R4. The design is flat, so timing
+across a hierarchy and views of inner blocks do not arise.
 
 ## Targets and results
 
 Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is
-named. Figures marked *estimate* rest on the SRAMs' typical-only views. Every figure is from run
-R4's frozen sign-off at commit 8ca7fa0 (`runs/run_r4.rst`) unless the row says otherwise; "frozen"
-is the final database. Run R2's ECO figures, the last whole ECO sign-off, are in
-`runs/kit_eco.rst`.
+named. Figures marked *estimate* rest on the SRAMs' typical-only views. Every figure is from the
+release run, `make signoff` with `SIGNOFF_RECORD=1` at commit 2fd5a78 (`runs/signoff.csv`), unless
+the row says otherwise. "Frozen" is run R4's final database, and "ECO" is the kit-update ECO
+database made from it. The ECO is judged with the kit update's extraction rules at every corner.
 
-| Target | Specification | Frozen (R4, 8ca7fa0) |
-|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt |
-| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.189 ns at ss; passes at every corner |
-| Hold, 50 ps | no negative slack | func +0.213 ns (ss), +0.051 ns (tt), +0.062 ns (ff); shift +0.139 ns (ss), +0.051 ns (tt), +0.050 ns (ff) |
-| Scan shift at 20 MHz | no negative slack | setup +16.287 ns at ss; hold as above |
-| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 67,507 in the final netlist (44,227 without buffers and ties) |
-| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) |
-| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles |
-| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles |
-| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most |
-| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` |
-| Gate-level bench | passes on both netlists | 24 of 24 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) |
-| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 |
-| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) |
-| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included |
-| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites |
-| Clock skew over every register | our own report, 5% of the period | fails on `clk_line`: 0.692 ns at ss against 0.640 ns; `clk_client` 0.466 ns and `clk_ring` 0.442 ns pass |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.342 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps |
-| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes |
-| Power | reported | 155.0 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) |
-| Static IR drop | 3% per rail | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) |
-| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | R4's ECO: not ended when written (Open) |
+| Target | Specification | Frozen (R4, 2fd5a78) | ECO (R4, 2fd5a78) |
+|---|---|---|---|
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.095 ns at ss (`u_fec.step_input[1]` to `parity_state[251]`); +3.165 ns at tt |
+| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | as frozen |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.189 ns at ss; passes at every corner | +0.823 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | func +0.213 ns (ss), +0.051 ns (tt), +0.062 ns (ff); shift +0.139 ns (ss), +0.051 ns (tt), +0.050 ns (ff) | func +0.237 ns (ss), +0.140 ns (tt), +0.050 ns (ff); shift +0.053 ns (ss), +0.051 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | recovery +16.287 ns at ss (from `rst_line_n`), setup +17.966 ns; hold as above | recovery +16.173 ns at ss, setup +18.043 ns; hold as above |
+| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 67,507 in the final netlist (44,227 without buffers and ties) | 73,455 in the ECO netlist (49,479 without buffers and ties) |
+| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
+| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
+| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | the same bench |
+| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most | the same bench |
+| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
+| Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (316 of 15,690 registers on the random runs) |
+| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
+| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | not simulated on the ECO netlist |
+| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included | not simulated on the ECO netlist |
+| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
+| Clock skew over every register | our own report, 5% of the period | fails on `clk_line`: 0.692 ns at ss against 0.640 ns; `clk_client` 0.466 ns and `clk_ring` 0.442 ns pass (run R6: 0.581 ns, `runs/run_r6.rst`) | not reported on the ECO database |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.342 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.414 ns (`clk_line`) at ss; clock-pin slew 135.7 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_staging_2` `addr1[6]` 1.165 ns at ss; capacitance passes |
+| Power | reported | 155.0 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
+| Static IR drop | 3% per rail | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
+| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | n/a | no banned cell among 495,603 instances; 128,244 of 128,544 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
-`signoff/pending` has no row: nothing of R4's frozen sign-off is open. What is open:
+`signoff/pending` has no row: nothing of either sign-off is open. What is open:
 
-- Register skew on `clk_line`, our own clock-tree check: 0.692 ns at ss on R4's final database
-  against 0.640 ns. Three earlier attempts are recorded (the clock stage's trim, R2; the
-  post-route trim, R3; the trim's faults mended, R4). R4's diagnosis (`runs/run_r4.rst`) found
-  that the global route's estimate reads the trim stages' 2 um nets ten times too heavy, so
-  branches with chains arrive up to 0.7 ns earlier when routed than estimated. Run R5 (commit
-  cc0edd0: clock nets within 20 um estimated from placement, a step of 0.16 ns, a third trim at
-  the end of the global route stage) read 0.422 ns at its global route and 0.667 ns on its first
-  detailed route: long upper tree nets toward the die's right end read up to 0.4 ns slower on the
-  estimate than routed, and that is not corrected. R5 was stopped, and the flow files are R4's
-  again, so that `make` rebuilds the signed-off database; R5's changes are in the history.
-- The late kit update on R4's frozen database: `make eco` now ends with a post-route stage (repair
-  on the routed ECO database's own extraction with the scaled rules, then a route of the changed
-  nets). Its first run on R4 stopped: the stage's legalizer moved a cell on
-  `clknet_0_u_fec.state_clock`, a clock net that it may not reroute (mended at 4821cd2). Its
-  repair had taken setup under the kit update's extraction from -0.030 to +0.097 ns at ss, with
-  hold at +0.054 ns (shift, ss) and +0.051 ns (ff) and 0 slew pins. It runs again, and neither the
-  ECO's acceptance checks nor its sign-off (`make signoff-eco`) had run on R4 when this was
-  written. R2's ECO sign-off failed on setup (-0.063
-  ns), shift-mode hold (-0.034 ns at ff), 7 slew pins, 4 clock pins and 3 antenna nets
-  (`runs/kit_eco.rst`); the post-route stage is the answer to those items and is not yet judged.
-  Release 1.0 is not tagged.
-- Not one `make signoff`: R4's frozen record is `make signoff-frozen` in a clean clone whose build
-  folder already held the final database; the ECO part had not run when it was written.
-- `doc/integration.rst` still gives run R2's databases and figures (pins, insertion delays,
-  slack read from the views); it has not been redone for R4.
+- Register skew on `clk_line` in release 1.0's frozen database, our own clock-tree check: 0.692 ns
+  at ss against 0.640 ns. Attempts are recorded for R2 (the clock stage's trim), R3 (a first
+  post-route trim), R4 (the trim's faults mended) and R5 (the global route's estimate of local
+  clock nets mended, `runs/run_r4.rst`). Run R6 (`runs/run_r6.rst`, commit 3482af8) trims on the
+  routed extraction, keeps its chains off the nets that carry the latest registers, and reads
+  0.581 ns; its frozen database passes `signoff run signoff/utx.toml` (SIGNOFF PASS, 29 passed)
+  and every own check. Its ECO, its views and its `make signoff` with the record have not run, so
+  it is not released.
+- Our clock-tree report, the scan shift simulation and the four-state reset simulation run on the
+  frozen database only, not on the ECO database.
 - Global route leaves 925 overflows (R4), where the PCS pair and plan FIFO clock trees cross on
   met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends with 0 violations.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
   (`runs/mutants.rst`). The sync pattern, the delimiters and the FEC pad position have not been
   found in public material on IEEE 802.3 clause 76; the CRC-8 agrees with a public EPON dissector
   (`runs/functional.rst`).
+
+## Release 1.0
+
+Tag `v1.0` is on the commit that records the release run; its flow, constraints and RTL are those
+of commit 2fd5a78, where `make signoff` ran. Frozen database: SIGNOFF PASS utx (28 passed).
+Kit-update ECO database: SIGNOFF PASS utx_eco (29 passed). Acceptance: no banned cell, 99.77% of
+the frozen cells in place, outline, pins, macros and grid unchanged. Our own checks fail on `clk_line` register skew
+in the frozen database (0.692 ns against 0.640 ns). The views of both databases are in
+`build/flow/views/` and `build/flow/views_eco/` after `make views`, and `doc/integration.rst`
+gives release 1.0's figures.
 
 ## Tools
 
