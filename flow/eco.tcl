@@ -28,6 +28,14 @@ set clock_nets [eco_clock_nets]
 # incremental calls say otherwise: with a few overflows left they spent their time ripping up.
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 
+# Register skew on the routed wires (flow/clock_trim_routed.tcl): stages ahead of the pins whose
+# registers lead the latest one by more than 0.35 ns at ss. A clkbuf_1 stage read 0.20 to 0.22 ns
+# on run R4's routed block. In trials on that block, a tolerance of 0.40 ns left leaves at 4.671 ns
+# untrimmed, 0.002 ns short of a stage, with 5.269 ns the latest: a skew of 0.60 ns before the
+# reroute, too close to 0.640 ns.
+source [file join [file dirname [info script]] clock_trim_routed.tcl]
+set trim_clock_nets [eco_trim_clock_trees 0.35 0.20]
+
 # Antenna diodes on signal and clock nets. Jumpers can't lift a clock wire above met4, so the
 # clock nets take diodes too, and only those nets lose their clock wires here.
 set antennas [eco_antennas before]
@@ -151,7 +159,7 @@ report_clock_pin_slews "repaired" 20
 
 # Only the nets whose pins changed or moved lose their wires.
 set reroute [eco_changed_nets $snapshot]
-set touched [lmap name [dict keys $reroute] { if {![dict exists $clock_nets $name] || $name in $diode_clock_nets || $name in $sized_clock_nets || $name in $split_clock_nets} continue; set name }]
+set touched [lmap name [dict keys $reroute] { if {![dict exists $clock_nets $name] || $name in $diode_clock_nets || $name in $sized_clock_nets || $name in $split_clock_nets || $name in $trim_clock_nets} continue; set name }]
 if {[llength $touched]} { error "ECO: clock nets changed: [join [lrange $touched 0 9] {, }]" }
 puts "ECO: [eco_destroy_wires $reroute] of [dict size $reroute] changed nets lose their wires"
 
