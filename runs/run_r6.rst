@@ -100,4 +100,4 @@ What was not run
 
 R6 has had no ``make signoff`` with the record, its views are not handed off, and the kit-update
 ECO on it had not ended when this was written. Release 1.0 is R4's database, whose register skew
-on clk_line fails our clock-tree report. The post-route trim goes into the flow after the release.
+on clk_line fails our clock-tree report. The post-route trim went into the flow after the release.

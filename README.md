@@ -23,11 +23,12 @@ stage and the kit-update ECO up to its route:
   (`runs/kit_eco.rst`).
 
 The release run's last line was `11 passed, 1 failed`. The RTL is frozen at 0ddade7 and the
-outline at 3,349.72 x 2,094.40 um. Run R6 (commit 3482af8, not in release 1.0's flow) adds a
-latency trim on the routed extraction to the post-route stage (`runs/run_r6.rst`). Its frozen
-database reads 0.581 ns of `clk_line` register skew and passes every own check and `signoff run
-signoff/utx.toml` (SIGNOFF PASS, 29 passed), but it has had no `make signoff` with its ECO, so the
-release stays R4. The design is flat, so timing
+outline at 3,349.72 x 2,094.40 um. Since the release, the flow holds run R6's latency trim on the
+routed extraction in the post-route stage (`runs/run_r6.rst`, commit 3482af8), so `make` here
+builds R6's frozen database, and the tag `v1.0` rebuilds R4's. R6's frozen database reads 0.581 ns
+of `clk_line` register skew and passes every own check and `signoff run signoff/utx.toml` (SIGNOFF
+PASS, 29 passed), but it has had no `make signoff` with its ECO, so the table below is release
+1.0's. The design is flat, so timing
 across a hierarchy and views of inner blocks do not arise.
 
 ## Targets and results
@@ -125,7 +126,7 @@ since a placement or a route repeats exactly only at one thread count.
 | `make place` | timing- and routability-driven global placement (the SerDes output registers beside their pins, the notch strips kept free), scan stitching, repair, detailed placement |
 | `make cts` | leaf buffers below each clock gate with the gate at their centroid, clock trees, the SRAM clock pins on the register tree, a latency trim, repair after the tree, hold repair in the shift mode |
 | `make route` | global route (clocks on met3 and met4) with clock buffers and leaf drivers for clock pins over 0.22 ns at ss on its estimate, slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, the mux4 paths' and the FEC's margins as repair targets, hold in the shift mode; detailed route with up to five antenna rounds in the router's session |
-| `make post-route` | repair on the routed block's own extraction (the kit's maximum and minimum rules): antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (the whole block with `POST_ROUTE_ALL=1`), a route stopped by `DRT-1231` again in a new session, then diode rounds. The final database comes from it (`FINAL_FROM=5_2_detail_route` takes the detailed route instead; `runs/route_repair.rst`) |
+| `make post-route` | a latency trim on the routed block's own extraction (the kit's maximum and minimum rules) for the registers more than 0.35 ns ahead of their clock's latest, kept off the nets within 0.25 ns of it (since v1.0), then repair on that extraction: antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (the whole block with `POST_ROUTE_ALL=1`), a route stopped by `DRT-1231` again in a new session, then diode rounds. The final database comes from it (`FINAL_FROM=5_2_detail_route` takes the detailed route instead; `runs/route_repair.rst`) |
 | `make views` | for the frozen database in `build/flow/views/` and the kit-update ECO database in `build/flow/views_eco/` (`make frozen-views`, `make eco-views` for one of them): GDS, netlist, SPEF (nominal, maximum and minimum), a Liberty view per corner, LEF abstract cut to the L, SDC of each mode, the pin order and the SerDes black box |
 | `make signoff` | both databases and their views, then two parts side by side (`scripts/signoff_all.sh`): `make signoff-frozen` (`signoff run signoff/utx.toml` and our own checks on the frozen database) and `make signoff-eco` (the ECO's acceptance checks, its timing under the new RC and `signoff run signoff/utx_eco.toml`); the last line totals both parts, and a part that did not reach its end counts as failed |
 | `make check` | floorplan and scan targets on the placed database |
