@@ -267,6 +267,19 @@ kit-update-bad: $(KIT_UPDATE)/dont_use.txt
 	! tclsh eco/check_kit_update.tcl tests/cases/eco_rules.rules tests/cases/eco_rules_wrong_layers.rules
 	! tclsh eco/check_banned.tcl $(KIT_UPDATE)/dont_use.txt tests/cases/eco_banned_netlist.v
 
+# Our scan shift, four-state reset and clock-tree checks on the ECO database instead of the frozen
+# one. make signoff does not run them: the kit ECO has no latency trim, and its clk_line register
+# skew is over our 5% (runs/kit_eco.rst). Each check runs even when one before it fails.
+eco-own-checks: $(BUILD)/7_kit_eco.odb $(BUILD)/7_kit_eco.kit_max.spef $(BUILD)/7_kit_eco.kit_min.spef
+	mkdir -p $(BUILD)/logs
+	status=0; \
+	scripts/scan_shift.sh $(BUILD)/7_kit_eco.v > $(BUILD)/logs/eco_scan_shift.log 2>&1 || status=1; tail -n 1 $(BUILD)/logs/eco_scan_shift.log; \
+	scripts/xprop_reset.sh $(BUILD)/7_kit_eco.v > $(BUILD)/logs/eco_xprop_reset.log 2>&1 || status=1; tail -n 1 $(BUILD)/logs/eco_xprop_reset.log; \
+	REPORT_DB=$(BUILD)/7_kit_eco.odb REPORT_SPEF=$(BUILD)/7_kit_eco.kit_max.spef REPORT_SPEF_FAST=$(BUILD)/7_kit_eco.kit_min.spef \
+	  $(OPENROAD) scripts/report_clock_tree.tcl > $(BUILD)/logs/eco_clock_tree.log 2>&1 || status=1; \
+	grep -E '^(FAIL|report_clock_tree:)' $(BUILD)/logs/eco_clock_tree.log; \
+	exit $$status
+
 # the clock-tree check with register skew held to 1% of the period, which must fail
 clock-tree-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/logs
