@@ -8,11 +8,12 @@ line clock pass between the two across the notch's inner edges, and every other 
 left or top edge. These notes give the SoC team what it needs to place, connect, time and power
 the block.
 
-Release 1.0 hands off two databases, both from run R4 (run records *Run R4* and *Kit update ECO
+Release 1.1 hands off two databases, both from run R6 (run records *Run R6* and *Kit update ECO
 on the frozen database*). The frozen database is signed off (SIGNOFF PASS). The kit-update ECO
-database is ``make eco`` on it, and its sign-off ended SIGNOFF PASS as well. The figures that name R4
-come from the release's ``make signoff`` at commit 2fd5a78, which built both databases' views
-and ran both sign-offs. What is open is listed at the end. Figures marked *estimate* rest on the
+database is ``make eco`` on it, and its sign-off ended SIGNOFF PASS as well. The figures that name R6
+come from the release's ``make signoff`` at commit c280e7a, which built the ECO database's views
+and ran both sign-offs over the frozen views that the same flow had built. Release 1.0 (run R4)
+has the same outline, pins, pin order, abstract and grid. What is open is listed at the end. Figures marked *estimate* rest on the
 SRAMs' typical-only views.
 
 Databases and views
@@ -57,13 +58,13 @@ folders.
      - each its own
    * - ``utx.lef``
      - abstract, cut to the L
-     - identical (run R4)
+     - identical (runs R4 and R6)
    * - ``utx_func.sdc``, ``utx_shift.sdc``
      - constraints of each mode as the block was timed
      - each its own, written from that database (the reference pins are its registers)
    * - ``utx_pin_order.csv``, ``utx_pin_order.txt``
      - pin order by edge (below)
-     - identical (run R4)
+     - identical (runs R4 and R6)
    * - ``serdes/serdes_phy.lef``, ``.lib``, ``.v``
      - black box of the SerDes PHY (below)
      - identical, and equal to the committed ``views/serdes``
@@ -72,7 +73,7 @@ The timing models leave out the constraints' driving cell, since the SoC's own d
 netlist and a driver in the model would count twice. The SDC files keep it, with the 20 fF load,
 as the block was signed off. Their queries for standard cells name no library (``*/``), so they
 read at every corner. Sign-off recorded setup slack of +0.265 ns at ss on the frozen database and
-+0.095 ns on the ECO database (run R4).
++0.087 ns on the ECO database (run R6).
 
 The timing models cover the functional mode only. In it ``scan_en`` and ``test_mode`` are held
 low and the scan flops' scan data checks are off, as in sign-off, so ``scan_in``, ``scan_en`` and
@@ -89,7 +90,7 @@ The PHY goes into the notch with its lower-left corner at (1,674.86, 0) and the 
 orientation, so that each of its pins abuts the block pin it faces. Signals inside the block use
 met1 to met4, and met5 carries only the power straps.
 
-.. list-table:: Pins by edge (run R4, both databases)
+.. list-table:: Pins by edge (runs R4 and R6, both databases)
    :header-rows: 1
 
    * - Edge
@@ -164,7 +165,7 @@ uncertainty is 3% of each period and hold uncertainty 50 ps. Each clock has its 
 port. The timing models carry each tree's insertion delay as clock tree path arcs for the SoC's
 balancing. Their rising-edge figures, least to greatest, are below.
 
-.. list-table:: Clock insertion delay in ns (run R4)
+.. list-table:: Clock insertion delay in ns (run R6)
    :header-rows: 1
 
    * - Clock
@@ -174,14 +175,14 @@ balancing. Their rising-edge figures, least to greatest, are below.
      - ff
    * - ``clk_line``
      - frozen
-     - 4.47 to 5.17
-     - 2.45 to 2.87
-     - 1.60 to 1.87
+     - 4.58 to 5.17
+     - 2.50 to 2.87
+     - 1.62 to 1.87
    * - ``clk_line``
      - ECO
-     - 4.68 to 5.47
-     - 2.58 to 3.01
-     - 1.66 to 1.96
+     - 4.76 to 5.45
+     - 2.61 to 3.01
+     - 1.69 to 1.95
    * - ``clk_client``
      - frozen
      - 4.50 to 5.01
@@ -189,8 +190,8 @@ balancing. Their rising-edge figures, least to greatest, are below.
      - 1.63 to 1.84
    * - ``clk_client``
      - ECO
-     - 4.72 to 5.17
-     - 2.57 to 2.88
+     - 4.73 to 5.16
+     - 2.58 to 2.90
      - 1.65 to 1.87
    * - ``clk_ring``
      - frozen
@@ -199,9 +200,9 @@ balancing. Their rising-edge figures, least to greatest, are below.
      - 1.23 to 1.37
    * - ``clk_ring``
      - ECO
-     - 3.49 to 4.12
-     - 1.94 to 2.26
-     - 1.28 to 1.46
+     - 3.47 to 4.18
+     - 1.93 to 2.29
+     - 1.27 to 1.48
 
 In scan shift the tester drives all three clock ports at 20 MHz from one source.
 
@@ -262,9 +263,9 @@ sign-off picks the register nearest the mean at each corner. A path from or to a
 outputs aside) can therefore read a little apart from sign-off at ss and ff. In run R2 the shift
 mode's recovery from ``rst_line_n`` at ss read 0.072 ns less from the frozen database's
 ``utx_shift.sdc`` than in sign-off. Every output leaves from a register and every input lands in
-one, with no logic between. In run R4 the SerDes bus passes output setup at every corner (+1.189 ns
-at ss on the frozen database, +0.823 ns on the ECO's), and port skew is 0.342 ns on ``clk_line`` at
-ss on the frozen database, which passes (limit 0.5 ns).
+one, with no logic between. In run R6 the SerDes bus passes output setup at every corner (+1.189 ns
+at ss on the frozen database, +1.024 ns on the ECO's), and port skew on ``clk_line`` at ss is
+0.269 ns on the frozen database and 0.339 ns on the ECO's, which pass (limit 0.5 ns).
 
 Test mode and scan
 ==================
@@ -289,18 +290,18 @@ Test mode and scan
      - chains 0 to 7
 
 Eight chains hold every flop but ``laser_en``, with lockup latches where a chain changes clock.
-In run R4 the scan shift simulation returned every chain's pattern with ``laser_en`` low through
-shift and capture (12 of 12 on the frozen final netlist), and no control output, ``scan_out``
-included, was unknown after reset (8 of 8). Only the functional and the shift mode are timed.
+In run R6 the scan shift simulation returned every chain's pattern with ``laser_en`` low through
+shift and capture (12 of 12 on the frozen final netlist, and 12 of 12 on the ECO netlist by hand),
+and no control output, ``scan_out`` included, was unknown after reset (8 of 8 on each). Only the functional and the shift mode are timed.
 Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints of its own. The shift mode
-passes in the frozen database, with setup at +16.287 ns at ss and hold at +0.050 ns at ff, and in
-the ECO database with setup at +18.043 ns at ss and hold at +0.050 ns at ff (run R4).
+passes in the frozen database, with setup at +17.969 ns at ss and hold at +0.042 ns at ff, and in
+the ECO database with setup at +17.823 ns at ss and hold at +0.050 ns at ff (run R6).
 
 Power grid
 ==========
 
 The block takes power on the SoC's met5 grid. Each met5 strap is a block pin, horizontal and
-3.2 um wide, and the grid is the same in both databases (run R4, acceptance).
+3.2 um wide, and the grid is the same in both databases (runs R4 and R6, acceptance).
 
 .. list-table::
    :header-rows: 1
@@ -322,20 +323,20 @@ The block takes power on the SoC's met5 grid. Each met5 strap is a block pin, ho
      - 0.48 um
      - row height 2.72 um
 
-The abstract has 11 VDD straps (180 to 1,980 um) and 12 VSS straps (90 to 2,070 um) (run R4).
+The abstract has 11 VDD straps (180 to 1,980 um) and 12 VSS straps (90 to 2,070 um) (runs R4 and R6).
 In the upper leg every strap crosses the whole width. In the lower leg they start at the left edge
 and stop short of the notch, VDD at x = 1,671.92 um and VSS at x = 1,666.32 um. The SRAMs' own
 met4 rings join the met5 straps that cross them.
 
 Static IR drop is analysed with each met5 strap fed at its ends on the outline, where the SoC's
 straps continue. The feed points are the ``[power]`` table of ``signoff/utx.toml``, written by
-``scripts/ir_sources.tcl``, which gives the same 22 VDD and 18 VSS points on both databases (run
-R4). Upper-leg straps are fed at both ends (x = 1.60 and 3,348.12 um). In the lower leg the VDD
+``scripts/ir_sources.tcl``, which gives the same 22 VDD and 18 VSS points on both databases (runs
+R4 and R6). Upper-leg straps are fed at both ends (x = 1.60 and 3,348.12 um). In the lower leg the VDD
 straps are fed at the left edge and at their notch end (x = 1,670.32 um), and the VSS straps at the
 left edge alone. Those VDD straps end 2.94 um short of the notch edge, and the script takes an end
 within 3 um of the outline as fed. Unless the SoC's grid reaches those ends, the lower leg is fed
 from the left edge alone and its drop is higher than analysed. The limit is 3% per rail counted
-from those points, so the SoC's own drop to them adds to it. Run R4 gave VDD 1.25% (22.5 mV) and
+from those points, so the SoC's own drop to them adds to it. Run R6 gave VDD 1.25% (22.5 mV) and
 VSS 1.35% (24.3 mV) on the frozen database with 8 mW for each SRAM (*estimate*), and VDD 1.26% (22.7 mV) and VSS 1.37% (24.7 mV) on
 the ECO database.
 
@@ -358,7 +359,7 @@ SRAMs
 Their LEF, GDS and Liberty come from the kit's sky130_sram_macros. The Liberty exists at the
 typical corner only, so the block's constraints give the SRAMs twice the cell derate (10%) at
 every corner. These figures rest on it and are *estimates*: every timing path from or to an SRAM,
-the half-cycle capture of read data, power (155.0 mW on the workload at tt on the frozen database, run R4) and IR
+the half-cycle capture of read data, power (155.1 mW on the workload at tt on the frozen database, run R6) and IR
 drop. The kit's Liberty limits address and mask slew to 0.04 ns, which no
 driver meets at the slow corner, and the sign-off configuration states that exception with its
 reason. DRC did not check inside the SRAMs, and LVS took them as black boxes.
@@ -411,13 +412,13 @@ need no more than 4.5 ns of setup and 0 ns of hold against its clock output.
 What is open
 ============
 
-Both sign-offs of release 1.0 passed, and the pending list (``signoff/pending``) is empty.
-Our own clock-tree report fails on the frozen database: register skew on ``clk_line`` is 0.692 ns
-at ss against 0.640 ns (5% of the period). A later flow (run R6) reads 0.581 ns, and its database
-has not been handed off. The report, the scan shift simulation and the four-state reset simulation
-ran on the frozen database only. The ECO database's acceptance checks pass: no banned cell among
-495,603 instances, outline, pins, macros and power grid unchanged, and 99.77% of the frozen cells
-outside the banned families at their frozen place.
+Both sign-offs of release 1.1 passed, and the pending list (``signoff/pending``) is empty. Our
+own checks on the frozen database pass, the clock-tree report included (``clk_line`` register skew
+0.581 ns at ss against 0.640 ns, 5% of the period). On the ECO database they are not part of the
+sign-off; run by hand, the scan shift and reset simulations pass and the clock-tree report fails on
+``clk_line`` at 0.697 ns, since the ECO has no latency trim. The ECO database's acceptance checks
+pass: no banned cell among 495,956 instances, outline, pins, macros and power grid unchanged, and
+99.77% of the frozen cells outside the banned families at their frozen place.
 
 The sync pattern, the delimiters and the FEC pad position have not been found in public material
 on IEEE 802.3 clause 76 and must be checked against the OLT's receiver before tape-out. The CRC-8

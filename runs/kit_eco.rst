@@ -4,9 +4,118 @@ Kit update ECO on the frozen database
 The late kit update bans the xor3, xnor3, mux4 and dlygate4sd1 families and raises met1 to met4
 capacitance by 12%. ``make eco`` applies it to the frozen final database with the stages in
 ``eco/``, saved as ``7_*`` in the build folder, and ``make eco-checks`` runs the acceptance checks
-and their failing cases. Run R4 below is the ECO of release 1.0. Run R2 is ``make eco`` on run
-R2's frozen database (``runs/run_r2.rst``), and the earlier trial ran on the database of commit
-78259b3.
+and their failing cases. Run R6 below is the ECO of release 1.1 and run R4 the ECO of release 1.0.
+Run R2 is ``make eco`` on run R2's frozen database (``runs/run_r2.rst``), and the earlier trial ran
+on the database of commit 78259b3.
+
+Run R6
+------
+
+``make eco`` ran on run R6's frozen database (``runs/run_r6.rst``) at eight threads, with the ECO
+stages of commit 2fd5a78, which commit c280e7a keeps unchanged. The stages up to the global route
+(``7_1`` to ``7_4``) ran in a clone whose files differ from c280e7a only in the records; the route
+(``7_5``), the post-route stages (``7_6``, ``7_7``) and the ECO database were made by release 1.1's
+``make signoff`` at commit c280e7a over the same build folder. A route stopped by the end of a
+session had left a ``7_5_kit_route.odb`` that make would take as done, since the stage saves the
+database after its main route and after each antenna round; it was deleted before the run.
+
+The swap replaced 2,696 banned instances with 7,999 cells (2,602 mux4_2, 5 mux4_4, 83 xnor3_1,
+1 xnor3_2 and 5 xor3_1), as on R4. The new cells moved 0.81 um from the old ones on average,
+21.5 um at most.
+
+==============================================  ==========  ==========  ==========  ==========
+stage, worst slack at ss (ns)                   clk_line    clk_client  clk_ring    hold ff
+==============================================  ==========  ==========  ==========  ==========
+frozen database, kit update's extraction        -0.474      -1.514      +8.407      +0.033
+frozen cells swapped, placement estimates       -0.567      +0.501      +1.116      +0.033
+after the repair on placement estimates         +0.060      +0.501      +1.116      +0.053
+fresh global route, new RC                      -0.766      +0.035      -0.271      -0.025
+after repair and antennas at global route       +0.059      +0.170      +0.921      +0.038
+routed, kit update's extraction (``7_5``)       -0.036      +0.416      +19.826     +0.057
+after the post-route repair (``7_6``)           +0.086      +0.416      +19.823     +0.057
+==============================================  ==========  ==========  ==========  ==========
+
+The swapped row is the repair stage's first timing of ``7_1``, as in R4's table; the swap stage's
+own timing of the same database reads clk_client at -1.514 ns. Where the two differ was not looked
+into. In the routed rows the post-route stage's report gives clk_ring's worst path as the port
+``ring_out_data[6]``.
+
+The global route left 905 overflows (R4: 902). Its repair and antenna repair (1,127 jumpers for
+972 nets, 1,431 diodes in the last pass) moved 278 frozen cells and resized 875, none of them a
+clock-tree cell or a register. The main route converged from 57,577 to 0 violations, and its
+antenna rounds went from 232 to 29 to 4 nets, each routed clean, with 4 nets left over a rule. The
+post-route stage put in 5 diodes, gave 8 SRAM data inputs between 1.200 and 1.379 ns a buf_16
+driver, sized up 15 clock leaf drivers over 0.23 ns at ss (one, ``clknet_leaf_1_clk_ring`` at
+0.231 ns, is a clkbuf_16 already), repaired setup from -0.036 to +0.086 ns at ss and hold in the
+shift mode to +0.050 ns at ff. It moved 294 frozen cells (13 of them clock-tree cells) and
+resized 899 (15). Its route of the 70 changed nets reached 0 violations, and its antenna rounds
+went from 3 to 1 to 1 net, each routed clean, and left none. 128,402 of 128,701 frozen instances
+outside the banned families stand at their frozen place (99.77%).
+
+Acceptance, timing and sign-off of run R6
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1's ``make signoff`` with ``SIGNOFF_RECORD=1`` at commit c280e7a ran the ECO's part
+after the ECO's views, at six sign-off cores. ``make eco-checks`` passed: no banned instance among
+495,956 instances of the ECO netlist; outline (1,726 entries), pins (437), macros (6) and power
+grid (166,368 entries) as frozen; and 128,402 of 128,701 frozen instances outside the banned
+families at their frozen place (99.77%, against 90%). Each check also failed, as it must, on the
+frozen netlist and on a database broken on every item. ``make eco-timing`` gave setup +0.087 ns
+at ss and hold +0.057 ns (func) and +0.050 ns (shift) at ff.
+
+Sign-off ended ``SIGNOFF PASS utx_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
+record``; its DRC ended at 3,733 s.
+
+================================  ==========================================================
+item                              ECO database (release 1.1)
+================================  ==========================================================
+setup, ss                         +0.087 ns (``u_fec.step_input[10]`` to ``parity_state[203]``)
+output setup, ss                  +1.024 ns (``serdes_txd[95]``)
+hold, func                        +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff)
+hold, shift                       +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff)
+slew, ss                          0 pins over; worst ``u_descriptor_0`` ``addr0[7]`` 1.187 ns
+clock-pin slew, tt                136.4 ps, 0 of 15,221 pins over 150 ps
+port skew, clk_line, ss           0.339 ns (limit 0.5 ns)
+antenna                           0 nets
+IR drop                           VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV)
+power, tt                         159.4 mW (*estimate*)
+frozen against ``6_final``        4 of 4: ports, pins, pin order and outline unchanged
+DRC, LVS, equiv, rtl, gatesim     pass (gatesim 24 of 24; rtl: 317 of 15,690 registers on the
+                                  random runs)
+standard cells                    73,644 (49,478 without buffers and ties)
+================================  ==========================================================
+
+Our own checks on the ECO database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` runs our scan shift simulation, four-state reset simulation and clock-tree report
+on the frozen database only. The same three commands (``make eco-own-checks``) were run by hand on
+the ECO databases of R4 and R6, with the kit update's maximum and minimum extraction for the
+clock-tree report:
+
+=========================  ========================  ========================
+check                      R4 ECO database           R6 ECO database
+=========================  ========================  ========================
+scan shift                 12 passed, 0 failed       12 passed, 0 failed
+four-state reset           8 passed, 0 failed        8 passed, 0 failed
+clock tree                 fails: ``clk_line``       fails: ``clk_line``
+                           register skew 0.785 ns    register skew 0.697 ns
+                           at ss (4.787 to 5.572)    at ss (4.861 to 5.558)
+``clk_client``, ss         0.447 ns                  0.430 ns
+``clk_ring``, ss           0.634 ns                  0.705 ns
+=========================  ========================  ========================
+
+The frozen trees read 0.692 ns (R4) and 0.581 ns (R6) on ``clk_line``. The kit update's 12% more
+wire capacitance slows the trees unevenly: on R6 the earliest register moved by +0.173 ns and the
+latest by +0.289 ns. The ECO repairs the clock-pin slew but has no latency trim, so its register
+skew is over our 5% of the period, while sign-off's port skew passes (0.5 ns). A probe loaded
+the R6 ECO database with its kit extraction and ran the post-route stage's trim
+(``flow/clock_trim_routed.tcl``, tolerance 0.35 ns, 0.20 ns per stage) on it, without a route:
+it added 295 clkbuf_1 stages and moved 4 chains one level down, and ``clk_line`` read 4.918 to
+5.558 ns, a spread of 0.640 ns with the new nets unextracted, which is at the limit and leaves no
+room for the route. The trim's cells need names of their own in the ECO, since R6's frozen
+database already holds ``eco_clock_trim_1`` onward (the probe stopped on the first name taken).
+The trim is not in the ECO, and this check is open on the ECO database.
 
 Run R4
 ------

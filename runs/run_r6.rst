@@ -95,9 +95,51 @@ our checks                            ``frozen: 9 passed, 0 failed``: scan shift
                                       33, cell counts, mux4 7 of 7
 ====================================  ====================================================
 
-What was not run
-----------------
+Release 1.1 run
+---------------
 
-R6 has had no ``make signoff`` with the record, its views are not handed off, and the kit-update
-ECO on it had not ended when this was written. Release 1.0 is R4's database, whose register skew
-on clk_line fails our clock-tree report. The post-route trim went into the flow after the release.
+``make signoff SIGNOFF_RECORD=1 NUM_CORES=6`` ran in a clean clone at commit c280e7a, whose build
+folder held R6's final database and its views and the kit-update ECO up to its global route
+(``runs/kit_eco.rst``, Run R6). No frozen stage was rebuilt: the stages' sources have the content
+that made them. The frozen part ran beside the ECO's route, post-route stages and views; the ECO's
+part followed them.
+
+=====================================  ======================================================
+check                                  R6 final database, release 1.1 run
+=====================================  ======================================================
+``signoff run signoff/utx.toml``       ``SIGNOFF PASS utx: 28 passed; not applicable: lock,
+                                       frozen, rebuilt, levels, faults, record`` (3,541 s);
+                                       the record check is not applicable when the run
+                                       writes the record
+setup slack, ss                        +0.265 ns (``u_fec.parity_state[206]`` to
+                                       ``parity_state[210]``)
+hold slack                             func +0.168 (ss), +0.052 (tt), +0.042 ns (ff); shift
+                                       +0.147 (ss), +0.052 (tt), +0.042 ns (ff)
+port skew, clk_line, ss                0.269 ns (R4: 0.342 ns)
+clock-pin slew, tt                     133.1 ps, 0 of 15,221 pins over 150 ps
+power at tt                            155.1 mW (*estimate*)
+our checks                             ``frozen: 9 passed, 0 failed``: IR feed points (40
+                                       as in ``signoff/utx.toml``), scan shift 12 of 12,
+                                       four-state reset 8 of 8, floorplan, clock tree 33 of
+                                       33 (``clk_line`` 0.581 ns at ss), cell counts (67,656
+                                       in the final netlist, 44,227 without buffers and
+                                       ties), mux4 7 of 7
+=====================================  ======================================================
+
+=====================================  ======================================================
+ECO part                               R6 kit-update ECO database, release 1.1 run
+=====================================  ======================================================
+``make eco-checks``                    pass: no banned cell among 495,956 instances, 99.77%
+                                       of the frozen cells in place, outline, pins, macros
+                                       and grid unchanged
+``make eco-timing``                    setup +0.087 ns at ss, hold +0.050 ns at ff
+``signoff run signoff/utx_eco.toml``   ``SIGNOFF PASS utx_eco: 29 passed``
+=====================================  ======================================================
+
+The run's last line was ``12 passed, 0 failed`` (frozen 9, ECO 3). The ECO's figures are in
+``runs/kit_eco.rst`` (Run R6). Our clock-tree report is not part of the ECO's sign-off; run by
+hand on the ECO database it fails on ``clk_line`` (0.697 ns at ss), see there.
+
+``runs/signoff.csv`` holds the run's figures of both databases, ``runs/closing_paths.txt`` the
+worst setup path at ss and the worst hold paths at ff in both modes from sign-off's timing reports
+of the frozen database, and ``runs/utx_routed.png`` the frozen GDS with met1 to met5 shown.

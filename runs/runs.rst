@@ -57,6 +57,8 @@ R5, local clock nets, GR trim      cc0edd0   global route  +0.240    n/a       n
 R4, kit-update ECO, release 1.0    2fd5a78   final         +0.095    0         +0.05  902       0    37.3%      kit_eco.rst
 R6, routed trim, first trial       5f717f1   post-route    +0.266    n/a       +0.05  925       0    n/a        run_r6.rst
 R6, routed trim, off late nets     3482af8   final         +0.265    0         +0.04  925       0    36.4%      run_r6.rst
+R6, release 1.1 record            c280e7a   final         +0.265    0         +0.04  925       0    36.4%      run_r6.rst
+R6, kit-update ECO, release 1.1    c280e7a   final         +0.087    0         +0.05  905       0    37%        kit_eco.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

@@ -9,44 +9,39 @@ an L-shaped outline around the SerDes PHY.
 
 ![Routed layout](runs/utx_routed.png)
 
-Release 1.0 (tag `v1.0`) hands off two databases of run R4, both built and judged by one `make
-signoff` at commit 2fd5a78 in a clean clone, whose build folder held R4's database up to its final
-stage and the kit-update ECO up to its route:
+Release 1.1 (tag `v1.1`) hands off two databases of run R6, both built and judged by one `make signoff` with
+`SIGNOFF_RECORD=1` at commit c280e7a in a clean clone, whose build folder held R6's database up to
+its final stage and the kit-update ECO up to its global route:
 
 - The frozen database is signed off: `signoff run signoff/utx.toml` ended **SIGNOFF PASS utx, 28
-  passed** (`runs/run_r4.rst`). Our own checks on it ended "frozen: 8 passed, 1 failed": the
-  clock-tree report reads register skew on `clk_line` at ss of 0.692 ns against 0.640 ns (5% of
-  the period).
+  passed** (`runs/run_r6.rst`), and our own checks on it ended "frozen: 9 passed, 0 failed", the
+  clock-tree report included (register skew on `clk_line` 0.581 ns at ss against 0.640 ns).
 - The kit-update ECO database (`make eco` on the frozen one) is signed off too: `signoff run
   signoff/utx_eco.toml`, with the kit update's extraction rules at every corner, ended **SIGNOFF
   PASS utx_eco, 29 passed**, and its acceptance checks and our timing report on it pass
-  (`runs/kit_eco.rst`).
+  (`runs/kit_eco.rst`, Run R6).
 
-The release run's last line was `11 passed, 1 failed`. The RTL is frozen at 0ddade7 and the
-outline at 3,349.72 x 2,094.40 um. Since the release, the flow holds run R6's latency trim on the
-routed extraction in the post-route stage (`runs/run_r6.rst`, commit 3482af8), so `make` here
-builds R6's frozen database, and the tag `v1.0` rebuilds R4's. R6's frozen database reads 0.581 ns
-of `clk_line` register skew and passes every own check and `signoff run signoff/utx.toml` (SIGNOFF
-PASS, 29 passed), but it has had no `make signoff` with its ECO, so the table below is release
-1.0's. The design is flat, so timing
-across a hierarchy and views of inner blocks do not arise.
+The release run's last line was `12 passed, 0 failed`. The RTL is frozen at 0ddade7 and the outline at
+3,349.72 x 2,094.40 um. Release 1.0 (tag `v1.0`, run R4) is kept below; its frozen database failed
+our clock-tree check. The design is flat, so timing across a hierarchy and views of inner blocks do
+not arise.
 
 ## Targets and results
 
 Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is
 named. Figures marked *estimate* rest on the SRAMs' typical-only views. Every figure is from the
-release run, `make signoff` with `SIGNOFF_RECORD=1` at commit 2fd5a78 (`runs/signoff.csv`), unless
-the row says otherwise. "Frozen" is run R4's final database, and "ECO" is the kit-update ECO
+release 1.1 run, `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a (`runs/signoff.csv`),
+unless the row says otherwise. "Frozen" is run R6's final database, and "ECO" is the kit-update ECO
 database made from it. The ECO is judged with the kit update's extraction rules at every corner.
 
-| Target | Specification | Frozen (R4, 2fd5a78) | ECO (R4, 2fd5a78) |
+| Target | Specification | Frozen (R6, c280e7a) | ECO (R6, c280e7a) |
 |---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.095 ns at ss (`u_fec.step_input[1]` to `parity_state[251]`); +3.165 ns at tt |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
 | Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | as frozen |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.189 ns at ss; passes at every corner | +0.823 ns at ss; passes at every corner |
-| Hold, 50 ps | no negative slack | func +0.213 ns (ss), +0.051 ns (tt), +0.062 ns (ff); shift +0.139 ns (ss), +0.051 ns (tt), +0.050 ns (ff) | func +0.237 ns (ss), +0.140 ns (tt), +0.050 ns (ff); shift +0.053 ns (ss), +0.051 ns (tt), +0.050 ns (ff) |
-| Scan shift at 20 MHz | no negative slack | recovery +16.287 ns at ss (from `rst_line_n`), setup +17.966 ns; hold as above | recovery +16.173 ns at ss, setup +18.043 ns; hold as above |
-| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 67,507 in the final netlist (44,227 without buffers and ties) | 73,455 in the ECO netlist (49,479 without buffers and ties) |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
+| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
 | Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
 | First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | the same bench |
@@ -54,50 +49,49 @@ database made from it. The ECO is judged with the kit update's extraction rules 
 | Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
 | Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
 | Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (316 of 15,690 registers on the random runs) |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
 | Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
-| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | not simulated on the ECO netlist |
-| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included | not simulated on the ECO netlist |
+| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
+| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
 | Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
 | mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
-| Clock skew over every register | our own report, 5% of the period | fails on `clk_line`: 0.692 ns at ss against 0.640 ns; `clk_client` 0.466 ns and `clk_ring` 0.442 ns pass (run R6: 0.581 ns, `runs/run_r6.rst`) | not reported on the ECO database |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.342 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.414 ns (`clk_line`) at ss; clock-pin slew 135.7 ps at tt, 0 of 15,221 pins over 150 ps |
-| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_staging_2` `addr1[6]` 1.165 ns at ss; capacitance passes |
-| Power | reported | 155.0 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
+| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
+| Power | reported | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
 | Static IR drop | 3% per rail | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
 | DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | n/a | no banned cell among 495,603 instances; 128,244 of 128,544 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
 `signoff/pending` has no row: nothing of either sign-off is open. What is open:
 
-- Register skew on `clk_line` in release 1.0's frozen database, our own clock-tree check: 0.692 ns
-  at ss against 0.640 ns. Attempts are recorded for R2 (the clock stage's trim), R3 (a first
-  post-route trim), R4 (the trim's faults mended) and R5 (the global route's estimate of local
-  clock nets mended, `runs/run_r4.rst`). Run R6 (`runs/run_r6.rst`, commit 3482af8) trims on the
-  routed extraction, keeps its chains off the nets that carry the latest registers, and reads
-  0.581 ns; its frozen database passes `signoff run signoff/utx.toml` (SIGNOFF PASS, 29 passed)
-  and every own check. Its ECO, its views and its `make signoff` with the record have not run, so
-  it is not released.
-- Our clock-tree report, the scan shift simulation and the four-state reset simulation run on the
-  frozen database only, not on the ECO database.
-- Global route leaves 925 overflows (R4), where the PCS pair and plan FIFO clock trees cross on
-  met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends with 0 violations.
+- Our clock-tree report on the ECO database. `make signoff` runs our scan shift simulation,
+  four-state reset simulation and clock-tree report on the frozen database only. Run by hand on
+  the ECO database (`make eco-own-checks`), the simulations pass (12 of 12, 8 of 8), and the
+  clock-tree report fails on `clk_line` register skew: 0.697 ns at ss against 0.640 ns (R6's
+  ECO; 0.785 ns on R4's). The kit update's extra wire capacitance slows the trees unevenly, and
+  the ECO has no latency trim. A probe of the frozen flow's trim on the ECO database reached
+  0.640 ns before any route, at the limit (`runs/kit_eco.rst`). Sign-off's port skew passes.
+- Global route leaves 925 overflows (R4, whose route R6 took), where the PCS pair and plan FIFO
+  clock trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends
+  with 0 violations.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
   (`runs/mutants.rst`). The sync pattern, the delimiters and the FEC pad position have not been
   found in public material on IEEE 802.3 clause 76; the CRC-8 agrees with a public EPON dissector
   (`runs/functional.rst`).
 
-## Release 1.0
+## Releases
 
-Tag `v1.0` is on the commit that records the release run; its flow, constraints and RTL are those
-of commit 2fd5a78, where `make signoff` ran. Frozen database: SIGNOFF PASS utx (28 passed).
-Kit-update ECO database: SIGNOFF PASS utx_eco (29 passed). Acceptance: no banned cell, 99.77% of
-the frozen cells in place, outline, pins, macros and grid unchanged. Our own checks fail on `clk_line` register skew
-in the frozen database (0.692 ns against 0.640 ns). The views of both databases are in
-`build/flow/views/` and `build/flow/views_eco/` after `make views`, and `doc/integration.rst`
-gives release 1.0's figures.
+Release 1.1 (tag `v1.1`, on the commit that records the run) is the release 1.1 run above: its flow, constraints and RTL are those of commit
+c280e7a, where `make signoff` ran. The views of both databases are in `build/flow/views/` and
+`build/flow/views_eco/` after `make views`, and `doc/integration.rst` gives release 1.1's figures.
+
+Release 1.0 (tag `v1.0`) is run R4, from one `make signoff` at commit 2fd5a78 that ended `11
+passed, 1 failed`: SIGNOFF PASS utx (28 passed) and SIGNOFF PASS utx_eco (29 passed), with our
+clock-tree check failing on the frozen database's `clk_line` register skew (0.692 ns against
+0.640 ns). `runs/run_r4.rst` and `runs/kit_eco.rst` keep its figures; the tag rebuilds it.
 
 ## Tools
 
@@ -134,6 +128,7 @@ since a placement or a route repeats exactly only at one thread count.
 | `make scan-placed`, `make xprop` | scan shift and four-state reset simulations on the placed and synthesized netlists |
 | `make eco` | the late kit update as an ECO on the frozen final database: banned cells replaced beside the old ones, repair under the new RC in both modes, the block routed again, then a post-route repair on its own extraction with the scaled rules (antenna diodes, clock buffers, slew, setup, hold in both modes) and a route of the nets that it changed (`KIT_ECO_FROM=7_5_kit_route` leaves it out), the ECO database `7_kit_eco` with its GDS and its SPEF from the scaled rules |
 | `make eco-checks` | the ECO's acceptance checks (no banned cell, outline, pins, macros and grid unchanged, 90% of the frozen cells in place), each also run on a bad input that must fail |
+| `make eco-own-checks` | our scan shift simulation, four-state reset simulation and clock-tree report on the ECO database, each run even when one before it fails; not part of `make signoff`, and it fails today on the clock-tree report (Open) |
 | `make kit-update` | the late kit update derived from the installed kit (banned cells, met1 to met4 capacitance times 1.12) and its checks; `make kit-update-bad` shows them failing |
 | `make pin-order-bad` | the pin order check on a database with two bus bits swapped, which must fail |
 | `make clock-tree-bad` | our clock-tree check with register skew held to 1% of the period, which must fail |
