@@ -30,9 +30,9 @@ set_timing_derate -early 0.90 -cell_delay $sram_masters
 set_timing_derate -late 1.10 -cell_delay $sram_masters
 
 # The SRAM Liberty limits address and mask slew to 0.04 ns, below anything a driver gives at the slow corner.
-# The flow reads a view without that pin limit, where the library's default of 0.5 ns still holds the SRAM pins,
-# and every pin is held to the cells' own 1.5 ns here.
-set_max_transition 1.5 [current_design]
+# The flow reads a view without that pin limit and sign-off waives it, so the SRAM inputs are held to the
+# design's limit set here, 0.75 ns, like every other pin.
+set_max_transition 0.75 [current_design]
 
 # port budgets from the mean clock arrival at our registers
 source /opt/signoff/sdc.tcl

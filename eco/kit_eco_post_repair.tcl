@@ -26,10 +26,10 @@ set clock_nets [eco_clock_nets]
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 
 # SRAM inputs near the slew limit get the largest buffer as their driver, judged on the routed
-# extraction before any edit. The route after this stage adds diodes and reroutes what changed: on
-# run R4's ECO, u_staging_2.u_macro/din0[24] read 1.44 ns at ss here, below the repair's margin on
-# this stage's estimate once its net had a diode, and 1.59 ns against 1.5 ns at sign-off.
-set macro_slew_limit 1.20
+# extraction before any edit, at 80% of the SDC's 0.75 ns. The route after this stage adds diodes
+# and reroutes what changed, and an SRAM input that sat just under the repair's margin on this
+# stage's estimate has ended 6% over the limit at sign-off once its net had a diode.
+set macro_slew_limit 0.60
 set macro_drivers [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isBlock]} { continue }

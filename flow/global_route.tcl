@@ -40,7 +40,7 @@ foreach corner {slow fast} {
 # global_route call resets the router to 50 rounds with no congestion allowed, and with a few
 # overflows left the incremental routes then spent their time ripping up (runs/placement.rst).
 # Slew and capacitance with a margin of 25% and 20%: at 10% the routed block of the release run
-# (commit 3de2cf8) had 41 pins over sign-off's 1.5 ns at ss (worst 1.65 ns) and 7 over their
+# (commit 3de2cf8) had 41 pins over sign-off's slew limit at ss (worst 10% over) and 7 over their
 # capacitance limit, since the routed wires are longer than the global route's estimate.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design -slew_margin 25 -cap_margin 20

@@ -57,6 +57,7 @@ module utx
   logic line_reset_n;
   logic client_reset_n;
   logic ring_reset_n;
+  logic ring_state_reset_n;
   logic line_reset_ring_n;
   logic client_reset_ring_n;
 
@@ -64,35 +65,40 @@ module utx
     .clock                (clk_line),
     .reset_n              (rst_line_n),
     .test_mode            (test_mode),
-    .synchronized_reset_n (line_reset_n)
+    .synchronized_reset_n (line_reset_n),
+    .clocked_reset_n      ()
   );
 
   utx_reset_sync u_client_reset_sync (
     .clock                (clk_client),
     .reset_n              (rst_client_n),
     .test_mode            (test_mode),
-    .synchronized_reset_n (client_reset_n)
+    .synchronized_reset_n (client_reset_n),
+    .clocked_reset_n      ()
   );
 
   utx_reset_sync u_ring_reset_sync (
     .clock                (clk_ring),
     .reset_n              (rst_ring_n),
     .test_mode            (test_mode),
-    .synchronized_reset_n (ring_reset_n)
+    .synchronized_reset_n (ring_reset_n),
+    .clocked_reset_n      (ring_state_reset_n)
   );
 
   utx_reset_sync u_line_reset_ring_sync (
     .clock                (clk_ring),
     .reset_n              (rst_line_n),
     .test_mode            (test_mode),
-    .synchronized_reset_n (line_reset_ring_n)
+    .synchronized_reset_n (line_reset_ring_n),
+    .clocked_reset_n      ()
   );
 
   utx_reset_sync u_client_reset_ring_sync (
     .clock                (clk_ring),
     .reset_n              (rst_client_n),
     .test_mode            (test_mode),
-    .synchronized_reset_n (client_reset_ring_n)
+    .synchronized_reset_n (client_reset_ring_n),
+    .clocked_reset_n      ()
   );
 
   // ready flags
@@ -525,6 +531,7 @@ module utx
     .clk_line             (clk_line),
     .clk_client           (clk_client),
     .ring_reset_n         (ring_reset_n),
+    .ring_state_reset_n   (ring_state_reset_n),
     .line_reset_n         (line_reset_n),
     .client_reset_n       (client_reset_n),
     .line_reset_ring_n    (line_reset_ring_n),

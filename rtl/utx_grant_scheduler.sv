@@ -863,17 +863,28 @@ module utx_grant_scheduler
   assign plan_purge = purge_allowed && plan_valid;
   assign retire_head = !line_flush && (start_burst || retire_empty || (plan_purge && plan_last));
 
+  // The compare follows the head as it advances, so that a grant that starts right after a retired
+  // one is decided in the next cycle. A grant taken in the retiring cycle is not written yet and
+  // waits one cycle more.
+  logic [1:0] next_head;
+  logic [31:0] current_start;
+  logic [31:0] next_start;
+
+  assign next_head = queue_head + 2'd1;
+  assign current_start = entry_start[queue_head];
+  assign next_start = entry_start[next_head];
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       head_compare_valid <= 1'b0;
     end else begin
-      head_compare_valid <= (queue_count != 3'd0) && !retire_head && !line_flush;
+      head_compare_valid <= !line_flush && (retire_head ? (queue_count > 3'd1) : (queue_count != 3'd0));
     end
   end
 
   always_ff @(posedge clock) begin
-    head_start_less_one <= entry_start[queue_head] - 32'd1;
-    head_start_less_two <= entry_start[queue_head] - 32'd2;
+    head_start_less_one <= retire_head ? next_start - 32'd1 : current_start - 32'd1;
+    head_start_less_two <= retire_head ? next_start - 32'd2 : current_start - 32'd2;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -3,11 +3,13 @@ module utx_reset_sync (
   input  logic clock,
   input  logic reset_n,
   input  logic test_mode,
-  output logic synchronized_reset_n
+  output logic synchronized_reset_n,
+  output logic clocked_reset_n
 );
 
   logic first_stage;
   logic second_stage;
+  logic clocked_stage;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -19,7 +21,15 @@ module utx_reset_sync (
     end
   end
 
+  // clocked copy of the second stage
+  // It has no asynchronous clear, so its assertion also comes at a clock edge, one edge after the
+  // reset port falls, while its release comes at the same edge as the second stage's.
+  always_ff @(posedge clock) begin
+    clocked_stage <= first_stage;
+  end
+
   // In test mode the tester drives the reset directly
   assign synchronized_reset_n = test_mode ? reset_n : second_stage;
+  assign clocked_reset_n = test_mode ? reset_n : clocked_stage;
 
 endmodule

@@ -15,6 +15,7 @@ module utx_ring_node
   input  logic                              clk_line,
   input  logic                              clk_client,
   input  logic                              ring_reset_n,
+  input  logic                              ring_state_reset_n,
   input  logic                              line_reset_n,
   input  logic                              client_reset_n,
   input  logic                              line_reset_ring_n,
@@ -159,8 +160,56 @@ module utx_ring_node
   assign header_names_node = (in_data[7:4] == 4'(RING_NODE)) && !in_data[3];
   assign write_data = write_buffer;
 
+  // The packet state, the pending flags and the shadow words see the ring reset's assertion only
+  // at a clk_ring edge (ring_state_reset_n), so that a commit that starts at that edge copies them
+  // whole. The output register is cleared at once.
+  logic [7:0] out_data_next;
+  logic       out_valid_next;
+
+  always_comb begin
+    out_valid_next = 1'b0;
+    out_data_next = in_data;
+    unique case (state)
+      STATE_IDLE, STATE_TAIL: begin
+        out_valid_next = in_valid;
+      end
+      STATE_PACKET: begin
+        out_valid_next = in_valid;
+        if (in_valid) begin
+          unique case (byte_count)
+            3'd3: begin
+              if (is_read && address_hit)
+                out_data_next = read_value[31:24];
+            end
+            3'd4, 3'd5, 3'd6: begin
+              if (is_read && served)
+                out_data_next = read_buffer[23:16];
+            end
+            3'd7: begin
+              out_data_next = {in_data[7:1], in_data[0] || served};
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk_ring or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= '0;
+    end else begin
+      ring_out_valid <= out_valid_next;
+      ring_out_data <= out_data_next;
+    end
+  end
+
+  always_ff @(posedge clk_ring or negedge ring_state_reset_n) begin
+    if (!ring_state_reset_n) begin
       state <= STATE_START;
       byte_count <= '0;
       is_read <= 1'b0;
@@ -168,11 +217,7 @@ module utx_ring_node
       served <= 1'b0;
       address_high <= '0;
       address <= '0;
-      ring_out_valid <= 1'b0;
-      ring_out_data <= '0;
     end else begin
-      ring_out_valid <= 1'b0;
-      ring_out_data <= in_data;
       unique case (state)
         STATE_START: begin
           if (in_valid)
@@ -185,7 +230,6 @@ module utx_ring_node
             state <= STATE_IDLE;
         end
         STATE_IDLE: begin
-          ring_out_valid <= in_valid;
           if (in_valid) begin
             is_read <= header_names_node && (in_data[2:0] == 3'd2);
             is_write <= header_names_node && (in_data[2:0] == 3'd1);
@@ -195,7 +239,6 @@ module utx_ring_node
           end
         end
         STATE_PACKET: begin
-          ring_out_valid <= in_valid;
           byte_count <= byte_count + 3'd1;
           if (!in_valid)
             state <= STATE_IDLE;
@@ -209,15 +252,8 @@ module utx_ring_node
               end
               3'd3: begin
                 served <= (is_read || is_write) && address_hit;
-                if (is_read && address_hit)
-                  ring_out_data <= read_value[31:24];
-              end
-              3'd4, 3'd5, 3'd6: begin
-                if (is_read && served)
-                  ring_out_data <= read_buffer[23:16];
               end
               3'd7: begin
-                ring_out_data <= {in_data[7:1], in_data[0] || served};
                 state <= STATE_TAIL;
               end
               default: begin
@@ -226,7 +262,6 @@ module utx_ring_node
           end
         end
         STATE_TAIL: begin
-          ring_out_valid <= in_valid;
           if (!in_valid)
             state <= STATE_IDLE;
         end
@@ -302,7 +337,7 @@ module utx_ring_node
           end
         end
         2'd1: begin
-          if (word_offset[5:0] < 6'(2 * QUEUE_COUNT)) begin
+          if (7'(word_offset[5:0]) < 7'(2 * QUEUE_COUNT)) begin
             address_hit = 1'b1;
             source = SOURCE_WORD;
             word_index = WORD_INDEX_BITS'(word_offset[5:0]) + WORD_INDEX_BITS'(WORD_THRESHOLD);
@@ -338,15 +373,15 @@ module utx_ring_node
 
     utx_clock_gate u_gate (
       .clock       (clk_ring),
-      .enable      ((write_strobe && source == SOURCE_WORD && word_index == WORD_INDEX_BITS'(word)) || !ring_reset_n),
+      .enable      ((write_strobe && source == SOURCE_WORD && word_index == WORD_INDEX_BITS'(word)) || !ring_state_reset_n),
       .scan_enable (scan_enable),
       .gated_clock (word_clock)
     );
 
     logic [31:0] value;
 
-    always_ff @(posedge word_clock or negedge ring_reset_n) begin
-      if (!ring_reset_n)
+    always_ff @(posedge word_clock or negedge ring_state_reset_n) begin
+      if (!ring_state_reset_n)
         value <= word_reset(word) & word_mask(word);
       else
         value <= write_data & word_mask(word);
@@ -391,8 +426,8 @@ module utx_ring_node
       client_recommit <= 1'b0;
   end
 
-  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  always_ff @(posedge clk_ring or negedge ring_state_reset_n) begin
+    if (!ring_state_reset_n) begin
       line_commit_pending <= 1'b0;
       client_commit_pending <= 1'b0;
     end else begin

@@ -56,7 +56,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*/addr0", "*/addr1", "*/wmask0"]
-reason = "The SRAM Liberty limits these inputs to 0.04 ns of slew, which no driver meets at the slow corner; the SDC holds them to 0.75 ns."
+reason = "The SRAM Liberty limits these inputs to 0.04 ns of slew, which no driver meets at the slow corner; the SDC holds them, like every other pin, to 0.75 ns."
 
 [[crossing]]
 scheme = "reset"
