@@ -18,6 +18,14 @@ The top instantiates one ``utx_reset_sync`` per domain (``line_reset_n``, ``clie
 brought into the ring domain (``line_reset_ring_n``, ``client_reset_ring_n``) for the commit
 handshakes.
 
+The ring node's packet state, commit pending flags and shadow words take the ring reset from a
+second output of the ring domain's synchronizer, ``ring_state_reset_n``. It is a copy of the second
+stage without the asynchronous clear, so it falls at the first ``clk_ring`` edge after
+``rst_ring_n`` falls and rises at the same edge as ``ring_reset_n``. A commit that starts at the
+edge where the reset lands therefore still copies a whole shadow, and its start strobe cannot
+collapse inside the edge's setup or hold window. The ring output register is cleared by
+``ring_reset_n`` at once.
+
 ``line_ready`` (grant scheduler) and ``client_ready`` (queue manager) are registers, low in reset
 and high from the cycle after ``line_config_loaded`` or ``client_config_loaded`` rises (see
 Configuration). Each goes to the other domain through ``utx_sync``
