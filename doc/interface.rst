@@ -182,10 +182,13 @@ Client stream
 
 ``s_axis`` is AXI4-Stream. A beat is taken at a rising edge of ``clk_client`` with ``s_axis_tvalid``
 and ``s_axis_tready`` high. ``s_axis_tready`` may fall while ``tvalid`` is high, and the DMA must
-then hold the beat. ``s_axis_tready`` is low during a client or line reset, after either reset
-until the ring node has committed the configuration of the reset domain again (see Commit), and
-while either domain flushes. It rises no earlier than the third rising edge of ``clk_client`` after
-``rst_client_n`` rises. Beats of a dropped frame are taken with ``s_axis_tready`` high.
+then hold the beat. ``s_axis_tready`` is low during a client reset, after either reset until the
+ring node has committed the configuration of the reset domain again (see Commit), and while either
+domain flushes. A line reset reaches the client domain through a synchronizer, so after
+``rst_line_n`` falls ``s_axis_tready`` stays high up to the third rising edge of ``clk_client``, and
+beats taken until then are flushed with the rest. It rises no earlier than the third rising edge of
+``clk_client`` after ``rst_client_n`` rises. Beats of a dropped frame are taken with
+``s_axis_tready`` high.
 
 A line reset makes the client domain flush. If the ingress had taken the first beat of a frame but
 not its ``tlast`` when the flush started, the beats that follow are taken and discarded up to and
@@ -198,12 +201,14 @@ Grants
 
 A grant is taken at a rising edge of ``clk_line`` with ``dsr_gate_valid`` and ``dsr_gate_ready``
 high. ``dsr_gate_ready`` is low in reset, during a flush and while the grant queue (4 grants) is
-full. After a line or client reset it stays low until the ring node has committed the
-configuration of the reset domain again (see Commit). Because it is a register, it can also be low
-in a cycle with three grants queued, where a grant taken in the cycle before would fill the queue.
-It rises no earlier than the third rising edge of ``clk_line`` after ``rst_line_n`` rises.
-A line whose committed ``CONTROL.line_enable`` is clear still takes grants and counts them in
-``GRANTS_RANGE``.
+full. A client reset reaches the line domain through a synchronizer, so after ``rst_client_n`` falls
+``dsr_gate_ready`` stays high up to the third rising edge of ``clk_line``, when the flush starts,
+and grants taken until then are flushed with no ``dsr_fit_done`` pulse. After a line or client reset
+it stays low until the ring node has committed the configuration of the reset domain again (see
+Commit). Because it is a register, it can also be low in a cycle with three grants queued, where a
+grant taken in the cycle before would fill the queue. It rises no earlier than the third rising edge
+of ``clk_line`` after ``rst_line_n`` rises. A line whose committed ``CONTROL.line_enable`` is clear
+still takes grants and counts them in ``GRANTS_RANGE``.
 
 ``dsr_fit_done`` pulses once for every accepted grant, when its fit is complete, including a fit
 that selects nothing. A dropped grant gives no pulse. A line reset or a flush cancels the pulses of
@@ -248,10 +253,11 @@ names another node, or another operation, is forwarded unchanged. The node numbe
 parameter ``RING_NODE``, 1 by default.
 
 For a read that names ``utx``, bytes 3 to 6 leave carrying the register's value in place of what
-came in, and the status byte leaves with bit 0 set. For a write, the register takes the data after
-byte 6 has arrived, and the status byte leaves with bit 0 set. A request to an address that is not
-in the map is forwarded unchanged, with status bit 0 as it came in. A packet cut short by
-``ring_in_valid`` falling is forwarded as it came and has no effect.
+came in, and the status byte leaves with bit 0 set. For a write, the register takes the data at the
+``clk_ring`` edge after the one that takes byte 7, as the status byte leaves with bit 0 set. A
+packet without byte 7 writes nothing. A write to a read-only register is served (status bit 0 set)
+and changes nothing. A request to an address that is not in the map is forwarded unchanged, with
+status bit 0 as it came in. A packet cut short by ``ring_in_valid`` falling is forwarded as it came.
 
 During a ring reset the node sends nothing (``ring_out_valid`` low) and takes no byte. The first
 byte taken after reset is the one valid at the third rising edge of ``clk_ring`` after
@@ -350,13 +356,13 @@ again as the domain leaves reset. Reads return the shadow.
      - RW
      - 32
      - client
-     - bits 6:0, most pages that LLID index i may hold (0 to 64)
+     - bits 6:0, most pages (0 to 64) that LLID index i may hold (i below ``LLID_COUNT``)
    * - 0x100 + 8q + 4k
      - ``THRESHOLD[q][k]``
      - RW
      - 0xFFFF
      - line
-     - bits 15:0, REPORT threshold of queue q for queue set k, in TQ
+     - bits 15:0, REPORT threshold of queue q for queue set k, in TQ (q below 4 x ``LLID_COUNT``)
    * - 0x200
      - ``FRAMES_ACCEPTED``
      - RO
@@ -376,7 +382,9 @@ again as the domain leaves reset. Reads return the shadow.
      - RO
      - 0
      - line
-     - grant and burst counts (specification, Grant scheduling)
+     - grant and burst counts (specification, Grant scheduling). ``FRAMES_SENT`` counts data
+       frames sent, REPORTs not counted. A frame is counted once its rows have been read, so a frame
+       that a client reset then cuts can be counted.
    * - 0x25C
      - ``ELASTIC_HIGH_WATER``
      - RO
@@ -390,10 +398,14 @@ again as the domain leaves reset. Reads return the shadow.
      - client
      - frames in queue q's ring
 
+Addresses of ``LLID_VALUE``, ``PAGE_QUOTA`` and ``THRESHOLD`` outside the ranges given are not in
+the map.
+
 Counters are 16 bits wide, saturate at 0xFFFF and clear only with their domain's reset. Read-only
-registers return the last snapshot: a read gives the values that the domain copied when it last
-answered a ``SNAPSHOT`` request, or zero before the first one. After writing ``SNAPSHOT``, software
-polls it until both busy bits are clear.
+registers other than ``ID`` return the last snapshot: a read gives the values that the domain copied
+when it last answered a ``SNAPSHOT`` request, or zero before the first one. A ring reset clears them
+to zero until the next snapshot. After writing ``SNAPSHOT``, software polls it until both busy bits
+are clear.
 
 Commit
 ------
@@ -433,15 +445,18 @@ Outcomes where requests meet
      - The commit is marked pending and starts, with the shadow of that moment, when the
        acknowledge returns. Further writes while one is pending add nothing. A ring reset clears a
        pending commit that has not started.
-   * - A configuration write, or ``COMMIT``, while the destination domain is in reset
+   * - A configuration write, ``COMMIT`` or ``SNAPSHOT`` while the destination domain is in reset
      - The write lands in the shadow. The commit that the ring node starts when the domain leaves
        reset carries it. A ``COMMIT`` to the domain during its reset adds nothing, and one that
-       coincides with the start of that commit is merged into it.
+       coincides with the start of that commit is merged into it. ``COMMIT`` and ``SNAPSHOT`` set
+       no busy bit for a domain in reset, and that domain's read-only registers keep the last
+       snapshot.
    * - A grant taken while a burst is on
      - The grant is checked and fitted as usual. Its fit plans frames behind those of the burst in
        flight, and its burst follows when its start time comes.
    * - A grant whose start lies inside an earlier accepted grant
-     - Dropped and counted in ``GRANTS_OVERLAP``.
+     - Dropped and counted in ``GRANTS_OVERLAP`` while that grant is queued or its burst is on. Once
+       that grant has left the queue and no burst is on, the new grant is checked as usual.
    * - A REPORT while queues change
      - The reported values are those at the burst's start edge. A frame published in that cycle
        counts from the next cycle on, so in the next REPORT. A frame is either planned or reported,

@@ -185,22 +185,33 @@ A frame is accepted when all of these hold, and otherwise dropped:
      - ``tlast``
      - ``DROP_RUNT``
 
+The checks of a beat are made when the queue manager takes it from the ingress, which can be many
+cycles after its handshake while an earlier beat waits for a free page.
+
 A dropped frame's remaining beats are taken with ``s_axis_tready`` high and discarded, its pages
 are freed, and exactly one counter is incremented (the first check that failed, in the order of the
 table). When no page is free, ``s_axis_tready`` stays low until one is released: that is
 backpressure, not a drop.
 
 When the last beat of an accepted frame is written, the queue manager writes the descriptor into
-slot ``tail`` of the queue's ring and, at least one cycle later, sends a publication (queue and
-length) to the line domain. A page link is always sent before the publication of its frame, because
-both go through one FIFO in order.
+slot ``tail`` of the queue's ring and then sends a publication (queue and length) to the line
+domain. A page link is always sent before the publication of its frame, because both go through one
+FIFO in order. When no beat waits for a page, the line domain counts the frame as published at most
+10 line cycles after the handshake of its last beat, at the nominal clock periods. The publication
+reaches the FIFO's write pointer four client cycles (48 ns) after the handshake, so the
+synchronizer's first stage takes it by the fifth line edge. The second stage, the empty flag, the
+pop and two registers that update the line copy of the queues take the next five edges. A page link
+written in the client cycle before the publication delays the pop by one cycle when the first stage
+takes both at one edge, which can only be the fourth. A first stage that goes metastable and
+resolves to the old value adds one cycle.
 
 The line domain sends back page releases (page number) and retirements (queue). A release returns
 the page to the free bitmap and lowers its LLID's page count. A retirement advances the ring's
 ``head``.
 
-``s_axis_tready`` is low while the client or the line domain is in reset, waiting for its
-configuration after a reset, or flushing, and while the ingress has no room for a beat. It is a register output, so the ingress has a two-entry skid buffer.
+``s_axis_tready`` is low while the client domain is in reset or flushing, while either domain waits
+for its configuration after a reset, and while the ingress has no room for a beat. It is a register
+output, so the ingress has a two-entry skid buffer.
 
 Grant scheduling (line domain)
 ==============================
@@ -241,7 +252,8 @@ d = S - T as a signed 32-bit number, the grant is checked in this order:
      - ``GRANTS_RANGE``
    * - d at least 56 (the fit latency, 70 cycles)
      - ``GRANTS_LATE``
-   * - d at most ``GRANT_WINDOW``
+   * - d at most ``GRANT_WINDOW``, compared with d as an unsigned number, so a window of
+       0x8000_0000 or more passes every d that passed the check before it
      - ``GRANTS_RANGE``
    * - S - E at least 0, where E is the end (start plus length) of the last accepted grant,
        while that grant is queued or its burst is on
@@ -254,7 +266,8 @@ Fit
 ---
 
 The fit runs for the grants in the queue one at a time, in order. It turns the length into a
-block budget and selects the frames of the granted LLID that fit.
+block budget and selects the frames of the granted LLID that fit. A fit plans only frames published
+before it starts.
 
 1. Grant blocks: G = floor(5 L / 2) - 2. The two blocks keep the burst inside the grant even when
    the laser rises up to one cycle after the start time.
@@ -267,10 +280,12 @@ block budget and selects the frames of the granted LLID that fit.
    rounded up to an even count so that every frame starts in lane 0.
 6. Budget R = D. If the grant asks for a REPORT (``dsr_gate_force_report``), the REPORT frame
    (L = 60, N = 12) is taken first and R falls by 12. If R was below 12, the fit selects nothing.
+   The REPORT takes one of the plan entries of step 7. When none is free, a forced REPORT is not
+   sent and, with no frame planned, the grant counts in ``GRANTS_EMPTY``.
 7. For priorities 3, 2, 1 and 0 of the LLID, frames are taken from the head of the queue (past any
    frames already planned for earlier grants) while N is at most R, and R falls by each. At the
-   first frame that does not fit, the fit moves to the next priority. At most 64 frames are planned
-   at a time.
+   first frame that does not fit, the fit moves to the next priority. At most 64 frames, the
+   REPORT among them, are planned at a time.
 8. The burst's data block count is P = D - R, always even. If P is 0, no burst is sent and the
    grant is counted in ``GRANTS_EMPTY``.
 
@@ -378,7 +393,8 @@ delimiter always lands in lane 0. ``laser_en`` is high in cycles 0 to the last a
 next edge. Outside bursts ``serdes_txd`` is all zero and ``laser_en`` is low.
 
 ``SYNC_CYCLES`` (32 to 255, reset value 40) also covers the laser's turn-on time. Its floor of 32
-gives the data pipeline time to fill the elastic buffer before the burst delimiter has gone.
+gives the data pipeline time to fill the elastic buffer before the burst delimiter has gone. A burst
+uses the ``SYNC_CYCLES`` committed when its grant was taken, the value that its fit used.
 
 A grant whose start edge arrives while a burst is still on, or before its fit is complete, is
 dropped and counted in ``GRANTS_OVERLAP`` or ``GRANTS_LATE``. With a steady local time neither can
@@ -587,7 +603,8 @@ Resets and flush
        queue and plan clear. ``dsr_gate_ready`` is low during the flush.
    * - ``rst_ring_n``
      - Registers return to their reset values. The ring node forwards nothing and sends no byte.
-       Commit and snapshot holding registers and request toggles are not reset.
+       Commit and snapshot holding registers and request toggles are not reset, but the ring
+       node's copies of the snapshots clear to zero.
      - The line and client domains keep their last committed configuration.
 
 Each of the line and client domains has a ready flag. It is low in reset and is set one cycle
