@@ -197,13 +197,9 @@ When the last beat of an accepted frame is written, the queue manager writes the
 slot ``tail`` of the queue's ring and then sends a publication (queue and length) to the line
 domain. A page link is always sent before the publication of its frame, because both go through one
 FIFO in order. When no beat waits for a page, the line domain counts the frame as published at most
-10 line cycles after the handshake of its last beat, at the nominal clock periods. The publication
-reaches the FIFO's write pointer four client cycles (48 ns) after the handshake, so the
-synchronizer's first stage takes it by the fifth line edge. The second stage, the empty flag, the
-pop and two registers that update the line copy of the queues take the next five edges. A page link
-written in the client cycle before the publication delays the pop by one cycle when the first stage
-takes both at one edge, which can only be the fourth. A first stage that goes metastable and
-resolves to the old value adds one cycle.
+10 line cycles after the handshake of its last beat, at the nominal clock periods: four client
+cycles to the FIFO's write pointer, then the synchronizer, the empty flag, the pop and two
+registers in the line domain. A synchronizer stage that resolves late adds one cycle.
 
 The line domain sends back page releases (page number) and retirements (queue). A release returns
 the page to the free bitmap and lowers its LLID's page count. A retirement advances the ring's
