@@ -257,7 +257,8 @@ came in, and the status byte leaves with bit 0 set. For a write, the register ta
 ``clk_ring`` edge after the one that takes byte 7, as the status byte leaves with bit 0 set. A
 packet without byte 7 writes nothing. A write to a read-only register is served (status bit 0 set)
 and changes nothing. A request to an address that is not in the map is forwarded unchanged, with
-status bit 0 as it came in. A packet cut short by ``ring_in_valid`` falling is forwarded as it came.
+status bit 0 as it came in. A packet cut short by ``ring_in_valid`` falling is forwarded as it came,
+except for the read data that had already replaced its bytes from byte 3 on.
 
 During a ring reset the node sends nothing (``ring_out_valid`` low) and takes no byte. The first
 byte taken after reset is the one valid at the third rising edge of ``clk_ring`` after
@@ -396,9 +397,9 @@ again as the domain leaves reset. Reads return the shadow.
      - RO
      - 0
      - client
-     - frames in queue q's ring
+     - frames in queue q's ring (q below 4 x ``LLID_COUNT``)
 
-Addresses of ``LLID_VALUE``, ``PAGE_QUOTA`` and ``THRESHOLD`` outside the ranges given are not in
+Addresses of ``LLID_VALUE``, ``PAGE_QUOTA``, ``THRESHOLD`` and ``QUEUE_DEPTH`` outside the ranges given are not in
 the map.
 
 Counters are 16 bits wide, saturate at 0xFFFF and clear only with their domain's reset. Read-only
@@ -454,7 +455,7 @@ Outcomes where requests meet
    * - A grant taken while a burst is on
      - The grant is checked and fitted as usual. Its fit plans frames behind those of the burst in
        flight, and its burst follows when its start time comes.
-   * - A grant whose start lies inside an earlier accepted grant
+   * - A grant that starts before the end of the last accepted grant
      - Dropped and counted in ``GRANTS_OVERLAP`` while that grant is queued or its burst is on. Once
        that grant has left the queue and no burst is on, the new grant is checked as usual.
    * - A REPORT while queues change

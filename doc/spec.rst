@@ -65,10 +65,10 @@ Units
      - Job
    * - ``utx_axis_ingress``
      - client
-     - input register slice and ``s_axis_tready``, frame checks, discard of a frame cut by a flush
+     - input register slice and ``s_axis_tready``, discard of a frame cut by a flush
    * - ``utx_queue_manager``
      - client
-     - page allocation, buffer and descriptor writes, occupancy, quotas, drop counters
+     - frame checks, page allocation, buffer and descriptor writes, occupancy, quotas, drop counters
    * - ``utx_grant_scheduler``
      - line
      - grant acceptance, line copy of the queues, frame fit, REPORT values, burst timeline
