@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
        WORK_HOME=$(UTX_BUILD)/orfs FLOW_VARIANT=base
 ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 
-.PHONY: synth floorplan place cts route post-route eco eco-timing eco-checks signoff-eco signoff-frozen final views signoff count clock-tree-bad pin-order pin-order-bad kit-update kit-update-bad formal scan-chains-bad scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
+.PHONY: bench-llid8 synth floorplan place cts route post-route eco eco-timing eco-checks signoff-eco signoff-frozen final views signoff count clock-tree-bad pin-order pin-order-bad kit-update kit-update-bad formal scan-chains-bad scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
 $(PLATFORM_HOME)/sky130hd/config.mk: $(call STAMP,flow/platform.sh)
@@ -303,6 +303,23 @@ check-bad: $(BUILD)/3_4_detail_place.odb
 	grep -q '^FAIL signal layers in the flow' $(BUILD)/logs/check_floorplan_bad.log
 	grep -q '^FAIL scan hops between flops' $(BUILD)/logs/check_floorplan_bad.log
 	grep -q '^check_floorplan: [1-9][0-9]* failed' $(BUILD)/logs/check_floorplan_bad.log
+
+# The bench at LLID_COUNT 8, the largest the architecture allows: its ring run covers the register
+# map of 32 queues and the REPORT thresholds of the first and the last LLID. The sign-off bench runs
+# the delivered LLID_COUNT and cannot set a parameter, so this build is our own. The kit's cell models
+# serve the clock gates. The run fails unless its last verdict line is BENCH PASS.
+BENCH_LLID8 := build/bench-llid8
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+bench-llid8:
+	rm -rf $(BENCH_LLID8) && mkdir -p $(BENCH_LLID8)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  -DUTX_TB_LLID_COUNT=8 --x-initial unique --x-assign unique --top-module utx_tb --Mdir $(BENCH_LLID8)/obj -o bench \
+	  -j $(NUM_CORES) $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v tb/models/sky130_sram_*.v \
+	  $(VERILOG_FILES) $(BENCH_FILES) > $(BENCH_LLID8)/build.log 2>&1 || { tail -n 20 $(BENCH_LLID8)/build.log; exit 1; }
+	$(BENCH_LLID8)/obj/bench +verilator+seed+1 +test=ring > $(BENCH_LLID8)/ring.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|BENCH|%Error)' $(BENCH_LLID8)/ring.log | tail -n 12; test $$status -eq 0
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LLID8)/ring.log | tail -n 1)" = "BENCH PASS"
 
 # the test command that CI runs: every check in scripts/ci_checks.txt, then the totals
 ci:

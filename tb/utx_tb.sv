@@ -46,7 +46,11 @@ module utx_tb;
 
   longint mpcp_fifths = 0;
 
+`ifdef UTX_TB_LLID_COUNT
+  utx #(.LLID_COUNT(LLIDS)) dut (
+`else
   utx dut (
+`endif
     .clk_line(clk_line),
     .clk_client(clk_client),
     .clk_ring(clk_ring),
@@ -522,14 +526,14 @@ module utx_tb;
           ring_transfer(packet, 8, ring_job_response, ring_job_received);
           packet[7] = 8'h01;
           if (ring_job_received != 8 || ring_job_response != packet)
-            fail($sformatf("ring write of %h to %h came back as %0d bytes %p", ring_job_data, ring_job_address, ring_job_received, ring_job_response));
+            fail($sformatf("ring write of %h to %h not served as written: came back as %0d bytes %p", ring_job_data, ring_job_address, ring_job_received, ring_job_response));
         end
         RING_READ: begin
           packet_for(NODE, 2, ring_job_address, 0, packet);
           ring_transfer(packet, 8, ring_job_response, ring_job_received);
           ring_job_result = {ring_job_response[3], ring_job_response[4], ring_job_response[5], ring_job_response[6]};
           if (ring_job_received != 8 || ring_job_response[0] != packet[0] || ring_job_response[1] != packet[1] || ring_job_response[2] != packet[2] || ring_job_response[7] != 8'h01)
-            fail($sformatf("ring read of %h came back as %0d bytes %p", ring_job_address, ring_job_received, ring_job_response));
+            fail($sformatf("ring read of %h not served: came back as %0d bytes %p", ring_job_address, ring_job_received, ring_job_response));
         end
         default: ring_transfer(ring_job_packet, ring_job_count, ring_job_response, ring_job_received);
       endcase
@@ -2264,8 +2268,8 @@ module utx_tb;
 
   // the register ring
   task automatic test_ring();
-    int unmapped [26] = '{'h002, 'h028, 'h03C, 'h048, 'h04C, 'h05C, 'h068, 'h06C, 'h07C, 'h080, 'h0FC, 'h140, 'h144, 'h17C, 'h180, 'h1FC,
-                          'h220, 'h23C, 'h260, 'h2FC, 'h320, 'h33C, 'h340, 'h400, 'h1000, 'hFFFC};
+    int unmapped [$] = '{'h002, 'h028, 'h03C, 'h080, 'h0FC, 'h101, 'h21C, 'h220, 'h23C, 'h260, 'h2FC, 'h300 + 4 * QUEUES,
+                         'h33C + 4 * QUEUES, 'h3FC, 'h400, 'h1000, 'h1100, 'h1300, 'hFFFC};
     bit [31:0] data;
     bit [7:0] packet [8];
     bit [7:0] second [8];
@@ -2304,6 +2308,8 @@ module utx_tb;
     register_expect('h000, 32'h5554_5801, "ID after a write");
 
     // unmapped addresses come back unchanged
+    if (LLIDS < 8)
+      unmapped = {unmapped, 'h040 + 4 * LLIDS, 'h05C, 'h060 + 4 * LLIDS, 'h07C, 'h100 + 8 * QUEUES, 'h104 + 8 * QUEUES, 'h1FC};
     foreach (unmapped[i])
       for (int operation = 1; operation <= 2; operation++) begin
         packet_for(NODE, operation, unmapped[i], $urandom, packet);
@@ -2361,6 +2367,43 @@ module utx_tb;
     wait_dma_idle();
     wait_line(100);
     grant_after(1, length_for_blocks(outstanding_blocks(1), 0), 0, 2, 80);
+    wait_grants_done();
+    report_first_last_thresholds();
+  endtask
+
+  // THRESHOLD of the first and the last LLID as the REPORT uses them. Every queue of the two holds a
+  // 300-byte frame, 17 TQ, and gets thresholds below that, all different, so each queue report must
+  // be its own written threshold.
+  task automatic report_first_last_thresholds();
+    int g;
+    int address;
+    int value;
+    int queued;
+    queued = (2 * frame_cost(300) + 4) / 5;
+    for (int llid = 0; llid < LLIDS; llid += LLIDS - 1)
+      for (int p = 0; p < 4; p++) begin
+        send_frame(llid, p, 300);
+        for (int k = 0; k < 2; k++)
+          register_write('h100 + 8 * (4 * llid + p) + 4 * k, 1 + p + 4 * k + ((llid > 0) ? 8 : 0));
+      end
+    commit(1);
+    wait_dma_idle();
+    wait_line(100);
+    for (int llid = 0; llid < LLIDS; llid += LLIDS - 1) begin
+      report_burst(llid, g);
+      if (!grants[g].has_report) begin
+        fail($sformatf("THRESHOLD check: the grant with a REPORT for LLID %0d gave no REPORT", llid));
+        continue;
+      end
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 2; k++) begin
+          address = 'h100 + 8 * (4 * llid + p) + 4 * k;
+          value = 1 + p + 4 * k + ((llid > 0) ? 8 : 0);
+          if (grants[g].report_values[p][k] != value)
+            fail($sformatf("REPORT of LLID %0d at LLID_COUNT %0d: queue report %0d of set %0d is %0d with %0d TQ queued, but THRESHOLD at %h holds %0d",
+                           llid, LLIDS, p, k, grants[g].report_values[p][k], queued, address, value));
+        end
+    end
   endtask
 
   // ------------------------------------------------------------------

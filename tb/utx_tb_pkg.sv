@@ -10,10 +10,15 @@ package utx_tb_pkg;
   localparam logic [65:0] DELIMITER_BLOCK = {DELIMITER_PAYLOAD, 2'b01};
   localparam logic [65:0] END_BLOCK = {END_PAYLOAD, 2'b01};
 
-  // sizes at the default LLID_COUNT
+  // Sizes at the delivered LLID_COUNT. A build of the bench for another size defines
+  // UTX_TB_LLID_COUNT, and the bench then gives utx that LLID_COUNT too.
+`ifdef UTX_TB_LLID_COUNT
+  localparam int LLIDS = `UTX_TB_LLID_COUNT;
+`else
   localparam int LLIDS = 2;
-  localparam int QUEUES = 8;
-  localparam int RING_DEPTH = 32;
+`endif
+  localparam int QUEUES = 4 * LLIDS;
+  localparam int RING_DEPTH = (LLIDS <= 4) ? 32 : 16;
   localparam int PAGES = 64;
   localparam int FIT_LEAD = 56;
   localparam int FIT_CYCLES = 70;
