@@ -135,6 +135,7 @@ module utx_tb;
 
   typedef struct {
     bit relative;
+    bit chained;
     logic [31:0] start;
     int lead;
     int length;
@@ -145,6 +146,7 @@ module utx_tb;
   grant_request_t grant_requests [$];
   int grant_offers_taken = 0;
   logic [31:0] last_taken_start = 0;
+  logic [31:0] offered_start = 0;
 
   function automatic logic [31:0] time_of(longint fifths);
     return 32'(fifths / 5);
@@ -173,8 +175,14 @@ module utx_tb;
       last_taken_start = dsr_gate_start;
     end
     if (grant_requests.size() > 0 && !(dsr_gate_valid && !dsr_gate_ready)) begin
+      if (grant_requests[0].relative)
+        offered_start = time_of(candidate) + 32'(grant_requests[0].lead);
+      else if (grant_requests[0].chained)
+        offered_start = offered_start + 32'(grant_requests[0].lead);
+      else
+        offered_start = grant_requests[0].start;
       dsr_gate_valid <= 1;
-      dsr_gate_start <= grant_requests[0].relative ? time_of(candidate) + 32'(grant_requests[0].lead) : grant_requests[0].start;
+      dsr_gate_start <= offered_start;
       dsr_gate_length <= 16'(grant_requests[0].length);
       dsr_gate_llid <= 3'(grant_requests[0].llid);
       dsr_gate_force_report <= grant_requests[0].force_report;
@@ -186,6 +194,7 @@ module utx_tb;
   task automatic offer_grant(int llid, int lead, int length, bit force_report);
     grant_request_t r;
     r.relative = 1;
+    r.chained = 0;
     r.start = 0;
     r.lead = lead;
     r.length = length;
@@ -197,8 +206,22 @@ module utx_tb;
   task automatic offer_grant_at(int llid, logic [31:0] start, int length, bit force_report);
     grant_request_t r;
     r.relative = 0;
+    r.chained = 0;
     r.start = start;
     r.lead = 0;
+    r.length = length;
+    r.llid = llid;
+    r.force_report = force_report;
+    grant_requests.push_back(r);
+  endtask
+
+  // a grant whose start is the given distance after the start of the grant offered before it
+  task automatic offer_grant_behind(int llid, int distance, int length, bit force_report);
+    grant_request_t r;
+    r.relative = 0;
+    r.chained = 1;
+    r.start = 0;
+    r.lead = distance;
     r.length = length;
     r.llid = llid;
     r.force_report = force_report;
@@ -1673,11 +1696,72 @@ module utx_tb;
       fail($sformatf("the largest grant carried %0d frames, expected 56 and a REPORT", grants[first].frame_ids.size()));
   endtask
 
+  // One to three one-TQ grants for LLID 1 that select nothing, then right behind them a grant for a
+  // frame of LLID 0. The last grant's burst must start at the first edge whose captured time reaches
+  // its start and end by its end, whatever the empty grants ahead. The first grant is taken at each
+  // phase of the edge against the TQ, with leads of 70 to 73 TQ, so the start falls at every place
+  // in the five-edge pattern.
+  task automatic empty_grants_ahead();
+    int first;
+    int last;
+    int bursts_before;
+    int length;
+    int late;
+    longint start_fifths;
+    longint end_fifths;
+    length = length_for_blocks(frame_cost(60), 0);
+    for (int empties = 1; empties <= 3; empties++)
+      for (int lead = 70; lead < 74; lead++)
+        for (int phase = 0; phase < 5; phase++) begin
+          send_frame(0, 3, 60);
+          wait_dma_idle();
+          wait_line(50);
+
+          // offers go out from the next edge, so the first is taken where the time is phase fifths
+          // past a TQ boundary
+          do begin
+            @(posedge clk_line);
+            #0.1;
+          end while ((mpcp_fifths + 4) % 5 != phase);
+          first = grants.size();
+          bursts_before = bursts_sent;
+          offer_grant(1, lead, 1, 0);
+          for (int e = 1; e < empties; e++)
+            offer_grant_behind(1, 1, 1, 0);
+          offer_grant_behind(0, 1, length, 0);
+          wait_grants_done();
+          while (laser_en || monitor.state != monitor.IDLE)
+            @(posedge clk_line);
+          wait_line(2);
+
+          last = first + empties;
+          if (grants.size() != last + 1) begin
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): %0d of %0d grants accepted",
+                           empties, phase, lead, grants.size() - first, empties + 1));
+            continue;
+          end
+          start_fifths = 5 * longint'(grants[last].start);
+          end_fifths = start_fifths + 5 * length;
+          late = monitor.rise_edge - grants[last].due_edge;
+          if (bursts_sent != bursts_before + 1 || monitor.rise_edge < grants[first].taken_edge)
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): %0d bursts for the grant behind them, expected 1",
+                           empties, phase, lead, bursts_sent - bursts_before));
+          else if (late != 0 || monitor.rise_fifths < start_fifths)
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): laser_en rose at edge %0d, %0d edges late: edge %0d is the first whose captured time reaches the start %h (rise %0.1f ns after the start)",
+                           empties, phase, lead, monitor.rise_edge, late, grants[last].due_edge, grants[last].start,
+                           3.2 * (monitor.rise_fifths - start_fifths)));
+          if (monitor.fall_edge < monitor.rise_edge || monitor.fall_fifths > end_fifths)
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): laser_en fell %0.1f ns after the grant's end (start %h, length %0d TQ)",
+                           empties, phase, lead, 3.2 * (monitor.fall_fifths - end_fifths), grants[last].start, length));
+        end
+  endtask
+
   // burst start at every phase of the TQ against the line clock
   task automatic test_tq_phase();
     logic [31:0] start;
     int llid;
     configure(33, 32);
+    empty_grants_ahead();
     // frames too long for the grants below stay queued and are reported
     send_frame(1, 2, 400);
     send_frame(1, 1, 700);

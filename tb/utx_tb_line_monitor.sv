@@ -59,6 +59,13 @@ module utx_tb_line_monitor
   int client_release_edge = -100;
   int last_burst_end_edge = -100;
 
+  // last rise and fall of laser_en, with the time of that edge in fifths of a TQ
+  bit laser_was_high = 0;
+  int rise_edge = -1;
+  longint rise_fifths = 0;
+  int fall_edge = -1;
+  longint fall_fifths = 0;
+
   initial
     trace = $test$plusargs("trace");
 
@@ -436,6 +443,16 @@ module utx_tb_line_monitor
       end
     end
 
+    if (laser && !laser_was_high) begin
+      rise_edge = j;
+      rise_fifths = fifths;
+    end
+    if (!laser && laser_was_high) begin
+      fall_edge = j;
+      fall_fifths = fifths;
+    end
+    laser_was_high = laser;
+
     // the burst before ended on the cycle before: laser_en must fall now unless a burst starts
     // a forward step of the local time during the burst moves the grant's end closer
     if (fall_check_grant >= 0) begin
@@ -455,7 +472,11 @@ module utx_tb_line_monitor
           grants[burst_grant].unchecked_fit = 1;
         end
         else begin
-          fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h)", j, now));
+          if (head > 0 && grants[head - 1].empty && grants[head - 1].due_edge >= j - 3)
+            fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h): grant %0d, start %h, was due at edge %0d and had no burst there",
+                           j, now, head - 1, grants[head - 1].start, grants[head - 1].due_edge));
+          else
+            fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h)", j, now));
           start_burst(j, -1);
         end
       end
@@ -602,6 +623,7 @@ module utx_tb_line_monitor
     state = IDLE;
     burst_blocks.delete();
     fall_check_grant = -1;
+    laser_was_high = 0;
     foreach (grants[g])
       if (grants[g].start_edge < 0 && !grants[g].empty && !grants[g].dropped)
         grants[g].canceled = 1;
