@@ -114,9 +114,50 @@ module utx_tb;
     forever #(CLIENT_PERIOD / 2) clk_client = ~clk_client;
   end
 
+  // A ring reset can be asserted in the time step of a chosen rising edge of clk_ring, just before
+  // the edge or just after it; ring_reset_edges counts the rising edges still to come. Within one time
+  // step Verilator orders events by its own regions, so the bench lets a few rounds of nonblocking
+  // updates pass between the two events: the reset reaches the registers through the reset
+  // synchronizer and the gated clocks follow the ring clock a round later.
+  localparam int SETTLE_ROUNDS = 6;
+  int ring_reset_edges = 0;
+  bit ring_reset_before_edge = 0;
+  bit settle_request = 0;
+  bit settle_done = 0;
+
+  always @(settle_request)
+    settle_done <= settle_request;
+
+  task automatic settle();
+    repeat (SETTLE_ROUNDS) begin
+      settle_request = !settle_request;
+      wait (settle_done == settle_request);
+    end
+  endtask
+
   initial begin
     #11.3;
-    forever #(RING_PERIOD / 2) clk_ring = ~clk_ring;
+    forever begin
+      #(RING_PERIOD / 2);
+      if (!clk_ring && ring_reset_edges == 1) begin
+        ring_reset_edges = 0;
+        if (ring_reset_before_edge) begin
+          rst_ring_n = 0;
+          settle();
+          clk_ring = 1;
+        end
+        else begin
+          clk_ring = 1;
+          settle();
+          rst_ring_n = 0;
+        end
+      end
+      else begin
+        if (!clk_ring && ring_reset_edges > 0)
+          ring_reset_edges--;
+        clk_ring = ~clk_ring;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -1442,6 +1483,259 @@ module utx_tb;
       // the shadow back at the committed values for the next round
       traffic_on = 1;
       restore_shadow(previous);
+    end
+    traffic_on = 0;
+    settle_dma();
+    drain();
+    ring_reset_at_commit_start();
+  endtask
+
+  // Ring resets in the time step of a commit's start edge, just before the edge and just after it.
+  // Two sets of values take turns: both have the same SYNC_CYCLES, seed, source address and LLID
+  // value, none of them a reset value, and each has its own THRESHOLD values for LLID 1 and its own
+  // PAGE_QUOTA for LLID 0 (4 or 9 pages; the reset value is 32).
+  localparam int WRITTEN_COMMIT = 0;
+  localparam int PENDING_COMMIT = 1;
+  localparam int AUTOMATIC_COMMIT = 2;
+  localparam int EDGE_SYNC = 52;
+  localparam bit [47:0] EDGE_SOURCE = 48'h02A5_C3D4_E5F6;
+  localparam bit [15:0] EDGE_LLID = 16'h0C01;
+  localparam bit [57:0] EDGE_SEED = 58'h1B5_3C96_0F1E_2D4B;
+  // queue reports (priority, set) whose thresholds the two sets write
+  int edge_reports [4][2] = '{'{0, 0}, '{1, 1}, '{2, 0}, '{3, 1}};
+
+  function automatic int edge_threshold(int set, int index);
+    return 1 + 8 * set + 2 * index + edge_reports[index][1];
+  endfunction
+
+  function automatic void edge_values(int set, ref bit [31:0] values [int]);
+    bit [31:0] saved [int];
+    saved = shadow;
+    reset_shadow();
+    values = shadow;
+    shadow = saved;
+    values['h004] = 3;
+    values['h010] = EDGE_SYNC;
+    values['h018] = EDGE_SEED[31:0];
+    values['h01C] = 32'(EDGE_SEED[57:32]);
+    values['h020] = EDGE_SOURCE[31:0];
+    values['h024] = 32'(EDGE_SOURCE[47:32]);
+    values['h040 + 4 * 1] = EDGE_LLID;
+    values['h060] = set ? 9 : 4;
+    for (int i = 0; i < 4; i++)
+      values['h100 + 8 * (4 + edge_reports[i][0]) + 4 * edge_reports[i][1]] = edge_threshold(set, i);
+  endfunction
+
+  // the bench's copies of the line and client configuration, as the given set commits them
+  function automatic void mirror_edge_set(int set);
+    bit [31:0] saved [int];
+    bit [31:0] values [int];
+    saved = shadow;
+    edge_values(set, values);
+    shadow = values;
+    mirror_line_config();
+    mirror_client_config();
+    shadow = saved;
+  endfunction
+
+  task automatic release_ring_reset();
+    while (ring_reset_edges > 0)
+      @(posedge clk_ring);
+    repeat (3)
+      @(posedge clk_ring);
+    #(RING_PERIOD * 0.3);
+    rst_ring_n = 1;
+    ring_edges_since_release = 0;
+    reset_shadow();
+  endtask
+
+  // Line and client resets together, released after the given number of ring edges, between two of
+  // them. The ring reset comes at the given rising edge of clk_ring after the release (the automatic
+  // commits start at the third).
+  task automatic domain_resets(int hold_edges, int ring_edge, bit before_edge);
+    doom_started_frames($realtime);
+    dma_abandon = 1;
+    client_edges_since_line_reset = 0;
+    rst_line_n = 0;
+    rst_client_n = 0;
+    repeat (hold_edges)
+      @(posedge clk_ring);
+    #(13.7);
+    rst_line_n = 1;
+    rst_client_n = 1;
+    ring_reset_before_edge = before_edge;
+    ring_reset_edges = ring_edge;
+    line_edges_since_release = 0;
+    client_edges_since_release = 0;
+    client_release_time = $realtime;
+    watch_ready();
+  endtask
+
+  task automatic commit_edge_trial(int kind, bit before_edge, int offset);
+    bit [31:0] values [int];
+    bit [7:0] packet [8];
+    string name;
+    int allowed;
+    case (kind)
+      WRITTEN_COMMIT: name = "a written commit";
+      PENDING_COMMIT: name = $sformatf("a pending commit (edge %0d after the domain resets end)", 3 + offset);
+      default: name = "the automatic commits";
+    endcase
+    if (before_edge)
+      name = {"ring reset just before the start edge of ", name};
+    else
+      name = {"ring reset just after the start edge of ", name};
+
+    // both domains hold set 0
+    edge_values(0, values);
+    restore_shadow(values);
+    commit(3);
+    packet_for(NODE, 1, 'h008, 3, packet);
+    case (kind)
+      WRITTEN_COMMIT: begin
+        // the status byte is taken at the eighth edge after the send starts, the commit starts at the ninth
+        edge_values(1, values);
+        restore_shadow(values);
+        @(posedge clk_ring);
+        ring_reset_before_edge = before_edge;
+        ring_reset_edges = 9;
+        ring_send(packet, 8);
+        allowed = before_edge ? 'b11 : 'b10;
+      end
+      PENDING_COMMIT: begin
+        // set 1 reaches the shadow during the domain resets; the automatic commits carry it from the
+        // third edge after the release, and the COMMIT that lands on the edge after that waits for them
+        edge_values(1, values);
+        restore_shadow(values);
+        fork
+          domain_resets(6, 3 + offset, before_edge);
+          begin
+            @(posedge clk_ring);
+            ring_send(packet, 8);
+          end
+        join
+        allowed = 'b10;
+      end
+      default: begin
+        domain_resets(3, 3, before_edge);
+        allowed = 'b01;
+      end
+    endcase
+    release_ring_reset();
+    check_edge_copies(name, allowed);
+  endtask
+
+  // counters of the client domain, through a snapshot
+  task automatic client_counts(output int accepted, output int disabled);
+    bit [31:0] status;
+    bit [31:0] value;
+    int polls;
+    register_write('h00C, 1);
+    polls = 0;
+    do begin
+      register_read('h00C, status);
+      polls++;
+    end while (status[1] && polls < 20);
+    if (polls >= 20)
+      fail("SNAPSHOT of the client counters stays busy");
+    register_read('h200, value);
+    accepted = value;
+    register_read('h204, value);
+    disabled = value;
+  endtask
+
+  // The client copy is seen in three frames for LLID 0 of 3, 5 and 8 pages, of which PAGE_QUOTA[0] of
+  // set 0 takes one, of set 1 two and the reset value all. The line copy is seen in a burst with a
+  // REPORT for LLID 1, whose four queues hold a frame of 17 TQ each. Each copy must be one of the
+  // allowed sets whole.
+  task automatic check_edge_copies(string name, int allowed);
+    int g;
+    int set;
+    int client_set;
+    int first;
+    int seen;
+    int accepted;
+    int disabled;
+    int accepted_before;
+    int disabled_before;
+    mirror_edge_set(allowed[1] ? 1 : 0);
+
+    // client copy
+    for (int p = 0; p < 4; p++)
+      if (queue_outstanding(4 + p) == 0)
+        send_frame(1, p, 300);
+    wait_dma_idle();
+    client_counts(accepted_before, disabled_before);
+    first = frames.size();
+    send_frame(0, 1, 300, EXPECT_MAYBE, DROP_QUOTA);
+    send_frame(0, 2, 600, EXPECT_MAYBE, DROP_QUOTA);
+    send_frame(0, 3, 900, EXPECT_MAYBE, DROP_QUOTA);
+    wait_dma_idle();
+    client_counts(accepted, disabled);
+    accepted -= accepted_before;
+    disabled -= disabled_before;
+    client_set = -1;
+    if (disabled == 0 && accepted == 1 && allowed[0])
+      client_set = 0;
+    else if (disabled == 0 && accepted == 2 && allowed[1])
+      client_set = 1;
+    else
+      fail($sformatf("%s: client copy not a committed set: of three frames of 3, 5 and 8 pages %0d were taken and %0d dropped as disabled; PAGE_QUOTA[0] of set 0 takes one, of set 1 two",
+                     name, accepted, disabled));
+    for (int i = 0; i < 3; i++) begin
+      frames[first + i].expect_fate = (i < accepted) ? EXPECT_ACCEPT : EXPECT_DROP;
+      frames[first + i].drop_reason = (disabled > 0) ? DROP_DISABLED : DROP_QUOTA;
+    end
+
+    // line copy
+    wait_line(100);
+    report_burst(1, g);
+    set = -1;
+    if (grants[g].burst_blocks <= 0 || !grants[g].has_report)
+      fail($sformatf("%s: line copy not a committed set: the grant for a REPORT gave %0d data blocks and %0d REPORT (line_enable, SYNC_CYCLES or the seed lost)",
+                     name, grants[g].burst_blocks, grants[g].has_report));
+    else if (grants[g].sync_seen != EDGE_SYNC || grants[g].report_llid != EDGE_LLID || grants[g].report_source != EDGE_SOURCE)
+      fail($sformatf("%s: line copy not a committed set: SYNC_CYCLES %0d, LLID %h, source address %h in the burst; committed %0d, %h, %h",
+                     name, grants[g].sync_seen, grants[g].report_llid, grants[g].report_source, EDGE_SYNC, EDGE_LLID, EDGE_SOURCE));
+    else begin
+      for (int s = 0; s < 2; s++) begin
+        seen = 0;
+        for (int i = 0; i < 4; i++)
+          if (grants[g].report_values[edge_reports[i][0]][edge_reports[i][1]] == edge_threshold(s, i))
+            seen++;
+        if (seen == 4 && allowed[s])
+          set = s;
+      end
+      if (set < 0)
+        fail($sformatf("%s: line copy not a committed set: REPORT queue reports %0d %0d %0d %0d, THRESHOLD of set 0 %0d %0d %0d %0d, of set 1 %0d %0d %0d %0d",
+                       name, grants[g].report_values[0][0], grants[g].report_values[1][1], grants[g].report_values[2][0], grants[g].report_values[3][1],
+                       edge_threshold(0, 0), edge_threshold(0, 1), edge_threshold(0, 2), edge_threshold(0, 3),
+                       edge_threshold(1, 0), edge_threshold(1, 1), edge_threshold(1, 2), edge_threshold(1, 3)));
+    end
+    if (set >= 0 && set != (allowed[1] ? 1 : 0)) begin
+      // the bench's record of the thresholds at this REPORT follows what was committed
+      mirror_edge_set(set);
+      for (int q = 0; q < QUEUES; q++)
+        for (int k = 0; k < 2; k++)
+          report_threshold[2 * QUEUES * g + 2 * q + k] = threshold[q][k];
+    end
+    if (client_set >= 0)
+      page_quota[0] = client_set ? 9 : 4;
+    if (allowed == 'b11)
+      $display("%s: the line copy holds set %0d, the client copy set %0d", name, set, client_set);
+
+    // the frames taken for LLID 0 go out, so that their pages are free for the next check
+    if (outstanding_blocks(0) > 0)
+      grant_after(0, length_for_blocks(outstanding_blocks(0), 2), 0, 2, 80);
+    wait_grants_done();
+  endtask
+
+  task automatic ring_reset_at_commit_start();
+    for (int before_edge = 0; before_edge < 2; before_edge++) begin
+      commit_edge_trial(WRITTEN_COMMIT, before_edge, 0);
+      commit_edge_trial(AUTOMATIC_COMMIT, before_edge, 0);
+      for (int offset = 2; offset < 6; offset++)
+        commit_edge_trial(PENDING_COMMIT, before_edge, offset);
     end
   endtask
 

@@ -339,6 +339,9 @@ module utx_tb_line_monitor
       fail($sformatf("REPORT of grant %0d is not the first frame of its burst", g));
     if (llid != llid_value[grants[g].llid])
       fail($sformatf("REPORT of grant %0d has LLID %h in its preamble, expected %h", g, llid, llid_value[grants[g].llid]));
+    grants[g].report_llid = llid;
+    for (int i = 0; i < 6; i++)
+      grants[g].report_source[47 - 8 * i -: 8] = bytes[6 + i];
     grants[g].has_report = 1;
     reports_sent++;
   endfunction

@@ -486,6 +486,8 @@ package utx_tb_pkg;
     bit unchecked_fit;
     int frame_ids [$];
     int report_values [4][2];
+    bit [15:0] report_llid;
+    bit [47:0] report_source;
     bit has_report;
     longint edge_fifths;
     int burst_cycles;
