@@ -304,10 +304,10 @@ check-bad: $(BUILD)/3_4_detail_place.odb
 	grep -q '^FAIL scan hops between flops' $(BUILD)/logs/check_floorplan_bad.log
 	grep -q '^check_floorplan: [1-9][0-9]* failed' $(BUILD)/logs/check_floorplan_bad.log
 
-# The bench at LLID_COUNT 8, the largest the architecture allows: its ring run covers the register
-# map of 32 queues and the REPORT thresholds of the first and the last LLID. The sign-off bench runs
-# the delivered LLID_COUNT and cannot set a parameter, so this build is our own. The kit's cell models
-# serve the clock gates. The run fails unless its last verdict line is BENCH PASS.
+# The bench at LLID_COUNT 8, the largest that the architecture allows. Its ring run covers the
+# register map of 32 queues and the REPORT thresholds of the first and the last LLID. The sign-off
+# bench runs the delivered LLID_COUNT and cannot set a parameter, so this build is our own, with the
+# kit's cell models for the clock gates. It fails unless the run's last verdict is BENCH PASS.
 BENCH_LLID8 := build/bench-llid8
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

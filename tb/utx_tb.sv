@@ -115,10 +115,10 @@ module utx_tb;
   end
 
   // A ring reset can be asserted in the time step of a chosen rising edge of clk_ring, just before
-  // the edge or just after it; ring_reset_edges counts the rising edges still to come. Within one time
-  // step Verilator orders events by its own regions, so the bench lets a few rounds of nonblocking
-  // updates pass between the two events: the reset reaches the registers through the reset
-  // synchronizer and the gated clocks follow the ring clock a round later.
+  // the edge or just after it, and ring_reset_edges counts the rising edges still to come. Within one
+  // time step Verilator orders events by its own regions, so the bench lets a few rounds of
+  // nonblocking updates pass between the two events. The reset reaches the registers through the
+  // reset synchronizer, and the gated clocks follow the ring clock a round later.
   localparam int SETTLE_ROUNDS = 6;
   int ring_reset_edges = 0;
   bit ring_reset_before_edge = 0;
@@ -1491,9 +1491,9 @@ module utx_tb;
   endtask
 
   // Ring resets in the time step of a commit's start edge, just before the edge and just after it.
-  // Two sets of values take turns: both have the same SYNC_CYCLES, seed, source address and LLID
-  // value, none of them a reset value, and each has its own THRESHOLD values for LLID 1 and its own
-  // PAGE_QUOTA for LLID 0 (4 or 9 pages; the reset value is 32).
+  // Two sets of values take turns. Both have the same SYNC_CYCLES, seed, source address and LLID
+  // value, none of them a reset value. Each has its own THRESHOLD values for LLID 1 and its own
+  // PAGE_QUOTA for LLID 0, 4 or 9 pages against a reset value of 32.
   localparam int WRITTEN_COMMIT = 0;
   localparam int PENDING_COMMIT = 1;
   localparam int AUTOMATIC_COMMIT = 2;
@@ -1593,7 +1593,7 @@ module utx_tb;
     packet_for(NODE, 1, 'h008, 3, packet);
     case (kind)
       WRITTEN_COMMIT: begin
-        // the status byte is taken at the eighth edge after the send starts, the commit starts at the ninth
+        // the status byte is taken at the eighth edge after the send starts and the commit starts at the ninth
         edge_values(1, values);
         restore_shadow(values);
         @(posedge clk_ring);
@@ -1603,8 +1603,8 @@ module utx_tb;
         allowed = before_edge ? 'b11 : 'b10;
       end
       PENDING_COMMIT: begin
-        // set 1 reaches the shadow during the domain resets; the automatic commits carry it from the
-        // third edge after the release, and the COMMIT that lands on the edge after that waits for them
+        // The shadow holds set 1 through the domain resets. The automatic commits carry it from the
+        // third edge after the release, and the COMMIT that lands on the edge after that waits for them.
         edge_values(1, values);
         restore_shadow(values);
         fork
