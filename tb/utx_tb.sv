@@ -46,7 +46,11 @@ module utx_tb;
 
   longint mpcp_fifths = 0;
 
+`ifdef UTX_TB_LLID_COUNT
+  utx #(.LLID_COUNT(LLIDS)) dut (
+`else
   utx dut (
+`endif
     .clk_line(clk_line),
     .clk_client(clk_client),
     .clk_ring(clk_ring),
@@ -110,9 +114,50 @@ module utx_tb;
     forever #(CLIENT_PERIOD / 2) clk_client = ~clk_client;
   end
 
+  // A ring reset can be asserted in the time step of a chosen rising edge of clk_ring, just before
+  // the edge or just after it, and ring_reset_edges counts the rising edges still to come. Within one
+  // time step Verilator orders events by its own regions, so the bench lets a few rounds of
+  // nonblocking updates pass between the two events. The reset reaches the registers through the
+  // reset synchronizer, and the gated clocks follow the ring clock a round later.
+  localparam int SETTLE_ROUNDS = 6;
+  int ring_reset_edges = 0;
+  bit ring_reset_before_edge = 0;
+  bit settle_request = 0;
+  bit settle_done = 0;
+
+  always @(settle_request)
+    settle_done <= settle_request;
+
+  task automatic settle();
+    repeat (SETTLE_ROUNDS) begin
+      settle_request = !settle_request;
+      wait (settle_done == settle_request);
+    end
+  endtask
+
   initial begin
     #11.3;
-    forever #(RING_PERIOD / 2) clk_ring = ~clk_ring;
+    forever begin
+      #(RING_PERIOD / 2);
+      if (!clk_ring && ring_reset_edges == 1) begin
+        ring_reset_edges = 0;
+        if (ring_reset_before_edge) begin
+          rst_ring_n = 0;
+          settle();
+          clk_ring = 1;
+        end
+        else begin
+          clk_ring = 1;
+          settle();
+          rst_ring_n = 0;
+        end
+      end
+      else begin
+        if (!clk_ring && ring_reset_edges > 0)
+          ring_reset_edges--;
+        clk_ring = ~clk_ring;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -131,6 +176,7 @@ module utx_tb;
 
   typedef struct {
     bit relative;
+    bit chained;
     logic [31:0] start;
     int lead;
     int length;
@@ -141,6 +187,7 @@ module utx_tb;
   grant_request_t grant_requests [$];
   int grant_offers_taken = 0;
   logic [31:0] last_taken_start = 0;
+  logic [31:0] offered_start = 0;
 
   function automatic logic [31:0] time_of(longint fifths);
     return 32'(fifths / 5);
@@ -169,8 +216,14 @@ module utx_tb;
       last_taken_start = dsr_gate_start;
     end
     if (grant_requests.size() > 0 && !(dsr_gate_valid && !dsr_gate_ready)) begin
+      if (grant_requests[0].relative)
+        offered_start = time_of(candidate) + 32'(grant_requests[0].lead);
+      else if (grant_requests[0].chained)
+        offered_start = offered_start + 32'(grant_requests[0].lead);
+      else
+        offered_start = grant_requests[0].start;
       dsr_gate_valid <= 1;
-      dsr_gate_start <= grant_requests[0].relative ? time_of(candidate) + 32'(grant_requests[0].lead) : grant_requests[0].start;
+      dsr_gate_start <= offered_start;
       dsr_gate_length <= 16'(grant_requests[0].length);
       dsr_gate_llid <= 3'(grant_requests[0].llid);
       dsr_gate_force_report <= grant_requests[0].force_report;
@@ -182,6 +235,7 @@ module utx_tb;
   task automatic offer_grant(int llid, int lead, int length, bit force_report);
     grant_request_t r;
     r.relative = 1;
+    r.chained = 0;
     r.start = 0;
     r.lead = lead;
     r.length = length;
@@ -193,8 +247,22 @@ module utx_tb;
   task automatic offer_grant_at(int llid, logic [31:0] start, int length, bit force_report);
     grant_request_t r;
     r.relative = 0;
+    r.chained = 0;
     r.start = start;
     r.lead = 0;
+    r.length = length;
+    r.llid = llid;
+    r.force_report = force_report;
+    grant_requests.push_back(r);
+  endtask
+
+  // a grant whose start is the given distance after the start of the grant offered before it
+  task automatic offer_grant_behind(int llid, int distance, int length, bit force_report);
+    grant_request_t r;
+    r.relative = 0;
+    r.chained = 1;
+    r.start = 0;
+    r.lead = distance;
     r.length = length;
     r.llid = llid;
     r.force_report = force_report;
@@ -522,14 +590,14 @@ module utx_tb;
           ring_transfer(packet, 8, ring_job_response, ring_job_received);
           packet[7] = 8'h01;
           if (ring_job_received != 8 || ring_job_response != packet)
-            fail($sformatf("ring write of %h to %h came back as %0d bytes %p", ring_job_data, ring_job_address, ring_job_received, ring_job_response));
+            fail($sformatf("ring write of %h to %h not served as written: came back as %0d bytes %p", ring_job_data, ring_job_address, ring_job_received, ring_job_response));
         end
         RING_READ: begin
           packet_for(NODE, 2, ring_job_address, 0, packet);
           ring_transfer(packet, 8, ring_job_response, ring_job_received);
           ring_job_result = {ring_job_response[3], ring_job_response[4], ring_job_response[5], ring_job_response[6]};
           if (ring_job_received != 8 || ring_job_response[0] != packet[0] || ring_job_response[1] != packet[1] || ring_job_response[2] != packet[2] || ring_job_response[7] != 8'h01)
-            fail($sformatf("ring read of %h came back as %0d bytes %p", ring_job_address, ring_job_received, ring_job_response));
+            fail($sformatf("ring read of %h not served: came back as %0d bytes %p", ring_job_address, ring_job_received, ring_job_response));
         end
         default: ring_transfer(ring_job_packet, ring_job_count, ring_job_response, ring_job_received);
       endcase
@@ -1416,6 +1484,259 @@ module utx_tb;
       traffic_on = 1;
       restore_shadow(previous);
     end
+    traffic_on = 0;
+    settle_dma();
+    drain();
+    ring_reset_at_commit_start();
+  endtask
+
+  // Ring resets in the time step of a commit's start edge, just before the edge and just after it.
+  // Two sets of values take turns. Both have the same SYNC_CYCLES, seed, source address and LLID
+  // value, none of them a reset value. Each has its own THRESHOLD values for LLID 1 and its own
+  // PAGE_QUOTA for LLID 0, 4 or 9 pages against a reset value of 32.
+  localparam int WRITTEN_COMMIT = 0;
+  localparam int PENDING_COMMIT = 1;
+  localparam int AUTOMATIC_COMMIT = 2;
+  localparam int EDGE_SYNC = 52;
+  localparam bit [47:0] EDGE_SOURCE = 48'h02A5_C3D4_E5F6;
+  localparam bit [15:0] EDGE_LLID = 16'h0C01;
+  localparam bit [57:0] EDGE_SEED = 58'h1B5_3C96_0F1E_2D4B;
+  // queue reports (priority, set) whose thresholds the two sets write
+  int edge_reports [4][2] = '{'{0, 0}, '{1, 1}, '{2, 0}, '{3, 1}};
+
+  function automatic int edge_threshold(int set, int index);
+    return 1 + 8 * set + 2 * index + edge_reports[index][1];
+  endfunction
+
+  function automatic void edge_values(int set, ref bit [31:0] values [int]);
+    bit [31:0] saved [int];
+    saved = shadow;
+    reset_shadow();
+    values = shadow;
+    shadow = saved;
+    values['h004] = 3;
+    values['h010] = EDGE_SYNC;
+    values['h018] = EDGE_SEED[31:0];
+    values['h01C] = 32'(EDGE_SEED[57:32]);
+    values['h020] = EDGE_SOURCE[31:0];
+    values['h024] = 32'(EDGE_SOURCE[47:32]);
+    values['h040 + 4 * 1] = EDGE_LLID;
+    values['h060] = set ? 9 : 4;
+    for (int i = 0; i < 4; i++)
+      values['h100 + 8 * (4 + edge_reports[i][0]) + 4 * edge_reports[i][1]] = edge_threshold(set, i);
+  endfunction
+
+  // the bench's copies of the line and client configuration, as the given set commits them
+  function automatic void mirror_edge_set(int set);
+    bit [31:0] saved [int];
+    bit [31:0] values [int];
+    saved = shadow;
+    edge_values(set, values);
+    shadow = values;
+    mirror_line_config();
+    mirror_client_config();
+    shadow = saved;
+  endfunction
+
+  task automatic release_ring_reset();
+    while (ring_reset_edges > 0)
+      @(posedge clk_ring);
+    repeat (3)
+      @(posedge clk_ring);
+    #(RING_PERIOD * 0.3);
+    rst_ring_n = 1;
+    ring_edges_since_release = 0;
+    reset_shadow();
+  endtask
+
+  // Line and client resets together, released after the given number of ring edges, between two of
+  // them. The ring reset comes at the given rising edge of clk_ring after the release (the automatic
+  // commits start at the third).
+  task automatic domain_resets(int hold_edges, int ring_edge, bit before_edge);
+    doom_started_frames($realtime);
+    dma_abandon = 1;
+    client_edges_since_line_reset = 0;
+    rst_line_n = 0;
+    rst_client_n = 0;
+    repeat (hold_edges)
+      @(posedge clk_ring);
+    #(13.7);
+    rst_line_n = 1;
+    rst_client_n = 1;
+    ring_reset_before_edge = before_edge;
+    ring_reset_edges = ring_edge;
+    line_edges_since_release = 0;
+    client_edges_since_release = 0;
+    client_release_time = $realtime;
+    watch_ready();
+  endtask
+
+  task automatic commit_edge_trial(int kind, bit before_edge, int offset);
+    bit [31:0] values [int];
+    bit [7:0] packet [8];
+    string name;
+    int allowed;
+    case (kind)
+      WRITTEN_COMMIT: name = "a written commit";
+      PENDING_COMMIT: name = $sformatf("a pending commit (edge %0d after the domain resets end)", 3 + offset);
+      default: name = "the automatic commits";
+    endcase
+    if (before_edge)
+      name = {"ring reset just before the start edge of ", name};
+    else
+      name = {"ring reset just after the start edge of ", name};
+
+    // both domains hold set 0
+    edge_values(0, values);
+    restore_shadow(values);
+    commit(3);
+    packet_for(NODE, 1, 'h008, 3, packet);
+    case (kind)
+      WRITTEN_COMMIT: begin
+        // the status byte is taken at the eighth edge after the send starts and the commit starts at the ninth
+        edge_values(1, values);
+        restore_shadow(values);
+        @(posedge clk_ring);
+        ring_reset_before_edge = before_edge;
+        ring_reset_edges = 9;
+        ring_send(packet, 8);
+        allowed = before_edge ? 'b11 : 'b10;
+      end
+      PENDING_COMMIT: begin
+        // The shadow holds set 1 through the domain resets. The automatic commits carry it from the
+        // third edge after the release, and the COMMIT that lands on the edge after that waits for them.
+        edge_values(1, values);
+        restore_shadow(values);
+        fork
+          domain_resets(6, 3 + offset, before_edge);
+          begin
+            @(posedge clk_ring);
+            ring_send(packet, 8);
+          end
+        join
+        allowed = 'b10;
+      end
+      default: begin
+        domain_resets(3, 3, before_edge);
+        allowed = 'b01;
+      end
+    endcase
+    release_ring_reset();
+    check_edge_copies(name, allowed);
+  endtask
+
+  // counters of the client domain, through a snapshot
+  task automatic client_counts(output int accepted, output int disabled);
+    bit [31:0] status;
+    bit [31:0] value;
+    int polls;
+    register_write('h00C, 1);
+    polls = 0;
+    do begin
+      register_read('h00C, status);
+      polls++;
+    end while (status[1] && polls < 20);
+    if (polls >= 20)
+      fail("SNAPSHOT of the client counters stays busy");
+    register_read('h200, value);
+    accepted = value;
+    register_read('h204, value);
+    disabled = value;
+  endtask
+
+  // The client copy is seen in three frames for LLID 0 of 3, 5 and 8 pages, of which PAGE_QUOTA[0] of
+  // set 0 takes one, of set 1 two and the reset value all. The line copy is seen in a burst with a
+  // REPORT for LLID 1, whose four queues hold a frame of 17 TQ each. Each copy must be one of the
+  // allowed sets whole.
+  task automatic check_edge_copies(string name, int allowed);
+    int g;
+    int set;
+    int client_set;
+    int first;
+    int seen;
+    int accepted;
+    int disabled;
+    int accepted_before;
+    int disabled_before;
+    mirror_edge_set(allowed[1] ? 1 : 0);
+
+    // client copy
+    for (int p = 0; p < 4; p++)
+      if (queue_outstanding(4 + p) == 0)
+        send_frame(1, p, 300);
+    wait_dma_idle();
+    client_counts(accepted_before, disabled_before);
+    first = frames.size();
+    send_frame(0, 1, 300, EXPECT_MAYBE, DROP_QUOTA);
+    send_frame(0, 2, 600, EXPECT_MAYBE, DROP_QUOTA);
+    send_frame(0, 3, 900, EXPECT_MAYBE, DROP_QUOTA);
+    wait_dma_idle();
+    client_counts(accepted, disabled);
+    accepted -= accepted_before;
+    disabled -= disabled_before;
+    client_set = -1;
+    if (disabled == 0 && accepted == 1 && allowed[0])
+      client_set = 0;
+    else if (disabled == 0 && accepted == 2 && allowed[1])
+      client_set = 1;
+    else
+      fail($sformatf("%s: client copy not a committed set: of three frames of 3, 5 and 8 pages %0d were taken and %0d dropped as disabled; PAGE_QUOTA[0] of set 0 takes one, of set 1 two",
+                     name, accepted, disabled));
+    for (int i = 0; i < 3; i++) begin
+      frames[first + i].expect_fate = (i < accepted) ? EXPECT_ACCEPT : EXPECT_DROP;
+      frames[first + i].drop_reason = (disabled > 0) ? DROP_DISABLED : DROP_QUOTA;
+    end
+
+    // line copy
+    wait_line(100);
+    report_burst(1, g);
+    set = -1;
+    if (grants[g].burst_blocks <= 0 || !grants[g].has_report)
+      fail($sformatf("%s: line copy not a committed set: the grant for a REPORT gave %0d data blocks and %0d REPORT (line_enable, SYNC_CYCLES or the seed lost)",
+                     name, grants[g].burst_blocks, grants[g].has_report));
+    else if (grants[g].sync_seen != EDGE_SYNC || grants[g].report_llid != EDGE_LLID || grants[g].report_source != EDGE_SOURCE)
+      fail($sformatf("%s: line copy not a committed set: SYNC_CYCLES %0d, LLID %h, source address %h in the burst; committed %0d, %h, %h",
+                     name, grants[g].sync_seen, grants[g].report_llid, grants[g].report_source, EDGE_SYNC, EDGE_LLID, EDGE_SOURCE));
+    else begin
+      for (int s = 0; s < 2; s++) begin
+        seen = 0;
+        for (int i = 0; i < 4; i++)
+          if (grants[g].report_values[edge_reports[i][0]][edge_reports[i][1]] == edge_threshold(s, i))
+            seen++;
+        if (seen == 4 && allowed[s])
+          set = s;
+      end
+      if (set < 0)
+        fail($sformatf("%s: line copy not a committed set: REPORT queue reports %0d %0d %0d %0d, THRESHOLD of set 0 %0d %0d %0d %0d, of set 1 %0d %0d %0d %0d",
+                       name, grants[g].report_values[0][0], grants[g].report_values[1][1], grants[g].report_values[2][0], grants[g].report_values[3][1],
+                       edge_threshold(0, 0), edge_threshold(0, 1), edge_threshold(0, 2), edge_threshold(0, 3),
+                       edge_threshold(1, 0), edge_threshold(1, 1), edge_threshold(1, 2), edge_threshold(1, 3)));
+    end
+    if (set >= 0 && set != (allowed[1] ? 1 : 0)) begin
+      // the bench's record of the thresholds at this REPORT follows what was committed
+      mirror_edge_set(set);
+      for (int q = 0; q < QUEUES; q++)
+        for (int k = 0; k < 2; k++)
+          report_threshold[2 * QUEUES * g + 2 * q + k] = threshold[q][k];
+    end
+    if (client_set >= 0)
+      page_quota[0] = client_set ? 9 : 4;
+    if (allowed == 'b11)
+      $display("%s: the line copy holds set %0d, the client copy set %0d", name, set, client_set);
+
+    // the frames taken for LLID 0 go out, so that their pages are free for the next check
+    if (outstanding_blocks(0) > 0)
+      grant_after(0, length_for_blocks(outstanding_blocks(0), 2), 0, 2, 80);
+    wait_grants_done();
+  endtask
+
+  task automatic ring_reset_at_commit_start();
+    for (int before_edge = 0; before_edge < 2; before_edge++) begin
+      commit_edge_trial(WRITTEN_COMMIT, before_edge, 0);
+      commit_edge_trial(AUTOMATIC_COMMIT, before_edge, 0);
+      for (int offset = 2; offset < 6; offset++)
+        commit_edge_trial(PENDING_COMMIT, before_edge, offset);
+    end
   endtask
 
   // grant acceptance and burst timing at the edges of the rules
@@ -1669,11 +1990,72 @@ module utx_tb;
       fail($sformatf("the largest grant carried %0d frames, expected 56 and a REPORT", grants[first].frame_ids.size()));
   endtask
 
+  // One to three one-TQ grants for LLID 1 that select nothing, then right behind them a grant for a
+  // frame of LLID 0. The last grant's burst must start at the first edge whose captured time reaches
+  // its start and end by its end, whatever the empty grants ahead. The first grant is taken at each
+  // phase of the edge against the TQ, with leads of 70 to 73 TQ, so the start falls at every place
+  // in the five-edge pattern.
+  task automatic empty_grants_ahead();
+    int first;
+    int last;
+    int bursts_before;
+    int length;
+    int late;
+    longint start_fifths;
+    longint end_fifths;
+    length = length_for_blocks(frame_cost(60), 0);
+    for (int empties = 1; empties <= 3; empties++)
+      for (int lead = 70; lead < 74; lead++)
+        for (int phase = 0; phase < 5; phase++) begin
+          send_frame(0, 3, 60);
+          wait_dma_idle();
+          wait_line(50);
+
+          // offers go out from the next edge, so the first is taken where the time is phase fifths
+          // past a TQ boundary
+          do begin
+            @(posedge clk_line);
+            #0.1;
+          end while ((mpcp_fifths + 4) % 5 != phase);
+          first = grants.size();
+          bursts_before = bursts_sent;
+          offer_grant(1, lead, 1, 0);
+          for (int e = 1; e < empties; e++)
+            offer_grant_behind(1, 1, 1, 0);
+          offer_grant_behind(0, 1, length, 0);
+          wait_grants_done();
+          while (laser_en || monitor.state != monitor.IDLE)
+            @(posedge clk_line);
+          wait_line(2);
+
+          last = first + empties;
+          if (grants.size() != last + 1) begin
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): %0d of %0d grants accepted",
+                           empties, phase, lead, grants.size() - first, empties + 1));
+            continue;
+          end
+          start_fifths = 5 * longint'(grants[last].start);
+          end_fifths = start_fifths + 5 * length;
+          late = monitor.rise_edge - grants[last].due_edge;
+          if (bursts_sent != bursts_before + 1 || monitor.rise_edge < grants[first].taken_edge)
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): %0d bursts for the grant behind them, expected 1",
+                           empties, phase, lead, bursts_sent - bursts_before));
+          else if (late != 0 || monitor.rise_fifths < start_fifths)
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): laser_en rose at edge %0d, %0d edges late: edge %0d is the first whose captured time reaches the start %h (rise %0.1f ns after the start)",
+                           empties, phase, lead, monitor.rise_edge, late, grants[last].due_edge, grants[last].start,
+                           3.2 * (monitor.rise_fifths - start_fifths)));
+          if (monitor.fall_edge < monitor.rise_edge || monitor.fall_fifths > end_fifths)
+            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): laser_en fell %0.1f ns after the grant's end (start %h, length %0d TQ)",
+                           empties, phase, lead, 3.2 * (monitor.fall_fifths - end_fifths), grants[last].start, length));
+        end
+  endtask
+
   // burst start at every phase of the TQ against the line clock
   task automatic test_tq_phase();
     logic [31:0] start;
     int llid;
     configure(33, 32);
+    empty_grants_ahead();
     // frames too long for the grants below stay queued and are reported
     send_frame(1, 2, 400);
     send_frame(1, 1, 700);
@@ -2264,8 +2646,8 @@ module utx_tb;
 
   // the register ring
   task automatic test_ring();
-    int unmapped [26] = '{'h002, 'h028, 'h03C, 'h048, 'h04C, 'h05C, 'h068, 'h06C, 'h07C, 'h080, 'h0FC, 'h140, 'h144, 'h17C, 'h180, 'h1FC,
-                          'h220, 'h23C, 'h260, 'h2FC, 'h320, 'h33C, 'h340, 'h400, 'h1000, 'hFFFC};
+    int unmapped [$] = '{'h002, 'h028, 'h03C, 'h080, 'h0FC, 'h101, 'h21C, 'h220, 'h23C, 'h260, 'h2FC, 'h300 + 4 * QUEUES,
+                         'h33C + 4 * QUEUES, 'h3FC, 'h400, 'h1000, 'h1100, 'h1300, 'hFFFC};
     bit [31:0] data;
     bit [7:0] packet [8];
     bit [7:0] second [8];
@@ -2304,6 +2686,8 @@ module utx_tb;
     register_expect('h000, 32'h5554_5801, "ID after a write");
 
     // unmapped addresses come back unchanged
+    if (LLIDS < 8)
+      unmapped = {unmapped, 'h040 + 4 * LLIDS, 'h05C, 'h060 + 4 * LLIDS, 'h07C, 'h100 + 8 * QUEUES, 'h104 + 8 * QUEUES, 'h1FC};
     foreach (unmapped[i])
       for (int operation = 1; operation <= 2; operation++) begin
         packet_for(NODE, operation, unmapped[i], $urandom, packet);
@@ -2361,6 +2745,43 @@ module utx_tb;
     wait_dma_idle();
     wait_line(100);
     grant_after(1, length_for_blocks(outstanding_blocks(1), 0), 0, 2, 80);
+    wait_grants_done();
+    report_first_last_thresholds();
+  endtask
+
+  // THRESHOLD of the first and the last LLID as the REPORT uses them. Every queue of the two holds a
+  // 300-byte frame, 17 TQ, and gets thresholds below that, all different, so each queue report must
+  // be its own written threshold.
+  task automatic report_first_last_thresholds();
+    int g;
+    int address;
+    int value;
+    int queued;
+    queued = (2 * frame_cost(300) + 4) / 5;
+    for (int llid = 0; llid < LLIDS; llid += LLIDS - 1)
+      for (int p = 0; p < 4; p++) begin
+        send_frame(llid, p, 300);
+        for (int k = 0; k < 2; k++)
+          register_write('h100 + 8 * (4 * llid + p) + 4 * k, 1 + p + 4 * k + ((llid > 0) ? 8 : 0));
+      end
+    commit(1);
+    wait_dma_idle();
+    wait_line(100);
+    for (int llid = 0; llid < LLIDS; llid += LLIDS - 1) begin
+      report_burst(llid, g);
+      if (!grants[g].has_report) begin
+        fail($sformatf("THRESHOLD check: the grant with a REPORT for LLID %0d gave no REPORT", llid));
+        continue;
+      end
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 2; k++) begin
+          address = 'h100 + 8 * (4 * llid + p) + 4 * k;
+          value = 1 + p + 4 * k + ((llid > 0) ? 8 : 0);
+          if (grants[g].report_values[p][k] != value)
+            fail($sformatf("REPORT of LLID %0d at LLID_COUNT %0d: queue report %0d of set %0d is %0d with %0d TQ queued, but THRESHOLD at %h holds %0d",
+                           llid, LLIDS, p, k, grants[g].report_values[p][k], queued, address, value));
+        end
+    end
   endtask
 
   // ------------------------------------------------------------------
