@@ -627,8 +627,10 @@ shadow registers in the ring domain keep what was written. The ring node therefo
 the domain's registers again when the domain leaves reset. The synchronized reset in the ring
 domain is released at the second rising edge of ``clk_ring`` after the reset port rises, and the
 commit starts at the third, with the shadow as it is then. It carries every write that has reached
-the shadow by that edge, including writes made while the domain was in reset (reset values, if the
-ring is in reset too). The domain's ready flag rises one cycle after it has taken this copy, so the
+the shadow by that edge, including writes made while the domain was in reset. The ring reset
+clears the shadow at the first ``clk_ring`` edge after ``rst_ring_n`` falls, so a commit that
+starts at that edge carries the shadow as it was, and one that starts later in the ring reset
+carries reset values. The domain's ready flag rises one cycle after it has taken this copy, so the
 domain accepts no grant (``dsr_gate_ready`` low) and no frame (``s_axis_tready`` low) before then.
 At the nominal clock periods, and with nothing else holding them low, ``dsr_gate_ready`` and
 ``s_axis_tready`` are high again within 300 ns of the reset port's release. That figure allows
