@@ -942,11 +942,12 @@ module utx_grant_scheduler
   logic [15:0] divide4_quotient;
   logic [31:0] divide_product;
   logic [31:0] report_thresholds;
+  logic [31:0] next_thresholds;
   logic [1:0] report_index;
 
   assign report_index = 2'(3'd4 - report_feed);
   assign divide_product = {divide3_partial, 2'd0} + 32'(divide3_value);
-  assign report_thresholds = cfg_threshold[32 * {burst_llid, divide4_index} +: 32];
+  assign next_thresholds = cfg_threshold[32 * {burst_llid, divide3_index} +: 32];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -1000,6 +1001,8 @@ module utx_grant_scheduler
     divide3_partial <= 30'(divide2_partial) + {divide2_partial, 8'd0};
     divide4_index <= divide3_index;
     divide4_quotient <= 16'(divide_product[31:18]);
+    // the queue's two thresholds, selected a stage ahead of the compare
+    report_thresholds <= next_thresholds;
   end
 
   // Counters
