@@ -1,0 +1,88 @@
+Three RTL defects of release 1.1 and the SRAM input slew
+========================================================
+
+Release 1.1's RTL had three faults, and its constraints held the SRAM address and mask inputs to
+1.5 ns of slew while the sign-off waiver named 0.75 ns. Each RTL fault got a test in the project's
+bench first. Each test was run on release 1.1's RTL, where it fails, and on the mended RTL, where it
+passes with the other runs. The mends are in commit 5c67f6a. The timing change that the tighter slew
+limit then needed is in 202d19e.
+
+THRESHOLD at LLID_COUNT 8
+-------------------------
+
+The ring node compared the word offset of the 0x100 range with ``6'(2 * QUEUE_COUNT)``. At 32
+queues that bound is 64, which truncates to 0 in six bits, so no ``THRESHOLD`` address hit. The
+compare is now seven bits wide. A read through the ring node's and the units' other sized casts at
+LLID_COUNT 2 and 8 found no other truncation, and Verilator's lint at both sizes gives no width
+warning.
+
+The sign-off bench cannot set a parameter, so ``make bench-llid8`` builds the same bench with
+``UTX_TB_LLID_COUNT=8`` and runs its ring run, which now reads, writes and masks every register of
+the map at either size and checks that a REPORT of the first and the last LLID carries each written
+threshold. CI runs it (check ``bench_llid8``). On release 1.1's RTL it fails::
+
+    ERROR ...: ring read of 00000100 not served: came back as 8 bytes '{'h12, 'h1, 'h0, 'h0, ...}
+    ERROR ...: register 00000100 (reset value) reads 00000000, expected 0000ffff
+    BENCH FAIL ring read of 00000100 not served: ... (579 errors)
+
+Late burst after an empty one-TQ grant
+--------------------------------------
+
+When the head grant retired, the scheduler cleared its compare for a cycle and loaded the start
+registers from the retiring entry, so the next grant's start was compared two cycles after the
+retired grant's decision. A grant 1 TQ (1.25 cycles) later needs its decision one cycle after. The
+start registers now load from the next entry when the head retires, and the compare stays valid
+while another grant is queued. A grant taken in the retiring cycle is not written yet and is
+compared a cycle later, as before.
+
+The ``tq_phase`` run now sends one, two and three empty one-TQ grants ahead of a grant for a frame,
+the first at each of the five TQ phases and leads of 70 to 73 TQ, which puts the start at all 20
+places of the five-edge pattern (60 cases). ``laser_en`` must rise at the first edge whose captured
+time reaches the start and fall by start plus length. On release 1.1's RTL, 55 of the 60 cases start
+one to three edges late, and in 30 of them ``laser_en`` falls 3.2 to 16 ns after the grant's end::
+
+    ERROR ...: 1 empty grants ahead (phase 0, lead 70): laser_en rose at edge 867, 1 edges late:
+               edge 866 is the first whose captured time reaches the start 100002b5
+
+Ring reset at a commit's start edge
+-----------------------------------
+
+The commit handshake's holding register and request toggle are reset only with the destination
+domain, but at the start edge they loaded from the shadow words and from a start strobe that the
+ring reset cleared asynchronously. The ring domain's reset synchronizer now has a second output
+without the asynchronous clear, which falls at the first ``clk_ring`` edge after ``rst_ring_n``
+falls and rises with the synchronized reset. The packet state, the pending flags and the shadow
+words take their reset from it, so they change only after a clock edge and the recovery and removal
+checks of static timing cover them. The ring output register keeps its asynchronous reset, and the
+release timing is unchanged.
+
+The ``reset_ring`` run asserts the ring reset in the time step of a commit's start edge, before and
+after it, for a written ``COMMIT`` to both domains, a pending one and the automatic commits after a
+line and a client reset. Verilator gives no order inside a time step, so the bench lets six rounds
+of nonblocking updates pass between the two events. The line copy is read from a REPORT burst and
+the client copy from the counters over frames of 3, 5 and 8 pages, and each must be a whole
+committed set. On release 1.1's RTL the automatic commits with the reset just before the edge fail::
+
+    ERROR ...: ring reset just before the start edge of the automatic commits: line copy not a
+               committed set: the grant for a REPORT gave 0 data blocks and 0 REPORT
+
+With the reset and the clock in one step and nothing between them, every register takes the old
+values and release 1.1's RTL passes, so the test shows the fault only in the order above. The
+pending commit's start edge cannot be seen at the ports; the trials sweep 2 to 5 edges after the
+automatic start, and a lost pending commit would not be caught, since it carries the same values.
+
+SRAM address and mask slew
+--------------------------
+
+Both SDCs now set ``set_max_transition 0.75`` on the design, which the SRAM inputs take because
+the flow's view and the sign-off waiver drop the kit's 0.04 ns pin limit. OpenSTA sets a slew limit
+on a design, a port or a clock and not on a pin, so the SRAM pins cannot carry a limit of their own
+in the SDC, and every pin of the block is held to 0.75 ns.
+
+The first build with the new limit (5c67f6a) placed 2,513 buffers for slew where the old limit gave
+1,476, and after the clock tree the REPORT value path read -0.65 ns at ss on placement parasitics
+(the old limit: -0.07 ns on the same netlist, which synthesis gave unchanged). Repair at global
+route stopped at -1.71 ns on it and the run was stopped. The path ran from ``divide4_index``
+through an 8-to-1 select of the queue's thresholds, a 16-bit compare and the min into
+``report_values``. Commit 202d19e selects the thresholds a stage earlier into a register, so the
+compare starts from flops. The bench, the LLID 8 run and the scheduler proofs pass on it.
