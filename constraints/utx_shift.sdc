@@ -29,10 +29,10 @@ set sram_masters [get_lib_cells */sky130_sram_*]
 set_timing_derate -early 0.90 -cell_delay $sram_masters
 set_timing_derate -late 1.10 -cell_delay $sram_masters
 
-# The SRAM Liberty limits address and mask slew to 0.04 ns, below anything a driver gives at the slow corner.
-# The flow reads a view without that pin limit and sign-off waives it, so the SRAM inputs are held to the
-# design's limit set here, 0.75 ns, like every other pin.
-set_max_transition 0.75 [current_design]
+# Every pin is held to the cells' own 1.5 ns. The SRAM address and mask inputs carry 0.75 ns in the
+# SRAM views that the flow and sign-off read, in place of the kit's 0.04 ns, which no driver meets at the
+# slow corner. An SDC can set a slew limit on the design, a port or a clock, not on a pin.
+set_max_transition 1.5 [current_design]
 
 # port budgets from the mean clock arrival at our registers
 source /opt/signoff/sdc.tcl

@@ -21,10 +21,11 @@ for name in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8;
       -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' \
       "$macros/lef/$name.lef" > "$out/sram/$name.lef"
   # The 0.04 ns slew limit on the address and mask pins is below what any driver gives at the slow corner.
-  # The SDC sets the limit on those pins instead.
-  sed -e '/max_transition *: *0\.04 *;/d' \
+  # Those pins get 0.75 ns instead, which repair and sign-off hold them to.
+  sed -e 's/max_transition *: *0\.04 *;/max_transition       : 0.75;/' \
       "$macros/lib/${name}_TT_1p8V_25C.lib" > "$out/sram/${name}_TT_1p8V_25C.lib"
   test "$(grep -c ANTENNAGATEAREA "$out/sram/$name.lef")" -gt 40
+  test "$(grep -c 'max_transition *: *0\.75;' "$out/sram/${name}_TT_1p8V_25C.lib")" -eq 3
   ! grep -q 'max_transition *: *0\.04' "$out/sram/${name}_TT_1p8V_25C.lib"
 done
 

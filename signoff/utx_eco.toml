@@ -41,22 +41,22 @@ sdc = ["constraints/utx_func.sdc", "constraints/utx_func_scan_inputs.sdc"]
 name = "shift"
 sdc = ["constraints/utx_shift.sdc"]
 
-# Run-time copies of the SRAM LEFs with a gate area on every input, so that antenna repair protects them.
+# Run-time copies of the SRAM LEFs with a gate area on every input, so that antenna repair protects them,
+# and of the SRAM Liberty with the address and mask inputs' slew limit at 0.75 ns in place of 0.04 ns,
+# which no driver meets at the slow corner (flow/platform.sh). Only those three limits differ from the kit.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "$build/platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/platform/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "$build/platform/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[timing.macro_pin]]
-name = ["*/addr0", "*/addr1", "*/wmask0"]
-reason = "The SRAM Liberty limits these inputs to 0.04 ns of slew, which no driver meets at the slow corner; the SDC holds them, like every other pin, to 0.75 ns."
 
 [[crossing]]
 scheme = "reset"
