@@ -361,8 +361,9 @@ typical corner only, so the block's constraints give the SRAMs twice the cell de
 every corner. These figures rest on it and are *estimates*: every timing path from or to an SRAM,
 the half-cycle capture of read data, power (155.1 mW on the workload at tt on the frozen database, run R6) and IR
 drop. The kit's Liberty limits address and mask slew to 0.04 ns, which no
-driver meets at the slow corner. The block's constraints hold these pins, like every pin, to
-0.75 ns in both modes, and the sign-off configuration states that exception with its reason. DRC did not check inside the SRAMs, and LVS took them as black boxes.
+driver meets at the slow corner. The flow and sign-off read a copy of that Liberty in which these
+pins carry 0.75 ns instead, so they are held to 0.75 ns in both modes, and every other pin to the
+constraints' 1.5 ns. DRC did not check inside the SRAMs, and LVS took them as black boxes.
 
 Pin order file
 ==============

@@ -26,7 +26,7 @@ set clock_nets [eco_clock_nets]
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 
 # SRAM inputs near the slew limit get the largest buffer as their driver, judged on the routed
-# extraction before any edit, at 80% of the SDC's 0.75 ns. The route after this stage adds diodes
+# extraction before any edit, at 80% of their 0.75 ns limit. The route after this stage adds diodes
 # and reroutes what changed, and an SRAM input that sat just under the repair's margin on this
 # stage's estimate has ended 6% over the limit at sign-off once its net had a diode.
 set macro_slew_limit 0.60

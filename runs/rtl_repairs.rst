@@ -74,15 +74,25 @@ automatic start, and a lost pending commit would not be caught, since it carries
 SRAM address and mask slew
 --------------------------
 
-Both SDCs now set ``set_max_transition 0.75`` on the design, which the SRAM inputs take because
-the flow's view and the sign-off waiver drop the kit's 0.04 ns pin limit. OpenSTA sets a slew limit
-on a design, a port or a clock and not on a pin, so the SRAM pins cannot carry a limit of their own
-in the SDC, and every pin of the block is held to 0.75 ns.
+The SRAM Liberty limits the address and mask inputs to 0.04 ns of slew, which no driver meets at
+the slow corner. Release 1.1's flow read a copy without that limit, and sign-off waived it in favour
+of the SDC's limit, which was 1.5 ns on the whole design, while the waiver's reason named 0.75 ns.
 
-The first build with the new limit (5c67f6a) placed 2,513 buffers for slew where the old limit gave
-1,476, and after the clock tree the REPORT value path read -0.65 ns at ss on placement parasitics
-(the old limit: -0.07 ns on the same netlist, which synthesis gave unchanged). Repair at global
-route stopped at -1.71 ns on it and the run was stopped. The path ran from ``divide4_index``
-through an 8-to-1 select of the queue's thresholds, a 16-bit compare and the min into
-``report_values``. Commit 202d19e selects the thresholds a stage earlier into a register, so the
-compare starts from flops. The bench, the LLID 8 run and the scheduler proofs pass on it.
+The first mend (5c67f6a) set ``set_max_transition 0.75`` on the design in both SDCs, since OpenSTA
+takes a slew limit on a design, a port or a clock and not on a pin (``set_max_transition`` on the
+SRAM pins or instances stops with STA-0100). Every pin of the block was then held to 0.75 ns, and
+placement repair put 2,513 buffers in for slew where the old limit gave 1,476. After the clock tree
+the REPORT value path read -0.65 ns at ss on placement parasitics, against -0.07 ns with the old
+limit on the same netlist (synthesis gave it unchanged), and repair at global route stopped at
+-1.71 ns on it. That path ran from ``divide4_index`` through an 8-to-1 select of the queue's
+thresholds, a 16-bit compare and the min into ``report_values``. Commit 202d19e selects the
+thresholds a stage earlier into a register, so the compare starts from flops, and it stays in as
+the line domain's margin. The second build then stopped at global route with
+``u_axis_ingress.beat_data`` DE at -0.68 ns, half of whose path was buffers on long nets, and repair
+made no more progress.
+
+The limit now stands on the pins themselves. The run-time copy of the SRAM Liberty that the flow
+reads carries ``max_transition 0.75`` on ``addr0``, ``addr1`` and ``wmask0`` in place of 0.04, and
+``flow/platform.sh`` checks the three lines. ``repair_design`` holds those pins to it, and sign-off
+reads the same copy through ``lib`` of its ``[[macro]]`` entries, with no waiver. Every other pin is
+held to the SDC's 1.5 ns, the cells' own limit.
