@@ -4,8 +4,8 @@ Three RTL defects of release 1.1 and the SRAM input slew
 Release 1.1's RTL had three faults, and its constraints held the SRAM address and mask inputs to
 1.5 ns of slew while the sign-off waiver named 0.75 ns. Each RTL fault got a test in the project's
 bench first. Each test was run on release 1.1's RTL, where it fails, and on the mended RTL, where it
-passes with the other runs. The mends are in commit 5c67f6a. The timing change that the tighter slew
-limit then needed is in 202d19e.
+passes with the other runs. The mends are in commit 5c67f6a, and the slew limit's final form in
+the commit after 202d19e.
 
 THRESHOLD at LLID_COUNT 8
 -------------------------
