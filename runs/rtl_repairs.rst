@@ -5,7 +5,7 @@ Release 1.1's RTL had three faults, and its constraints held the SRAM address an
 1.5 ns of slew while the sign-off waiver named 0.75 ns. Each RTL fault got a test in the project's
 bench first. Each test was run on release 1.1's RTL, where it fails, and on the mended RTL, where it
 passes with the other runs. The mends are in commit 5c67f6a, and the slew limit's final form in
-the commit after 202d19e.
+commit 3db5b5a.
 
 THRESHOLD at LLID_COUNT 8
 -------------------------
