@@ -24,9 +24,6 @@ ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 .PHONY: bench-llid8 synth floorplan place cts route post-route eco eco-timing eco-checks signoff-eco signoff-frozen final views signoff count clock-tree-bad pin-order pin-order-bad kit-update kit-update-bad formal scan-chains-bad scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
-$(PLATFORM_HOME)/sky130hd/config.mk: $(call STAMP,flow/platform.sh)
-	flow/platform.sh $(PLATFORM_HOME)
-
 # Sources enter the stages through content stamps: a stage is redone when a source's content changes,
 # not its date, so a fresh checkout over a kept build folder redoes only what changed.
 STAMP = $(patsubst %,$(BUILD)/stamps/%.md5,$(patsubst $(ROOT)/%,%,$(1)))
@@ -34,6 +31,11 @@ $(BUILD)/stamps/%.md5: FORCE
 	@mkdir -p $(@D); md5sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PHONY: FORCE
 FORCE:
+
+# The platform copy is made from flow/platform.sh; the rule follows STAMP, which make expands as it
+# reads the rule.
+$(PLATFORM_HOME)/sky130hd/config.mk: $(call STAMP,flow/platform.sh)
+	flow/platform.sh $(PLATFORM_HOME)
 
 # synthesis
 synth: $(BUILD)/1_synth.v
