@@ -96,3 +96,13 @@ reads carries ``max_transition 0.75`` on ``addr0``, ``addr1`` and ``wmask0`` in 
 ``flow/platform.sh`` checks the three lines. ``repair_design`` holds those pins to it, and sign-off
 reads the same copy through ``lib`` of its ``[[macro]]`` entries, with no waiver. Every other pin is
 held to the SDC's 1.5 ns, the cells' own limit.
+
+The first build of this form kept the old view: the Makefile's rule for the platform copy came
+before the definition of ``STAMP``, which make expands as it reads a rule, so the copy had no
+prerequisite and a kept build folder never remade it. Placement of that build left 61 of the 128
+SRAM address and mask pins over 0.75 ns (worst 1.06 ns at ``u_descriptor_0`` ``addr0[7]``, on
+placement parasitics at ss). With the rule moved below ``STAMP`` the copy was remade, and placement
+left none over 0.75 ns (worst 0.592 ns) and 1,466 slew buffers, against 2,513 with the design-wide
+limit. Setup after detailed placement read +0.075 ns on ``clk_line`` and +0.043 ns on
+``clk_client``.
+
