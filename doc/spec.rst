@@ -11,8 +11,9 @@ explains how the block works and why its numbers are what they are.
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing view.
 
-The RTL is frozen at commit 0ddade7. From there on, an RTL change needs a reason from a report,
-a review or a failing test, named in its commit. The block is flat: it has no partitions, so
+The RTL was frozen at commit 0ddade7. From there on, an RTL change needs a reason from a report,
+a review or a failing test, named in its commit, as the repairs of commits 5c67f6a and 202d19e
+have. The block is flat: it has no partitions, so
 timing across a hierarchy, and views of inner blocks, do not arise; its timing is signed off flat.
 
 Clocks, resets and modes

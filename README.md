@@ -9,63 +9,75 @@ an L-shaped outline around the SerDes PHY.
 
 ![Routed layout](runs/utx_routed.png)
 
-Release 1.1 (tag `v1.1`) hands off two databases of run R6, both built and judged by one `make signoff` with
-`SIGNOFF_RECORD=1` at commit c280e7a in a clean clone, whose build folder held R6's database up to
-its final stage and the kit-update ECO up to its global route:
+The RTL at this commit carries three repairs of release 1.1: the THRESHOLD registers at
+`LLID_COUNT` 8, a burst that started one cycle late after an empty one-TQ grant, and a ring reset
+that could tear a commit (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are now held
+to 0.75 ns of slew, where release 1.1 held them to 1.5 ns. Run R7 builds this design from
+synthesis (`runs/run_r7.rst`). It met setup at global route (+0.090 ns on `clk_line` at ss) and
+routed to 0 violations, but the post-route stage's route of the nets that it changed stalled on one
+short, so R7 has no final database yet. **R7 is not signed off, and its kit-update ECO has not been
+built.** `make` builds R7.
 
-- The frozen database is signed off: `signoff run signoff/utx.toml` ended **SIGNOFF PASS utx, 28
-  passed** (`runs/run_r6.rst`), and our own checks on it ended "frozen: 9 passed, 0 failed", the
-  clock-tree report included (register skew on `clk_line` 0.581 ns at ss against 0.640 ns).
-- The kit-update ECO database (`make eco` on the frozen one) is signed off too: `signoff run
-  signoff/utx_eco.toml`, with the kit update's extraction rules at every corner, ended **SIGNOFF
-  PASS utx_eco, 29 passed**, and its acceptance checks and our timing report on it pass
-  (`runs/kit_eco.rst`, Run R6).
-
-The release run's last line was `12 passed, 0 failed`. The RTL is frozen at 0ddade7 and the outline at
-3,349.72 x 2,094.40 um. Release 1.0 (tag `v1.0`, run R4) is kept below; its frozen database failed
-our clock-tree check. The design is flat, so timing across a hierarchy and views of inner blocks do
-not arise.
+The last signed-off databases are release 1.1's (tag `v1.1`, run R6), built from the RTL before
+these repairs by one `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a, whose last line was
+`12 passed, 0 failed`: **SIGNOFF PASS utx, 28 passed** on the frozen database (`runs/run_r6.rst`)
+and **SIGNOFF PASS utx_eco, 29 passed** on its kit-update ECO (`runs/kit_eco.rst`, Run R6). The
+outline is 3,349.72 x 2,094.40 um. The design is flat, so timing across a hierarchy and views of
+inner blocks do not arise.
 
 ## Targets and results
 
-Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is
-named. Figures marked *estimate* rest on the SRAMs' typical-only views. Every figure is from the
-release 1.1 run, `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a (`runs/signoff.csv`),
-unless the row says otherwise. "Frozen" is run R6's final database, and "ECO" is the kit-update ECO
-database made from it. The ECO is judged with the kit update's extraction rules at every corner.
+The table gives R7's figures so far and release 1.1's, which come from the RTL before the repairs.
+Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is named.
+Figures marked *estimate* rest on the SRAMs' typical-only views. R7's column comes from the flow's
+own reports of run R7 at commit 370ac01 (`runs/run_r7.rst`) unless the cell names another run, and
+none of it is a sign-off figure. Every figure of the release 1.1 columns is from the release 1.1
+run, `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a (`runs/signoff.csv`), unless the row
+says otherwise. Its frozen database is run R6's final database, and its ECO the kit-update ECO
+database made from it, judged with the kit update's extraction rules at every corner. Release 1.1
+held the SRAM address and mask inputs to 1.5 ns.
 
-| Target | Specification | Frozen (R6, c280e7a) | ECO (R6, c280e7a) |
-|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
-| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | as frozen |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
-| Hold, 50 ps | no negative slack | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
-| Scan shift at 20 MHz | no negative slack | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
-| Standard cells | about 36,000 | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
-| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
-| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
-| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | the same bench |
-| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most | the same bench |
-| Coverage | 90% of lines and branches | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
-| Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
-| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
-| Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
-| No unknown output after reset | every control output known | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
-| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
-| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
-| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
-| Power | reported | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
-| Static IR drop | 3% per rail | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
-| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
+| Target | Specification | R7 so far (370ac01) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
+|---|---|---|---|---|
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.090 ns at global route; +0.057 ns (`u_fec.parity_state[41]`) in the post-route repair on the routed extraction; not signed off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
+| Client and ring clock setup (12.0 ns, 40 ns) | as above | +0.676 ns (`clk_client`) and +0.183 ns (`clk_ring`) at global route | sign-off gives one figure over all clocks (above) | as frozen |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | not run | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | post-route repair: func +0.137 ns (ss), +0.052 ns (ff); shift +0.137 ns (ss), +0.050 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | not run | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
+| Standard cells | about 36,000 | 43,311 synthesized without buffers and ties | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
+| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | the same outline | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
+| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles (`--only design,bench` on the RTL of 202d19e) | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
+| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles (the same run) | 0 cycles | the same bench |
+| Grant fit | within 78 cycles | 14 cycles in the workload (the same run) | 14 cycles in the workload, 36 at most | the same bench |
+| Coverage | 90% of lines and branches | passes on the RTL of 5c67f6a (`--only coverage,mutants`) | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20, on the RTL of 5c67f6a | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
+| Gate-level bench | passes on both netlists | not run | 24 of 24 | 24 of 24 |
+| Equivalence and RTL match | pass | not run | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
+| Clock-domain crossings | every crossing listed and structured | not run | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
+| Full scan | 8 chains | 12 of 12 shift simulations on CI's placed netlist (ce64a2d) | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
+| No unknown output after reset | every control output known | 8 of 8 on CI's synthesized netlist (ce64a2d) | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
+| Signal layers | met1 to met4 | detailed route 0 violations; the post-route stage's route left 1 short (Open) | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | not run | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
+| Clock skew over every register | our own report, 5% of the period | post-route trim: `clk_line` registers 4.688 to 5.351 ns at ss, new nets unextracted (0.664 ns against 0.640 ns); no final database | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
+| Port skew and clock-pin slew | sign-off's bars | clock-pin slew worst 0.238 ns at ss in the post-route repair; not signed off | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | SRAM address and mask inputs 0 of 128 over 0.75 ns after placement (worst 0.592 ns, placement parasitics); not signed off | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
+| Power | reported | not run | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
+| Static IR drop | 3% per rail | not run | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
+| DRC, LVS, antennas | clean | not run | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not built | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
-`signoff/pending` has no row: nothing of either sign-off is open. What is open:
+`signoff/pending` has no row. What is open:
+
+- R7 has no final database. The post-route stage's route of the nets that it changed stalled at
+  one short, a met2 wire of `clknet_4_6_0_clk_client_regs` across the SRAM `u_staging_1`, and the
+  stage stopped. A run with `POST_ROUTE_ALL=1`, which routes the whole block again, was started and
+  had not ended at this commit. R7's sign-off of both databases, its kit-update ECO, its views and
+  our own checks on its final netlist are still to run, and the integration notes still give
+  release 1.1's figures.
+- On R7's post-route trim the `clk_line` registers spread 0.664 ns with the new nets unextracted,
+  over our 0.640 ns. Our clock-tree check has not been run on an R7 database.
 
 - Our clock-tree report on the ECO database. `make signoff` runs our scan shift simulation,
   four-state reset simulation and clock-tree report on the frozen database only. Run by hand on
@@ -74,7 +86,7 @@ database made from it. The ECO is judged with the kit update's extraction rules 
   ECO; 0.785 ns on R4's). The kit update's extra wire capacitance slows the trees unevenly, and
   the ECO has no latency trim. A probe of the frozen flow's trim on the ECO database reached
   0.640 ns before any route, at the limit (`runs/kit_eco.rst`). Sign-off's port skew passes.
-- Global route leaves 925 overflows (R4, whose route R6 took), where the PCS pair and plan FIFO
+- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took) and 730 on R7, where the PCS pair and plan FIFO
   clock trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends
   with 0 violations.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
@@ -84,8 +96,10 @@ database made from it. The ECO is judged with the kit update's extraction rules 
 
 ## Releases
 
-Release 1.1 (tag `v1.1`, on the commit that records the run) is the release 1.1 run above: its flow, constraints and RTL are those of commit
-c280e7a, where `make signoff` ran. The views of both databases are in `build/flow/views/` and
+Release 1.1 (tag `v1.1`, on the commit that records the run) is the release 1.1 run above: its
+flow, constraints and RTL are those of commit c280e7a, where `make signoff` ran, and the tag
+rebuilds it. Its RTL has the three faults that `runs/rtl_repairs.rst` describes, and it held the
+SRAM address and mask inputs to 1.5 ns of slew. The views of both databases are in `build/flow/views/` and
 `build/flow/views_eco/` after `make views`, and `doc/integration.rst` gives release 1.1's figures.
 
 Release 1.0 (tag `v1.0`) is run R4, from one `make signoff` at commit 2fd5a78 that ended `11
@@ -104,7 +118,8 @@ Verilator, Icarus Verilog, and Python 3 with NumPy. The sky130A kit is read from
 The test command is `make ci`. It runs the checks in `scripts/ci_checks.txt` and ends with a line
 `N passed, N failed`: the reference model's self-test; the flow through detailed placement;
 `signoff run signoff/utx.toml --only lock,design,bench,goals,mutants,coverage,placement` on the
-database that CI placed (so the outline goal is judged at every landing); our floorplan and scan
+database that CI placed (so the outline goal is judged at every landing); the bench at
+`LLID_COUNT` 8 (`make bench-llid8`); our floorplan and scan
 check and its failing case; `signoff run --early` on the placed database and the netlist; the scan
 shift simulation on the placed netlist and its broken-chain case; the four-state reset simulation
 and its unknown-input case; the kit-update checks and their failing cases; the sign-off totals,
@@ -132,6 +147,7 @@ since a placement or a route repeats exactly only at one thread count.
 | `make kit-update` | the late kit update derived from the installed kit (banned cells, met1 to met4 capacitance times 1.12) and its checks; `make kit-update-bad` shows them failing |
 | `make pin-order-bad` | the pin order check on a database with two bus bits swapped, which must fail |
 | `make clock-tree-bad` | our clock-tree check with register skew held to 1% of the period, which must fail |
+| `make bench-llid8` | the bench built at `LLID_COUNT` 8 (the architecture's largest) running its ring run, which covers the register map of 32 queues and the REPORT thresholds of the first and the last LLID; sign-off's bench cannot set a parameter |
 | `make formal` | the k-induction proofs about two mutant survivors (`formal/`, `runs/mutants.rst`), outside CI |
 
 `build/` holds everything that is built. Each stage saves its database there and starts from the
