@@ -69,6 +69,8 @@ Checks on R7's RTL
 
 On the RTL of commit 202d19e, which the later commits leave unchanged, ``signoff run
 signoff/utx.toml --only design,bench`` passed (14 of 14, 17 of 17), ``make bench-llid8`` passed,
-and the scheduler proofs (``make formal``) gave 5 of 5. On the RTL of 5c67f6a, before the threshold
-register, coverage and mutants passed (26 of 30 mutants, 86.7%, and 19 of 20 in control logic).
+and the scheduler proofs (``make formal``) gave 5 of 5. ``signoff run signoff/utx.toml --only
+lock,design,bench,coverage,mutants`` on that RTL passed: 99.06% of lines and 98.38% of branches, 26 of
+30 mutants caught (86.7%) and 19 of 20 in control logic, with the same survivors as release 1.1's
+(``runs/mutants.rst``).
 CI's ``.ci/run``, in a clean clone of commit ce64a2d with an empty HOME, ended 15 passed, 0 failed.

@@ -49,8 +49,8 @@ held the SRAM address and mask inputs to 1.5 ns.
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles (`--only design,bench` on the RTL of 202d19e) | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
 | First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles (the same run) | 0 cycles | the same bench |
 | Grant fit | within 78 cycles | 14 cycles in the workload (the same run) | 14 cycles in the workload, 36 at most | the same bench |
-| Coverage | 90% of lines and branches | passes on the RTL of 5c67f6a (`--only coverage,mutants`) | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20, on the RTL of 5c67f6a | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
+| Coverage | 90% of lines and branches | 99.06% of lines, 98.38% of branches, no exclusion (`--only lock,design,bench,coverage,mutants` on the RTL of 202d19e) | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20 (the same run) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
 | Gate-level bench | passes on both netlists | not run | 24 of 24 | 24 of 24 |
 | Equivalence and RTL match | pass | not run | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
 | Clock-domain crossings | every crossing listed and structured | not run | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
