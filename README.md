@@ -16,7 +16,7 @@ to 0.75 ns of slew, where release 1.1 held them to 1.5 ns. Run R7 builds this de
 synthesis (`runs/run_r7.rst`). It met setup at global route (+0.090 ns on `clk_line` at ss) and
 routed to 0 violations, but the post-route stage's route of the nets that it changed stalled on one
 short, so R7 has no final database yet. **R7 is not signed off, and its kit-update ECO has not been
-built.** `make` builds R7.
+built.** `make` builds R7 up to that stage.
 
 The last signed-off databases are release 1.1's (tag `v1.1`, run R6), built from the RTL before
 these repairs by one `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a, whose last line was
