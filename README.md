@@ -9,6 +9,8 @@ an L-shaped outline around the SerDes PHY.
 
 ![Routed layout](runs/utx_routed.png)
 
+Release 1.1's routed layout (run R6), met1 to met5.
+
 The RTL at this commit carries three repairs of release 1.1: the THRESHOLD registers at
 `LLID_COUNT` 8, a burst that started one cycle late after an empty one-TQ grant, and a ring reset
 that could tear a commit (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are now held
