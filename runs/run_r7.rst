@@ -61,8 +61,15 @@ the SRAM has not been looked into.
 
 The stage was started again with ``POST_ROUTE_ALL=1``, which destroys every signal and clock wire
 and routes the block from a fresh global route, the flow's documented answer to an incremental
-route that stalls (``flow/eco_route.tcl``). That run had not ended when this record was written,
-so R7 has no final database, no sign-off and no kit-update ECO yet.
+route that stalls (``flow/eco_route.tcl``). That route reached 0 violations in ten iterations
+(55,308, 19,695, 17,652, 1,762, 204, 40, 4, 3, 3, 0), but the new wires broke an antenna rule on
+242 nets (206 signal, 36 clock, 287 pins). Its first diode round stalled at 122 violations after 24
+iterations, so the stage kept the route before it, with those antenna nets. The final stage's
+report on that database read setup -0.132 ns on ``clk_line`` and -0.774 ns on ``clk_client`` at ss,
+since the post-route repair had sized the block for the old wires. That database is no candidate
+for sign-off, and it was not signed off. R7 has no usable final database, no sign-off and no
+kit-update ECO yet. The next step is to find why the incremental route's guides took the clock net
+across the SRAM, and to mend that, rather than to route the whole block after the repair.
 
 Checks on R7's RTL
 ------------------

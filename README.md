@@ -74,8 +74,10 @@ held the SRAM address and mask inputs to 1.5 ns.
 
 - R7 has no final database. The post-route stage's route of the nets that it changed stalled at
   one short, a met2 wire of `clknet_4_6_0_clk_client_regs` across the SRAM `u_staging_1`, and the
-  stage stopped. A run with `POST_ROUTE_ALL=1`, which routes the whole block again, was started and
-  had not ended at this commit. R7's sign-off of both databases, its kit-update ECO, its views and
+  stage stopped. Run with `POST_ROUTE_ALL=1`, which routes the whole block again, the stage routed
+  to 0 violations but left 242 antenna nets, and the final database read setup -0.132 ns
+  (`clk_line`) and -0.774 ns (`clk_client`) at ss, so it was not signed off (`runs/run_r7.rst`).
+  R7's sign-off of both databases, its kit-update ECO, its views and
   our own checks on its final netlist are still to run, and the integration notes still give
   release 1.1's figures.
 - On R7's post-route trim the `clk_line` registers spread 0.664 ns with the new nets unextracted,
