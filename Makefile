@@ -103,11 +103,11 @@ $(BUILD)/eco_5_2_detail_route_slow.spef: $(BUILD)/5_2_detail_route.odb $(call ST
 $(BUILD)/eco_5_2_detail_route_fast.spef: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/eco_extract.tcl flow/cut_resistance.tcl $(FLOW_TCL))
 	mkdir -p $(BUILD)/logs && $(call POST_ROUTE_EXTRACT,fast)
 $(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_2_detail_route.odb $(BUILD)/eco_5_2_detail_route_slow.spef $(BUILD)/eco_5_2_detail_route_fast.spef \
-    $(call STAMP,flow/eco.tcl flow/eco_common.tcl flow/clock_split.tcl flow/clock_trim_routed.tcl flow/clock_gates.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(FLOW_TCL))
+    $(call STAMP,flow/eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/clock_split.tcl flow/clock_trim_routed.tcl flow/clock_gates.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(FLOW_TCL))
 	$(call STAGE,eco)
 POST_ROUTE_ALL ?= 0
 $(BUILD)/5_4_post_route.odb: export ECO_ROUTE_ALL = $(POST_ROUTE_ALL)
-$(BUILD)/5_4_post_route.odb: $(BUILD)/5_3_eco_repair.odb $(call STAMP,flow/eco_route.tcl flow/eco_common.tcl $(FLOW_TCL))
+$(BUILD)/5_4_post_route.odb: $(BUILD)/5_3_eco_repair.odb $(call STAMP,flow/eco_route.tcl flow/eco_common.tcl flow/eco_guides.tcl $(FLOW_TCL))
 	$(call STAGE,eco_route)
 post-route: $(BUILD)/5_4_post_route.odb
 route: $(BUILD)/5_2_detail_route.odb
@@ -349,7 +349,7 @@ $(BUILD)/7_2_kit_repair.odb: $(BUILD)/7_1_kit_swap.odb $(KIT_FROZEN_SPEFS) $(cal
 	$(call KIT_ECO_STAGE,kit_eco_repair,KIT_ECO_MODE=func,_func)
 $(BUILD)/7_3_kit_shift_hold.odb: $(BUILD)/7_2_kit_repair.odb $(KIT_FROZEN_SPEFS) $(call STAMP,eco/kit_eco_repair.tcl constraints/utx_shift.sdc $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_repair,KIT_ECO_MODE=shift,_shift)
-$(BUILD)/7_4_kit_global_route.odb: $(BUILD)/7_3_kit_shift_hold.odb $(call STAMP,eco/kit_eco_global_route.tcl flow/scan_timing.tcl flow/corner_rc.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc $(KIT_ECO_TCL))
+$(BUILD)/7_4_kit_global_route.odb: $(BUILD)/7_3_kit_shift_hold.odb $(call STAMP,eco/kit_eco_global_route.tcl flow/eco_guides.tcl flow/scan_timing.tcl flow/corner_rc.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_global_route)
 $(BUILD)/7_5_kit_route.odb: $(BUILD)/7_4_kit_global_route.odb $(call STAMP,eco/kit_eco_route.tcl $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_route)
@@ -361,7 +361,7 @@ $(BUILD)/7_5_kit_route.kit_max.spef: $(BUILD)/7_5_kit_route.odb $(KIT_EXTRACT_SO
 $(BUILD)/7_5_kit_route.kit_min.spef: $(BUILD)/7_5_kit_route.odb $(KIT_EXTRACT_SOURCES)
 	$(call KIT_EXTRACT,7_5_kit_route,min)
 $(BUILD)/7_6_kit_post_repair.odb: $(BUILD)/7_5_kit_route.odb $(BUILD)/7_5_kit_route.kit_max.spef $(BUILD)/7_5_kit_route.kit_min.spef \
-    $(call STAMP,eco/kit_eco_post_repair.tcl flow/clock_split.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(KIT_ECO_TCL))
+    $(call STAMP,eco/kit_eco_post_repair.tcl flow/eco_guides.tcl flow/clock_split.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_post_repair)
 $(BUILD)/7_7_kit_post_route.odb: $(BUILD)/7_6_kit_post_repair.odb $(call STAMP,eco/kit_eco_route.tcl $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_route,KIT_ECO_ROUTE_FROM=7_6_kit_post_repair KIT_ECO_ROUTE_TO=7_7_kit_post_route,_post)

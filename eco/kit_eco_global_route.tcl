@@ -1,5 +1,6 @@
 # Global route of the repaired ECO database from scratch, repair on its parasitics, antenna repair
 source [file join [file dirname [info script]] kit_eco_common.tcl]
+source [file join [file dirname [info script]] .. flow eco_guides.tcl]
 load_stage 7_3_kit_shift_hold
 # The global router takes its clock nets from the constraints; without them it routes them as signals.
 eco_constraints func
@@ -135,4 +136,5 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
   error "kit update: [llength $unguided] nets without guides, such as [lrange $unguided 0 4]"
 }
+eco_check_macro_guides
 save_stage 7_4_kit_global_route

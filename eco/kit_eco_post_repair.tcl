@@ -6,6 +6,7 @@
 # (flow/eco.tcl) repairs the same items on the frozen block; this stage does so with the ban in
 # force, the frozen cells locked at each legalization, and names of its own.
 source [file join [file dirname [info script]] kit_eco_common.tcl]
+source [file join [file dirname [info script]] .. flow eco_guides.tcl]
 set input 7_5_kit_route
 load_stage $input
 kit_parasitics
@@ -121,6 +122,8 @@ if {[llength $touched]} { error "kit update: clock nets changed: [join [lrange $
 puts "kit update: [eco_destroy_wires $reroute] of [dict size $reroute] changed nets lose their wires"
 
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs kit_eco_post_repair_congestion.rpt]
+# and again without -start_incremental, which clears the overflow (flow/eco_guides.tcl)
+eco_route_unrouted kit_eco_post_repair
 report_frozen_share $frozen
 report_design_area
 save_stage 7_6_kit_post_repair

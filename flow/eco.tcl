@@ -1,5 +1,6 @@
 # Timing ECO on the routed block: repairs on its extracted parasitics, up to an incremental global route
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_guides.tcl]
 set input 5_2_detail_route
 load_stage $input
 set_parasitics
@@ -164,5 +165,7 @@ if {[llength $touched]} { error "ECO: clock nets changed: [join [lrange $touched
 puts "ECO: [eco_destroy_wires $reroute] of [dict size $reroute] changed nets lose their wires"
 
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs eco_congestion.rpt]
+# and again without -start_incremental, which clears the overflow (flow/eco_guides.tcl)
+eco_route_unrouted eco
 report_design_area
 save_stage 5_3_eco_repair

@@ -20,6 +20,7 @@ if {![info exists ::env(ECO_ROUTE_INPUT)]} {
 }
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_guides.tcl]
 set input $::env(ECO_ROUTE_INPUT)
 load_stage $input
 # The global router takes its clock nets from the constraints, and without them it routed the
@@ -110,6 +111,7 @@ if {$whole} {
   repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin 30 -iterations 1 -allow_congestion
   repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30 -iterations 2 -allow_congestion
   check_antennas -report_file [file join $build logs eco_route_global_antennas.rpt]
+  eco_check_macro_guides
   eco_check_placement
 }
 # A detailed route of a routed block from a new session can stop on a pin without access point
@@ -153,10 +155,11 @@ for {set round 1} {1} {incr round} {
   puts "ECO route: [eco_destroy_wires [eco_changed_nets $snapshot]] nets lose their wires"
   # Without a file name the router wrote its congestion report under a garbage name in the checkout.
   global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs eco_antenna_${round}_congestion.rpt]
-  # A round that can't route clean leaves the database of the round before, whose antenna
-  # misses sign-off then reports.
+  # A round that can't route clean, or whose guides cross a macro core after the global route
+  # without -start_incremental (flow/eco_guides.tcl), leaves the database of the round before,
+  # whose antenna misses sign-off then reports.
   # A diode round routes a few hundred nets, and one that has not converged in 24 iterations is let go.
-  if {[catch {eco_detailed_route antenna_$round 24} message] || [llength $message]} {
+  if {[catch {eco_route_unrouted eco_antenna_$round} message] || [catch {eco_detailed_route antenna_$round 24} message] || [llength $message]} {
     puts "ECO route: antenna round $round stopped ($message); the database saved before it stands"
     exit 0
   }
