@@ -103,11 +103,11 @@ $(BUILD)/eco_5_2_detail_route_slow.spef: $(BUILD)/5_2_detail_route.odb $(call ST
 $(BUILD)/eco_5_2_detail_route_fast.spef: $(BUILD)/5_2_detail_route.odb $(call STAMP,flow/eco_extract.tcl flow/cut_resistance.tcl $(FLOW_TCL))
 	mkdir -p $(BUILD)/logs && $(call POST_ROUTE_EXTRACT,fast)
 $(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_2_detail_route.odb $(BUILD)/eco_5_2_detail_route_slow.spef $(BUILD)/eco_5_2_detail_route_fast.spef \
-    $(call STAMP,flow/eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/clock_split.tcl flow/clock_trim_routed.tcl flow/clock_gates.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(FLOW_TCL))
+    $(call STAMP,flow/eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl flow/clock_split.tcl flow/clock_trim_routed.tcl flow/clock_gates.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(FLOW_TCL))
 	$(call STAGE,eco)
 POST_ROUTE_ALL ?= 0
 $(BUILD)/5_4_post_route.odb: export ECO_ROUTE_ALL = $(POST_ROUTE_ALL)
-$(BUILD)/5_4_post_route.odb: $(BUILD)/5_3_eco_repair.odb $(call STAMP,flow/eco_route.tcl flow/eco_common.tcl flow/eco_guides.tcl $(FLOW_TCL))
+$(BUILD)/5_4_post_route.odb: $(BUILD)/5_3_eco_repair.odb $(call STAMP,flow/eco_route.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl $(FLOW_TCL))
 	$(call STAGE,eco_route)
 post-route: $(BUILD)/5_4_post_route.odb
 route: $(BUILD)/5_2_detail_route.odb

@@ -1,6 +1,7 @@
 # Timing ECO on the routed block: repairs on its extracted parasitics, up to an incremental global route
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_guides.tcl]
+source [file join [file dirname [info script]] eco_antenna_buffers.tcl]
 set input 5_2_detail_route
 load_stage $input
 set_parasitics
@@ -38,9 +39,13 @@ source [file join [file dirname [info script]] clock_trim_routed.tcl]
 set trim_clock_nets [eco_trim_clock_trees 0.35 0.20]
 
 # Antenna diodes on signal and clock nets. Jumpers can't lift a clock wire above met4, so the
-# clock nets take diodes too, and only those nets lose their clock wires here.
+# clock nets take diodes too, and only those nets lose their clock wires here. A signal pin whose
+# net has diodes enough takes a buffer instead (flow/eco_antenna_buffers.tcl).
 set antennas [eco_antennas before]
 set pins [dict get $antennas signal]
+set buffered [eco_antenna_buffer_pins $pins]
+eco_add_antenna_buffers $buffered repair
+set pins [dict remove $pins {*}[dict keys $buffered]]
 dict for {net_name clock_pins} [dict get $antennas clock] {
   foreach pin_name $clock_pins { dict set pins $pin_name $net_name }
 }

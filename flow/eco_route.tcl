@@ -21,6 +21,7 @@ if {![info exists ::env(ECO_ROUTE_INPUT)]} {
 
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_guides.tcl]
+source [file join [file dirname [info script]] eco_antenna_buffers.tcl]
 set input $::env(ECO_ROUTE_INPUT)
 load_stage $input
 # The global router takes its clock nets from the constraints, and without them it routed the
@@ -138,18 +139,22 @@ save_stage 5_4_post_route
 set rounds 3
 for {set round 1} {1} {incr round} {
   set antennas [eco_antennas route_$round]
-  # clock nets take diodes too: jumpers can't lift their met4 wires
+  # clock nets take diodes too: jumpers can't lift their met4 wires; a signal pin whose net has
+  # diodes enough takes a buffer (flow/eco_antenna_buffers.tcl)
   set pins [dict get $antennas signal]
+  set buffered [eco_antenna_buffer_pins $pins]
+  set pins [dict remove $pins {*}[dict keys $buffered]]
   dict for {net_name clock_pins} [dict get $antennas clock] {
     foreach pin_name $clock_pins { dict set pins $pin_name $net_name }
   }
-  if {![dict size $pins]} { break }
+  if {![dict size $pins] && ![dict size $buffered]} { break }
   if {$round > $rounds} {
-    puts "ECO route: [dict size $pins] pins still break an antenna rule after $rounds rounds of diodes"
+    puts "ECO route: [expr {[dict size $pins] + [dict size $buffered]}] pins still break an antenna rule after $rounds rounds of diodes"
     break
   }
   set snapshot [eco_snapshot]
   global_route -start_incremental -congestion_iterations 2 -allow_congestion
+  eco_add_antenna_buffers $buffered route_$round
   eco_add_diodes $pins route_$round
   eco_legalize $snapshot
   puts "ECO route: [eco_destroy_wires [eco_changed_nets $snapshot]] nets lose their wires"
