@@ -19,9 +19,10 @@ brought into the ring domain (``line_reset_ring_n``, ``client_reset_ring_n``) fo
 handshakes.
 
 The ring node's packet state, commit pending flags and shadow words take the ring reset from a
-second output of the ring domain's synchronizer, ``ring_state_reset_n``. It is a copy of the second
-stage without the asynchronous clear, so it falls at the first ``clk_ring`` edge after
-``rst_ring_n`` falls and rises at the same edge as ``ring_reset_n``. A commit that starts at the
+second output of the ring domain's synchronizer, ``ring_state_reset_n``. It comes from a second
+two-stage chain in the same module, whose second stage has no asynchronous clear, so it falls at
+the first ``clk_ring`` edge after ``rst_ring_n`` falls and rises at the same edge as
+``ring_reset_n``. Each chain's first stage feeds its second stage alone. A commit that starts at the
 edge where the reset lands therefore still copies a whole shadow, and its start strobe cannot
 collapse inside the edge's setup or hold window. The ring output register is cleared by
 ``ring_reset_n`` at once.

@@ -9,6 +9,7 @@ module utx_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic clocked_first_stage;
   logic clocked_stage;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -21,11 +22,19 @@ module utx_reset_sync (
     end
   end
 
-  // clocked copy of the second stage
-  // It has no asynchronous clear, so its assertion also comes at a clock edge, one edge after the
-  // reset port falls, while its release comes at the same edge as the second stage's.
+  // clocked copy of the second stage, from a synchronizer of its own
+  // Its second stage has no asynchronous clear, so its assertion also comes at a clock edge, one
+  // edge after the reset port falls, while its release comes at the same edge as the second
+  // stage's. Each first stage, which can go metastable at the release, feeds one flop alone.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      clocked_first_stage <= 1'b0;
+    else
+      clocked_first_stage <= 1'b1;
+  end
+
   always_ff @(posedge clock) begin
-    clocked_stage <= first_stage;
+    clocked_stage <= clocked_first_stage;
   end
 
   // In test mode the tester drives the reset directly
