@@ -56,6 +56,13 @@ words take their reset from it, so they change only after a clock edge and the r
 checks of static timing cover them. The ring output register keeps its asynchronous reset, and the
 release timing is unchanged.
 
+In commit 5c67f6a that output was a flop that sampled the synchronizer's first stage. Sign-off's
+crossing check on run R7's final netlist failed it, since the first stage then fed two flops and a
+metastable first stage could resolve differently in each (``runs/run_r7.rst``). From commit
+1b8db2d the output comes from a two-stage chain of its own: a first stage cleared with the others,
+and a second stage without the clear. Its edges in simulation are the same as before.
+``signoff run signoff/utx.toml --only design,bench`` passes on that RTL (14 of 14, 17 of 17).
+
 The ``reset_ring`` run asserts the ring reset in the time step of a commit's start edge, before and
 after it, for a written ``COMMIT`` to both domains, a pending one and the automatic commits after a
 line and a client reset. Verilator gives no order inside a time step, so the bench lets six rounds

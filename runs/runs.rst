@@ -59,6 +59,12 @@ R6, routed trim, first trial       5f717f1   post-route    +0.266    n/a       +
 R6, routed trim, off late nets     3482af8   final         +0.265    0         +0.04  925       0    36.4%      run_r6.rst
 R6, release 1.1 record            c280e7a   final         +0.265    0         +0.04  925       0    36.4%      run_r6.rst
 R6, kit-update ECO, release 1.1    c280e7a   final         +0.087    0         +0.05  905       0    37%        kit_eco.rst
+R7, RTL repairs, SRAM pins 0.75    370ac01   global route  +0.090    n/a       n/a    730       n/a  n/a        run_r7.rst
+R7, post-route route stalled       370ac01   post-route    +0.057    n/a       +0.05  730       1    n/a        run_r7.rst
+R7, whole block routed again       370ac01   final         -0.132    n/a       n/a    730       0    n/a        run_r7.rst
+R7, plain GR of changed nets       feb396f   post-route    +0.057    n/a       +0.05  730       0    n/a        run_r7.rst
+R7, antenna buffers, sign-off      5c9be67   final         +0.058    0         +0.04  730       0    n/a        run_r7.rst
+R8, own ring state chain           1b8db2d   global route  +0.070    n/a       n/a    979       n/a  n/a        run_r8.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
