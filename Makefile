@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
        WORK_HOME=$(UTX_BUILD)/orfs FLOW_VARIANT=base
 ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 
-.PHONY: bench-llid8 synth floorplan place cts route post-route eco eco-timing eco-checks signoff-eco signoff-frozen final views signoff count clock-tree-bad pin-order pin-order-bad kit-update kit-update-bad formal scan-chains-bad scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
+.PHONY: bench-llid8 synth floorplan place cts route post-route antenna-eco eco eco-timing eco-checks signoff-eco signoff-frozen final views signoff count clock-tree-bad pin-order pin-order-bad kit-update kit-update-bad formal scan-chains-bad scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
 # Sources enter the stages through content stamps: a stage is redone when a source's content changes,
@@ -117,8 +117,12 @@ route: $(BUILD)/5_2_detail_route.odb
 # and undid its repair (-0.980 ns, 418 slew misses at ss, runs/routing.rst); routing only the changed
 # nets, each route stopped by DRT-1231 again in a new session, it cleared R2's antenna nets and slew
 # pins with setup +0.073 ns and hold +0.049 ns (runs/run_r2.rst). FINAL_FROM=5_2_detail_route
-# takes the detailed route's database instead.
-FINAL_FROM ?= 5_4_post_route
+# takes the detailed route's database instead. The antenna ECO (flow/antenna_eco.tcl) follows the
+# post-route stage and mends the pins that its diode rounds leave.
+$(BUILD)/5_5_antenna_eco.odb: $(BUILD)/5_4_post_route.odb $(call STAMP,flow/antenna_eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl $(FLOW_TCL))
+	$(call STAGE,antenna_eco)
+antenna-eco: $(BUILD)/5_5_antenna_eco.odb
+FINAL_FROM ?= 5_5_antenna_eco
 export FINAL_FROM
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(call STAMP,flow/final.tcl flow/cut_resistance.tcl $(FLOW_TCL))
 	$(call STAGE,final)

@@ -1,0 +1,39 @@
+# Antenna ECO on the routed block after the post-route stage: a buffer beside each signal pin that
+# still breaks an antenna rule, and a diode beside each clock pin, then a route of what changed
+#
+# The post-route stage's diode rounds stop after three. On run R8 they left one pin,
+# u_staging_2.u_macro/addr0[3], at a met4 side-area ratio of 4,624 against 4,373 after a diode in
+# each of two rounds. A pin that the rounds leave has had its diodes, so it takes a buffer
+# (flow/eco_antenna_buffers.tcl). With no pin left the stage saves the block unchanged.
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_guides.tcl]
+source [file join [file dirname [info script]] eco_antenna_buffers.tcl]
+load_stage 5_4_post_route
+eco_constraints func
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+set antennas [eco_antennas antenna_eco]
+set signal [dict get $antennas signal]
+set clock [dict create]
+dict for {net_name clock_pins} [dict get $antennas clock] {
+  foreach pin_name $clock_pins { dict set clock $pin_name $net_name }
+}
+if {[dict size $signal] || [dict size $clock]} {
+  set snapshot [eco_snapshot]
+  global_route -start_incremental -congestion_iterations 2 -allow_congestion
+  eco_add_antenna_buffers $signal antenna_eco
+  eco_add_diodes $clock antenna_eco
+  eco_legalize $snapshot
+  eco_report_changes $snapshot
+  puts "antenna ECO: [eco_destroy_wires [eco_changed_nets $snapshot]] nets lose their wires"
+  global_route -end_incremental -congestion_iterations 2 -allow_congestion
+  eco_route_unrouted antenna_eco
+  set drc_report [file join $build logs antenna_eco_drc.rpt]
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 24 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "antenna ECO: $violations routing violations"
+  if {$violations != 0} { error "antenna ECO: $violations routing violations left ($drc_report)" }
+  set antennas [eco_antennas antenna_eco_final]
+}
+report_design_area
+save_stage 5_5_antenna_eco
