@@ -6,7 +6,8 @@ The ring node's clocked reset (``ring_state_reset_n``) now comes from a two-stag
 own in ``utx_reset_sync``, so each first stage feeds one flop. R7's sign-off failed the crossing
 check on the old form (``runs/run_r7.rst``). The sign-off configurations of commit 84268e0 name
 the flop that ends scan chain 7 on this placement's stitching
-(``u_ring_node.u_client_snapshot.data_out[118]``). The flow is that of commit 5c9be67, which has:
+(``u_ring_node.u_client_snapshot.data_out[118]``). The flow is that of commit 5c9be67, with the antenna ECO stage of commit 974d753 after the
+post-route stage. Commit 5c9be67 has:
 
 * the plain global route of the post-route stage's unrouted nets;
 * the check of their guides against the macro cores;
@@ -26,10 +27,42 @@ after detailed placement, ss           clk_line -0.036 ns, clk_client -0.007 ns
 after the tree's repair, ss            clk_line +0.058 ns, clk_client +0.095 ns
 global route after repair, ss          clk_line +0.096 ns, clk_client +0.681 ns, clk_ring +0.070 ns
 global route overflow                  979
+detailed route                         56,042, 20,687, 17,276, 1,395, 113, 24, 8, 4, 1, 1, 0
+                                       violations
+antenna rounds                         409, 71, 14, 13, 13 nets; 10 left to the post-route stage
 =====================================  ==========================================================
 
 Synthesis took 3.5 minutes, placement to the detailed placement 7 minutes, the clock stages 10
-minutes and global route 37 minutes.
+minutes, global route 37 minutes, and the detailed route with its antenna rounds 62 minutes.
+
+Post-route stage and antenna ECO
+--------------------------------
+
+The post-route stage read the detailed route with its own extraction. Its latency trim added 111
+clkbuf_1 stages. The ``clk_line`` registers went from 4.543-5.245 ns to 4.587-5.245 ns at ss, a
+spread of 0.659 ns with the new nets unextracted. Nine of the ten antenna pins that the detailed
+route left had four diodes or more on their nets (10 to 66), so each took a buf_6 beside it. They
+were SRAM data inputs of ``u_staging_0`` and ``u_staging_2``, and the D input of
+``u_axis_ingress.beat_data[49]``. The tenth took a diode. The repair gave:
+
+* setup +0.126 ns at ss;
+* hold in the functional mode +0.174 ns (ss) and +0.054 ns (ff);
+* no slew or capacitance violator at either corner.
+
+It changed 260 nets, 105 of which lost their wires. The plain global route of the unrouted nets
+put no guide over a macro core. The detailed route went 1,239, 250, 250, 5, 0. The diode rounds
+took:
+
+* round 1: 3 signal and 9 clock pins (2 buffers, 13 diodes);
+* round 2: 4 signal pins (2 buffers, 2 diodes);
+* round 3: 1 signal pin (1 diode).
+
+That left ``u_staging_2.u_macro/addr0[3]`` at a met4 side-area ratio of 4,624 against 4,373, with
+two diodes on its net.
+
+The antenna ECO stage (commit 974d753, ``flow/antenna_eco.tcl``) runs on the post-route database.
+It put a buf_6 beside that pin, routed the changed nets to 0 violations in two iterations (2, 0)
+and left 0 antenna nets. The final database comes from this stage.
 
 Checks on R8's RTL
 ------------------
