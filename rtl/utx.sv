@@ -77,7 +77,9 @@ module utx
     .clocked_reset_n      ()
   );
 
-  utx_reset_sync u_ring_reset_sync (
+  utx_reset_sync #(
+    .CLOCKED_OUTPUT (1'b1)
+  ) u_ring_reset_sync (
     .clock                (clk_ring),
     .reset_n              (rst_ring_n),
     .test_mode            (test_mode),
