@@ -62,6 +62,10 @@ metastable first stage could resolve differently in each (``runs/run_r7.rst``). 
 1b8db2d the output comes from a two-stage chain of its own: a first stage cleared with the others,
 and a second stage without the clear. Its edges in simulation are the same as before.
 ``signoff run signoff/utx.toml --only design,bench`` passes on that RTL (14 of 14, 17 of 17).
+Sign-off's crossing check on run R8 then failed the four synchronizers whose clocked output is
+unused. The flow keeps every register, so their clocked chain's first stage stayed with no load
+(``runs/run_r8.rst``). From commit afecedc a parameter builds that chain in
+``u_ring_reset_sync`` alone.
 
 The ``reset_ring`` run asserts the ring reset in the time step of a commit's start edge, before and
 after it, for a written ``COMMIT`` to both domains, a pending one and the automatic commits after a

@@ -73,3 +73,31 @@ On the RTL of commit 1b8db2d:
   lines (1,578 of 1,593), 98.39% of branches (610 of 620), 26 of 30 mutants (86.7%) and 19 of 20 in
   control logic, with the same four survivors as release 1.1's;
 * ``make bench-llid8`` passed.
+
+Sign-off
+--------
+
+``scripts/signoff_all.sh frozen`` at six cores on the final database of commit 974d753 ended
+**SIGNOFF FAIL utx, 28 passed**. Crossings failed one item of 8, and every other check passed
+(excerpt in ``runs/run_r8_signoff.txt``):
+
+* setup +0.127 ns at ss (``u_fec.parity_state[226]`` to ``parity_state[251]``), +2.963 ns at tt;
+* hold +0.184 ns (ss), +0.058 ns (tt) and +0.054 ns (ff) in the functional mode, and +0.043 ns
+  at ff in the shift mode;
+* the SerDes bus +1.296 ns at ss;
+* clock-pin slew 146.6 ps at tt against 150 ps, and port skew 0.242 ns on ``clk_line``;
+* worst slew ``u_staging_2`` ``addr1[1]`` 0.734 ns at ss, against the SRAM views' 0.75 ns;
+* 0 antenna nets, and routing, DRC (236 rules) and LVS clean;
+* IR drop VDD 1.24% and VSS 1.35%, power 155.4 mW (*estimate*);
+* equivalence 6 of 6, RTL match 7 of 7 and the gate-level bench 24 of 24.
+
+The crossing failure is ``reset/rst_line_n``. The four synchronizers whose clocked output is
+unused (``u_line_reset_sync``, ``u_client_reset_sync``, ``u_line_reset_ring_sync`` and
+``u_client_reset_ring_sync``) kept their clocked chain's first stage, which then fed nothing. The
+flow keeps every register against merging (``flow/synth_names.tcl``), and the chain's unused
+second stage was removed. The scan output crossing passed on the new entry. From commit afecedc a
+parameter builds the chain in ``u_ring_reset_sync`` alone. Synthesis of that RTL has it there only,
+and ``signoff run signoff/utx.toml --only lock,design,bench,coverage,mutants`` and ``make
+bench-llid8`` pass on it. R8 is not carried further, and ``make eco`` was not run to its end on it.
+
+``runs/utx_routed_r8.png`` is R8's final database, met1 to met5 (``scripts/layout_png.py``).

@@ -14,11 +14,18 @@ Release 1.1's routed layout (run R6), met1 to met5.
 The RTL at this commit carries three repairs of release 1.1: the THRESHOLD registers at
 `LLID_COUNT` 8, a burst that started one cycle late after an empty one-TQ grant, and a ring reset
 that could tear a commit (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are now held
-to 0.75 ns of slew, where release 1.1 held them to 1.5 ns. Run R7 builds this design from
-synthesis (`runs/run_r7.rst`). It met setup at global route (+0.090 ns on `clk_line` at ss) and
-routed to 0 violations, but the post-route stage's route of the nets that it changed stalled on one
-short, so R7 has no final database yet. **R7 is not signed off, and its kit-update ECO has not been
-built.** `make` builds R7 up to that stage.
+to 0.75 ns of slew, where release 1.1 held them to 1.5 ns.
+
+**No layout of this RTL has been built or signed off yet.** The RTL of the last build differs
+from it in one place. Run R8 (commit 974d753, `runs/run_r8.rst`) is a new frozen build of the RTL
+of commit 1b8db2d. Its sign-off ended SIGNOFF FAIL utx (28 passed), on one crossing item
+alone. That RTL left four reset synchronizers with a clocked chain whose first stage had no load.
+Commit afecedc builds that chain only where it is used, and `make` at this commit builds that RTL
+from synthesis (run R9, not yet run through). Run R7, the build before R8, failed the same check
+on the ring reset's synchronizer (`runs/run_r7.rst`). Neither R7 nor R8 has a kit-update ECO.
+
+No ECO script or metal patch of release 1.1 is left out of the new builds: each is a new frozen
+run, and `make eco` redoes the kit-update ECO with the same scripts.
 
 The last signed-off databases are release 1.1's (tag `v1.1`, run R6), built from the RTL before
 these repairs by one `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a, whose last line was
@@ -29,59 +36,58 @@ inner blocks do not arise.
 
 ## Targets and results
 
-The table gives R7's figures so far and release 1.1's, which come from the RTL before the repairs.
-Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another corner is named.
-Figures marked *estimate* rest on the SRAMs' typical-only views. R7's column comes from the flow's
-own reports of run R7 at commit 370ac01 (`runs/run_r7.rst`) unless the cell names another run, and
-none of it is a sign-off figure. Every figure of the release 1.1 columns is from the release 1.1
-run, `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a (`runs/signoff.csv`), unless the row
-says otherwise. Its frozen database is run R6's final database, and its ECO the kit-update ECO
-database made from it, judged with the kit update's extraction rules at every corner. Release 1.1
-held the SRAM address and mask inputs to 1.5 ns.
+The table gives run R8's frozen database and release 1.1's two databases, all from RTL before
+this commit's (R8: commit 1b8db2d, one synchronizer chain apart from this commit's; release 1.1:
+before the three repairs). Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates
+unless another corner is named. Figures marked *estimate* rest on the SRAMs' typical-only views.
+R8's column comes from `scripts/signoff_all.sh frozen` on the final
+database of commit 974d753, which ended **SIGNOFF FAIL utx, 28 passed** on one crossing item
+(`runs/run_r8.rst`, excerpt in `runs/run_r8_signoff.txt`), unless the cell names another run. R8 has
+no ECO database. Every figure of the
+release 1.1 columns is from the release 1.1 run, `make signoff` with `SIGNOFF_RECORD=1` at commit
+c280e7a (`runs/signoff.csv`), unless the row says otherwise. Its frozen database
+is run R6's final database, and its ECO the kit-update ECO database made from it, judged with the
+kit update's extraction rules at every corner. Release 1.1 held the SRAM address and mask inputs
+to 1.5 ns.
 
-| Target | Specification | R7 so far (370ac01) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
+| Target | Specification | R8 frozen (974d753, SIGNOFF FAIL) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.090 ns at global route; +0.057 ns (`u_fec.parity_state[41]`) in the post-route repair on the routed extraction; not signed off | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
-| Client and ring clock setup (12.0 ns, 40 ns) | as above | +0.676 ns (`clk_client`) and +0.183 ns (`clk_ring`) at global route | sign-off gives one figure over all clocks (above) | as frozen |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | not run | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
-| Hold, 50 ps | no negative slack | post-route repair: func +0.137 ns (ss), +0.052 ns (ff); shift +0.137 ns (ss), +0.050 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
-| Scan shift at 20 MHz | no negative slack | not run | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
-| Standard cells | about 36,000 | 43,311 synthesized without buffers and ties | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
-| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | the same outline | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
-| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles (`--only design,bench` on the RTL of 202d19e) | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
-| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles (the same run) | 0 cycles | the same bench |
-| Grant fit | within 78 cycles | 14 cycles in the workload (the same run) | 14 cycles in the workload, 36 at most | the same bench |
-| Coverage | 90% of lines and branches | 99.06% of lines, 98.38% of branches, no exclusion (`--only lock,design,bench,coverage,mutants` on the RTL of 202d19e) | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20 (the same run) | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
-| Gate-level bench | passes on both netlists | not run | 24 of 24 | 24 of 24 |
-| Equivalence and RTL match | pass | not run | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
-| Clock-domain crossings | every crossing listed and structured | not run | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
-| Full scan | 8 chains | 12 of 12 shift simulations on CI's placed netlist (ce64a2d) | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
-| No unknown output after reset | every control output known | 8 of 8 on CI's synthesized netlist (ce64a2d) | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
-| Signal layers | met1 to met4 | detailed route 0 violations; the post-route stage's route left 1 short (Open) | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | not run | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
-| Clock skew over every register | our own report, 5% of the period | post-route trim: `clk_line` registers 4.688 to 5.351 ns at ss, new nets unextracted (0.664 ns against 0.640 ns); no final database | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
-| Port skew and clock-pin slew | sign-off's bars | clock-pin slew worst 0.238 ns at ss in the post-route repair; not signed off | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
-| Slew and capacitance | sign-off's bars | SRAM address and mask inputs 0 of 128 over 0.75 ns after placement (worst 0.592 ns, placement parasitics); not signed off | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
-| Power | reported | not run | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
-| Static IR drop | 3% per rail | not run | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
-| DRC, LVS, antennas | clean | not run | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.127 ns at ss (`u_fec.parity_state[226]` to `parity_state[251]`); +2.963 ns at tt | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
+| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | sign-off gives one figure over all clocks (above) | as frozen |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.296 ns at ss; passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | func +0.184 ns (ss), +0.058 ns (tt), +0.054 ns (ff); shift +0.184 ns (ss), +0.058 ns (tt), +0.043 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | recovery +15.385 ns at ss (from `rst_line_n`), setup +17.253 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
+| Standard cells | about 36,000 | 46,344 synthesized (43,973 without buffers and ties) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
+| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
+| Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
+| First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | 0 cycles | the same bench |
+| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most | 14 cycles in the workload, 36 at most | the same bench |
+| Coverage | 90% of lines and branches | 99.06% of lines, 98.39% of branches, no exclusion | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
+| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; the same survivors | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
+| Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 | 24 of 24 |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (316 of 15,724 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
+| Clock-domain crossings | every crossing listed and structured | **fails**: 7 of 8; four reset synchronizers keep a first stage with no load (mended in the RTL of afecedc); constrained 19 of 19 | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
+| Full scan | 8 chains | R8_SCAN | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
+| No unknown output after reset | every control output known | R8_XPROP | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
+| Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | R8_MUX4 | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
+| Clock skew over every register | our own report, 5% of the period | R8_CLOCK | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.242 ns (`clk_line`) at ss; clock-pin slew 146.6 ps at tt, 0 of 15,259 pins over 150 ps | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_staging_2` `addr1[1]` 0.734 ns at ss against 0.75 ns; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
+| Power | reported | 155.4 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
+| Static IR drop | 3% per rail | VDD 1.24% (22.3 mV), VSS 1.35% (24.3 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
+| DRC, LVS, antennas | clean | DRC clean (236 rules); LVS passes; antennas: 0 nets | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
 | Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not built | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
 `signoff/pending` has no row. What is open:
 
-- R7 has no final database. The post-route stage's route of the nets that it changed stalled at
-  one short, a met2 wire of `clknet_4_6_0_clk_client_regs` across the SRAM `u_staging_1`, and the
-  stage stopped. Run with `POST_ROUTE_ALL=1`, which routes the whole block again, the stage routed
-  to 0 violations but left 242 antenna nets, and the final database read setup -0.132 ns
-  (`clk_line`) and -0.774 ns (`clk_client`) at ss, so it was not signed off (`runs/run_r7.rst`).
-  R7's sign-off of both databases, its kit-update ECO, its views and
-  our own checks on its final netlist are still to run, and the integration notes still give
-  release 1.1's figures.
-- On R7's post-route trim the `clk_line` registers spread 0.664 ns with the new nets unextracted,
-  over our 0.640 ns. Our clock-tree check has not been run on an R7 database.
+- R7 and R8 are not carried further. Each failed sign-off's crossing check on a reset
+  synchronizer, which the RTL of this commit mends (`runs/run_r7.rst`, `runs/run_r8.rst`).
+- Run R9, the layout of this commit's RTL: it has to be built from synthesis (`make`), signed
+  off, and taken through `make eco` and the ECO's sign-off. Only then can the README's table and
+  the integration notes move from release 1.1 to it.
 
 - Our clock-tree report on the ECO database. `make signoff` runs our scan shift simulation,
   four-state reset simulation and clock-tree report on the frozen database only. Run by hand on
@@ -90,7 +96,7 @@ held the SRAM address and mask inputs to 1.5 ns.
   ECO; 0.785 ns on R4's). The kit update's extra wire capacitance slows the trees unevenly, and
   the ECO has no latency trim. A probe of the frozen flow's trim on the ECO database reached
   0.640 ns before any route, at the limit (`runs/kit_eco.rst`). Sign-off's port skew passes.
-- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took) and 730 on R7, where the PCS pair and plan FIFO
+- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took) and 979 on R8, where the PCS pair and plan FIFO
   clock trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends
   with 0 violations.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
