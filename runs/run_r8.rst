@@ -100,4 +100,10 @@ parameter builds the chain in ``u_ring_reset_sync`` alone. Synthesis of that RTL
 and ``signoff run signoff/utx.toml --only lock,design,bench,coverage,mutants`` and ``make
 bench-llid8`` pass on it. R8 is not carried further, and ``make eco`` was not run to its end on it.
 
+Our own checks in the same script passed 8 of 8: the scan shift simulation (12 of 12), the
+four-state reset simulation (8 of 8), the floorplan check, the clock-tree report (``clk_line``
+register skew 0.600 ns at ss against 0.640 ns, ``clk_client`` 0.499 ns against 0.600 ns,
+``clk_ring`` 0.888 ns against 2.000 ns; 33 of 33), both cell counts and the mux4 report (7 of
+7). Its last line was ``frozen: 8 passed, 1 failed``, the one being sign-off.
+
 ``runs/utx_routed_r8.png`` is R8's final database, met1 to met5 (``scripts/layout_png.py``).
