@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 # SCAN_SETTINGS, if given, is read after the plan, to try the final check on another order.
 set guard_sync_stages 1
+# A test order may prefer synchronizer stages as chain ends (with the guard off), so that the final check has a fault to find.
+set prefer_sync_ends 0
 if {[info exists ::env(SCAN_SETTINGS)]} { source $::env(SCAN_SETTINGS) }
 load_stage 3_1_global_place
 
@@ -99,6 +101,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$candidate_domain ne $domain || ![can_end $inst]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$prefer_sync_ends && [is_sync_stage $inst]} { set distance -1 }
     if {$pick < 0 || $distance < $nearest} {
       set pick $i
       set nearest $distance

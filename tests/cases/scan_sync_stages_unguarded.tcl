@@ -1,3 +1,4 @@
-# Chain ends and domain ends as the stitching left them before synchronizer stages were kept off them.
-# The stage's final check must fail on the chain that ends on a reset synchronizer and on the lockup latch after a first stage.
+# Chain ends chosen with the synchronizer guard off and synchronizer stages preferred as ends.
+# The stage's final check must fail on every chain that then ends on a synchronizer stage.
 set guard_sync_stages 0
+set prefer_sync_ends 1
