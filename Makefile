@@ -118,8 +118,15 @@ route: $(BUILD)/5_2_detail_route.odb
 # nets, each route stopped by DRT-1231 again in a new session, it cleared R2's antenna nets and slew
 # pins with setup +0.073 ns and hold +0.049 ns (runs/run_r2.rst). FINAL_FROM=5_2_detail_route
 # takes the detailed route's database instead. The antenna ECO (flow/antenna_eco.tcl) follows the
-# post-route stage and mends the pins that its diode rounds leave.
-$(BUILD)/5_5_antenna_eco.odb: $(BUILD)/5_4_post_route.odb $(call STAMP,flow/antenna_eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl $(FLOW_TCL))
+# post-route stage. It repairs the slew and capacitance that sign-off's extraction of the routed
+# block shows and mends the pins that the post-route stage's diode rounds leave.
+ANTENNA_ECO_EXTRACT = ECO_STAGE=5_4_post_route ECO_CORNER=$(1) $(OPENROAD) flow/eco_extract.tcl > $(BUILD)/logs/eco_extract_5_4_$(1).log 2>&1
+$(BUILD)/eco_5_4_post_route_slow.spef: $(BUILD)/5_4_post_route.odb $(call STAMP,flow/eco_extract.tcl flow/cut_resistance.tcl $(FLOW_TCL))
+	mkdir -p $(BUILD)/logs && $(call ANTENNA_ECO_EXTRACT,slow)
+$(BUILD)/eco_5_4_post_route_fast.spef: $(BUILD)/5_4_post_route.odb $(call STAMP,flow/eco_extract.tcl flow/cut_resistance.tcl $(FLOW_TCL))
+	mkdir -p $(BUILD)/logs && $(call ANTENNA_ECO_EXTRACT,fast)
+$(BUILD)/5_5_antenna_eco.odb: $(BUILD)/5_4_post_route.odb $(BUILD)/eco_5_4_post_route_slow.spef $(BUILD)/eco_5_4_post_route_fast.spef \
+    $(call STAMP,flow/antenna_eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl constraints/utx_func_scan_inputs.sdc $(FLOW_TCL))
 	$(call STAGE,antenna_eco)
 antenna-eco: $(BUILD)/5_5_antenna_eco.odb
 FINAL_FROM ?= 5_5_antenna_eco
