@@ -66,6 +66,9 @@ R7, plain GR of changed nets       feb396f   post-route    +0.057    n/a       +
 R7, antenna buffers, sign-off      5c9be67   final         +0.058    0         +0.04  730       0    n/a        run_r7.rst
 R8, own ring state chain           1b8db2d   global route  +0.070    n/a       n/a    979       n/a  n/a        run_r8.rst
 R8, antenna ECO, sign-off          974d753   final         +0.127    0         +0.04  979       0    36.6%      run_r8.rst
+R9, repaired RTL (afecedc)         a03c695   global route  +0.053    n/a       n/a    749       n/a  n/a        run_r9.rst
+R9, first sign-off, slew miss      a03c695   final         +0.141    0         +0.05  749       0    36.5%      run_r9.rst
+R9, slew repair on extraction      ee5533c   final         +0.141    0         +0.05  749       0    36.5%      run_r9.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

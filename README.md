@@ -16,13 +16,15 @@ The RTL at this commit carries three repairs of release 1.1: the THRESHOLD regis
 that could tear a commit (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are now held
 to 0.75 ns of slew, where release 1.1 held them to 1.5 ns.
 
-**No layout of this RTL has been built or signed off yet.** The RTL of the last build differs
-from it in one place. Run R8 (commit 974d753, `runs/run_r8.rst`) is a new frozen build of the RTL
-of commit 1b8db2d. Its sign-off ended SIGNOFF FAIL utx (28 passed), on one crossing item
-alone. That RTL left four reset synchronizers with a clocked chain whose first stage had no load.
-Commit afecedc builds that chain only where it is used, and `make` at this commit builds that RTL
-from synthesis (run R9, not yet run through). Run R7, the build before R8, failed the same check
-on the ring reset's synchronizer (`runs/run_r7.rst`). Neither R7 nor R8 has a kit-update ECO.
+**This RTL's frozen layout is run R9 (`runs/run_r9.rst`); it has no kit-update ECO database yet.**
+R9 is a new frozen build of the RTL of commit afecedc, which this commit's RTL equals. Its first
+final database (commit a03c695) failed sign-off on one net's slew and capacitance alone. The antenna
+ECO stage of commit ee5533c repairs slew and capacitance on the routed block's own extraction, and
+R9's final database comes from it. Its sign-off ended **SIGNOFF PASS utx, 29 passed** (`scripts/signoff_all.sh frozen`). `make eco` on the first final database stopped
+in the ECO's global route, on a check that no net to route has a guide over an SRAM core; the
+ECO has not been run on the final database of commit ee5533c. Runs R7 and R8, the builds before
+R9, each failed sign-off's crossing check on a reset synchronizer (`runs/run_r7.rst`,
+`runs/run_r8.rst`) and are not carried further.
 
 No ECO script or metal patch of release 1.1 is left out of the new builds: each is a new frozen
 run, and `make eco` redoes the kit-update ECO with the same scripts.
@@ -36,28 +38,27 @@ inner blocks do not arise.
 
 ## Targets and results
 
-The table gives run R8's frozen database and release 1.1's two databases, all from RTL before
-this commit's (R8: commit 1b8db2d, one synchronizer chain apart from this commit's; release 1.1:
-before the three repairs). Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates
-unless another corner is named. Figures marked *estimate* rest on the SRAMs' typical-only views.
-R8's column comes from `scripts/signoff_all.sh frozen` on the final
-database of commit 974d753, which ended **SIGNOFF FAIL utx, 28 passed** on one crossing item
-(`runs/run_r8.rst`, excerpt in `runs/run_r8_signoff.txt`), unless the cell names another run. R8 has
-no ECO database. Every figure of the
+The table gives run R9's frozen database, built from this commit's RTL, and release 1.1's two
+databases, built from the RTL before the three repairs. Slack is at ss_100C_1v60 with the setup
+uncertainty and 5% derates unless another corner is named. Figures marked *estimate* rest on the
+SRAMs' typical-only views. R9's column comes from `scripts/signoff_all.sh frozen` at 14 cores with
+`SIGNOFF_RECORD=1` on the final database of commit ee5533c, which ended **SIGNOFF PASS utx, 29
+passed** (`runs/run_r9.rst`, excerpt in `runs/run_r9_signoff.txt`), and our own checks in the same
+script. R9 has no ECO database. Every figure of the
 release 1.1 columns is from the release 1.1 run, `make signoff` with `SIGNOFF_RECORD=1` at commit
 c280e7a (`runs/signoff.csv`), unless the row says otherwise. Its frozen database
 is run R6's final database, and its ECO the kit-update ECO database made from it, judged with the
 kit update's extraction rules at every corner. Release 1.1 held the SRAM address and mask inputs
 to 1.5 ns.
 
-| Target | Specification | R8 frozen (974d753, SIGNOFF FAIL) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
+| Target | Specification | R9 frozen (ee5533c, SIGNOFF PASS) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.127 ns at ss (`u_fec.parity_state[226]` to `parity_state[251]`); +2.963 ns at tt | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.141 ns at ss (`u_fec.parity_state[189]` to `parity_state[248]`); +3.340 ns at tt | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
 | Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | sign-off gives one figure over all clocks (above) | as frozen |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.296 ns at ss; passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
-| Hold, 50 ps | no negative slack | func +0.184 ns (ss), +0.058 ns (tt), +0.054 ns (ff); shift +0.184 ns (ss), +0.058 ns (tt), +0.043 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
-| Scan shift at 20 MHz | no negative slack | recovery +15.385 ns at ss (from `rst_line_n`), setup +17.253 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
-| Standard cells | about 36,000 | 46,344 synthesized (43,973 without buffers and ties) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.674 ns at ss; passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | func +0.205 ns (ss), +0.121 ns (tt), +0.052 ns (ff); shift +0.205 ns (ss), +0.086 ns (tt), +0.050 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | recovery +17.383 ns at ss (from `rst_line_n`), setup +17.417 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
+| Standard cells | about 36,000 | 46,631 synthesized (44,227 without buffers and ties); 68,257 in the final netlist (45,012 without buffers and ties) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
 | Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
 | First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | 0 cycles | the same bench |
@@ -65,29 +66,31 @@ to 1.5 ns.
 | Coverage | 90% of lines and branches | 99.06% of lines, 98.39% of branches, no exclusion | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
 | Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; the same survivors | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
 | Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 | 24 of 24 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (316 of 15,724 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
-| Clock-domain crossings | every crossing listed and structured | **fails**: 7 of 8; four reset synchronizers keep a first stage with no load (mended in the RTL of afecedc); constrained 19 of 19 | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (318 of 15,724 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
+| Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
 | Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
 | No unknown output after reset | every control output known | 8 of 8 on the final netlist | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
 | Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.840 ns (0 of 1,917 endpoints below 5%); two levels worst +1.295 ns (0 of 194 below 8%); 26 of 26 cluster bins with 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
-| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.600 ns at ss (limit 0.640 ns), 0.237 ns at ff; `clk_client` 0.499 ns (0.600 ns); `clk_ring` 0.888 ns (2.000 ns); 33 of 33 items pass | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.242 ns (`clk_line`) at ss; clock-pin slew 146.6 ps at tt, 0 of 15,259 pins over 150 ps | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
-| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_staging_2` `addr1[1]` 0.734 ns at ss against 0.75 ns; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
-| Power | reported | 155.4 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
-| Static IR drop | 3% per rail | VDD 1.24% (22.3 mV), VSS 1.35% (24.3 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
+| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.824 ns (0 of 1,962 endpoints below 5%); two levels worst +1.151 ns (0 of 191 below 8%); 29 of 29 cluster bins with 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
+| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.566 ns at ss (limit 0.640 ns), 0.268 ns at ff; `clk_client` 0.591 ns (0.600 ns); `clk_ring` 0.476 ns (2.000 ns); 33 of 33 items pass | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.240 ns (`clk_line`) at ss; clock-pin slew 135.4 ps at tt, 0 of 15,255 pins over 150 ps | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_staging_2` `addr0[4]` 0.728 ns at ss against 0.75 ns; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
+| Power | reported | 155.5 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
+| Static IR drop | 3% per rail | VDD 1.25% (22.4 mV), VSS 1.35% (24.3 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
 | DRC, LVS, antennas | clean | DRC clean (236 rules); LVS passes; antennas: 0 nets | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not built | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not built: `make eco` stopped in its global route (Open) | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
 `signoff/pending` has no row. What is open:
 
-- R7 and R8 are not carried further. Each failed sign-off's crossing check on a reset
-  synchronizer, which the RTL of this commit mends (`runs/run_r7.rst`, `runs/run_r8.rst`).
-- Run R9, the layout of this commit's RTL: it has to be built from synthesis (`make`), signed
-  off, and taken through `make eco` and the ECO's sign-off. Only then can the README's table and
-  the integration notes move from release 1.1 to it.
+- The kit-update ECO of R9. `make eco` on R9's first final database stopped at the end of the
+  ECO's global route stage: two nets in the 46 um channel between the die's left edge and
+  `u_staging_0` had met1 and met2 guides up to 23 um into the SRAM, and the stage's check of
+  guides over SRAM cores stops on such a guide. A plain global route of every net on that
+  database left one as well (`runs/run_r9.rst`). The ECO has not been run on the final database
+  of commit ee5533c, so R9 has no ECO database and no ECO sign-off, and the new layout is not
+  signed off as a pair. Release 1.1 stays the last signed-off pair.
 
 - Our clock-tree report on the ECO database. `make signoff` runs our scan shift simulation,
   four-state reset simulation and clock-tree report on the frozen database only. Run by hand on
@@ -96,7 +99,7 @@ to 1.5 ns.
   ECO; 0.785 ns on R4's). The kit update's extra wire capacitance slows the trees unevenly, and
   the ECO has no latency trim. A probe of the frozen flow's trim on the ECO database reached
   0.640 ns before any route, at the limit (`runs/kit_eco.rst`). Sign-off's port skew passes.
-- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took) and 979 on R8, where the PCS pair and plan FIFO
+- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took) and 749 on R9, where the PCS pair and plan FIFO
   clock trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends
   with 0 violations.
 - Four mutants survive; two are proved unreachable (`make formal`) and two rest on reasoning
@@ -146,7 +149,7 @@ since a placement or a route repeats exactly only at one thread count.
 | `make cts` | leaf buffers below each clock gate with the gate at their centroid, clock trees, the SRAM clock pins on the register tree, a latency trim, repair after the tree, hold repair in the shift mode |
 | `make route` | global route (clocks on met3 and met4) with clock buffers and leaf drivers for clock pins over 0.22 ns at ss on its estimate, slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, the mux4 paths' and the FEC's margins as repair targets, hold in the shift mode; detailed route with up to five antenna rounds in the router's session |
 | `make post-route` | a latency trim on the routed block's own extraction (the kit's maximum and minimum rules) for the registers more than 0.35 ns ahead of their clock's latest, kept off the nets within 0.25 ns of it (since v1.0), then repair on that extraction: antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (after the incremental global route, a plain global route of the nets without wires; the whole block with `POST_ROUTE_ALL=1`), a route stopped by `DRT-1231` again in a new session, then diode rounds, with a buffer in place of a diode for a signal pin whose net has four diodes or more. The antenna ECO follows it (`FINAL_FROM=5_2_detail_route` takes the detailed route instead; `runs/route_repair.rst`) |
-| `make antenna-eco` | after the post-route stage: a buffer beside each signal pin that its diode rounds leave over an antenna rule, a diode beside each such clock pin, and a route of what changed; the final database comes from it |
+| `make antenna-eco` | after the post-route stage: slew and capacitance repair on the post-route database's own extraction (sign-off's rules, both corners), a buffer beside each signal pin that its diode rounds leave over an antenna rule, a diode beside each such clock pin, and a route of what changed; the final database comes from it |
 | `make views` | for the frozen database in `build/flow/views/` and the kit-update ECO database in `build/flow/views_eco/` (`make frozen-views`, `make eco-views` for one of them): GDS, netlist, SPEF (nominal, maximum and minimum), a Liberty view per corner, LEF abstract cut to the L, SDC of each mode, the pin order and the SerDes black box |
 | `make signoff` | both databases and their views, then two parts side by side (`scripts/signoff_all.sh`): `make signoff-frozen` (`signoff run signoff/utx.toml` and our own checks on the frozen database) and `make signoff-eco` (the ECO's acceptance checks, its timing under the new RC and `signoff run signoff/utx_eco.toml`); the last line totals both parts, and a part that did not reach its end counts as failed |
 | `make check` | floorplan and scan targets on the placed database |
