@@ -384,8 +384,10 @@ again as the domain leaves reset. Reads return the shadow.
      - 0
      - line
      - grant and burst counts (specification, Grant scheduling). ``FRAMES_SENT`` counts data
-       frames sent, REPORTs not counted. A frame is counted once its rows have been read, so a frame
-       that a client reset then cuts can be counted.
+       frames sent, REPORTs not counted. A frame is counted when the frame reader has released
+       its pages, after reading its last row. The flush of a client reset cancels the count of a
+       frame whose pages are still being released, so around a client reset the count can miss a
+       frame that left whole, or include one that the reset cut.
    * - 0x25C
      - ``ELASTIC_HIGH_WATER``
      - RO

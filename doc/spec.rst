@@ -567,9 +567,10 @@ pointers and two-flop synchronizers:
      - 16
      - page release (page), retirement (queue)
 
-Neither can fill: the client domain writes at most one entry every five of its cycles and the line
-domain reads one every cycle, and the line domain writes at most one entry per cycle while the
-faster client clock reads one per cycle. The bench asserts that neither overflows.
+Neither can fill: the client domain writes at most one entry per cycle, and at most one for every
+four beats that it takes, and the line domain reads one every cycle, and the line domain writes at
+most one entry per cycle while the faster client clock reads one per cycle. The bench asserts that
+neither overflows.
 
 Configuration crosses from the ring domain to the others by a commit handshake, and counters come
 back by a snapshot handshake (see the interface description). Each handshake keeps a holding
