@@ -51,7 +51,8 @@
       "+test=ring",
       "+test=fit_edges",
       "+test=resets_alone",
-      "+test=drops +seed=15"
+      "+test=drops +seed=15",
+      "+test=drop_ahead"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2001,8 +2001,7 @@ module utx_tb;
     int bursts_before;
     int length;
     int late;
-    longint start_fifths;
-    longint end_fifths;
+    longint fall_after_end;
     length = length_for_blocks(frame_cost(60), 0);
     for (int empties = 1; empties <= 3; empties++)
       for (int lead = 70; lead < 74; lead++)
@@ -2034,21 +2033,36 @@ module utx_tb;
                            empties, phase, lead, grants.size() - first, empties + 1));
             continue;
           end
-          start_fifths = 5 * longint'(grants[last].start);
-          end_fifths = start_fifths + 5 * length;
-          late = monitor.rise_edge - grants[last].due_edge;
           if (bursts_sent != bursts_before + 1 || monitor.rise_edge < grants[first].taken_edge)
             fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): %0d bursts for the grant behind them, expected 1",
                            empties, phase, lead, bursts_sent - bursts_before));
-          else if (late != 0 || monitor.rise_fifths < start_fifths)
-            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): laser_en rose at edge %0d, %0d edges late: edge %0d is the first whose captured time reaches the start %h (rise %0.1f ns after the start)",
-                           empties, phase, lead, monitor.rise_edge, late, grants[last].due_edge, grants[last].start,
-                           3.2 * (monitor.rise_fifths - start_fifths)));
-          if (monitor.fall_edge < monitor.rise_edge || monitor.fall_fifths > end_fifths)
-            fail($sformatf("%0d empty grants ahead (phase %0d, lead %0d): laser_en fell %0.1f ns after the grant's end (start %h, length %0d TQ)",
-                           empties, phase, lead, 3.2 * (monitor.fall_fifths - end_fifths), grants[last].start, length));
+          else
+            void'(laser_in_window($sformatf("%0d empty grants ahead (phase %0d, lead %0d)", empties, phase, lead), last, late, fall_after_end));
         end
   endtask
+
+  // The last rise of laser_en must come at the first edge whose captured time reaches the start of
+  // grant g, and the last fall by its start plus its length. Gives the rise in edges after that edge
+  // and the fall in fifths of a TQ after the grant's end.
+  function automatic bit laser_in_window(string name, int g, output int late, output longint fall_after_end);
+    longint start_fifths;
+    bit good;
+    start_fifths = 5 * longint'(grants[g].start);
+    late = monitor.rise_edge - grants[g].due_edge;
+    fall_after_end = monitor.fall_fifths - (start_fifths + 5 * longint'(grants[g].length));
+    good = 1;
+    if (late != 0 || monitor.rise_fifths < start_fifths) begin
+      fail($sformatf("%s: laser_en rose at edge %0d, %0d edges late: edge %0d is the first whose captured time reaches the start %h (rise %0.1f ns after the start)",
+                     name, monitor.rise_edge, late, grants[g].due_edge, grants[g].start, 3.2 * (monitor.rise_fifths - start_fifths)));
+      good = 0;
+    end
+    if (monitor.fall_edge < monitor.rise_edge || fall_after_end > 0) begin
+      fail($sformatf("%s: laser_en fell %0.1f ns after the grant's end (start %h, length %0d TQ)",
+                     name, 3.2 * fall_after_end, grants[g].start, grants[g].length));
+      good = 0;
+    end
+    return good;
+  endfunction
 
   // burst start at every phase of the TQ against the line clock
   task automatic test_tq_phase();
@@ -2077,6 +2091,204 @@ module utx_tb;
       wait_grants_taken();
     end
     wait_grants_done();
+  endtask
+
+  // forward step of the local time at the next TQ boundary, to the given captured time
+  task automatic step_time_to(logic [31:0] target);
+    #0.1;
+    step_amount = int'(target - time_next) - 1;
+    step_any = 1;
+    step_armed = 1;
+    do begin
+      @(posedge clk_line);
+      #0.1;
+    end while (step_armed);
+    if (time_next != target)
+      fail($sformatf("the local time stepped to %h, not to %h", time_next, target));
+  endtask
+
+  // A grant with many planned frames is dropped at its start edge, and the grant behind it must still
+  // start at the first edge whose captured time reaches its start and end by its end. A forward step
+  // of the time drops it, either by bringing its start edge into a burst or, just after it was taken,
+  // before its fit is done. The next grant's frames come after that fit has started, so that they are
+  // never planned for the dropped grant.
+  int drop_ahead_least = 1 << 30;
+  int drop_ahead_latest = 0;
+  bit [3:0] drop_ahead_phases = 0;
+
+  task automatic drop_ahead_case(int index, bit before_fit, int dropped_length, int step_offset, int step_past, int next_distance,
+                                 int next_llid, output bit passed);
+    string name;
+    string fall_words;
+    string gap_words;
+    int first;
+    int dropped;
+    int next;
+    int guard;
+    int discarded_before;
+    int overlap_before;
+    int late_before;
+    int discarded;
+    int gap;
+    int late;
+    int phase;
+    bit setup_good;
+    longint fall_after_end;
+    logic [31:0] first_start;
+    logic [31:0] dropped_start;
+    passed = 0;
+    if (before_fit)
+      name = $sformatf("drop ahead %0d (grant of %0d TQ dropped before its fit was done, time stepped to its start + %0d, next grant for LLID index %0d %0d TQ behind its start)",
+                       index, dropped_length, step_past, next_llid, next_distance);
+    else
+      name = $sformatf("drop ahead %0d (grant of %0d TQ dropped in a burst, time stepped %0d edges into the burst to its start + %0d, next grant for LLID index %0d %0d TQ behind its start)",
+                       index, dropped_length, step_offset, step_past, next_llid, next_distance);
+
+    // four long frames for the burst, 30 short ones for the grant that is dropped
+    if (!before_fit)
+      for (int f = 0; f < 4; f++)
+        send_frame(0, f % 4, 890);
+    for (int f = 0; f < 30; f++)
+      send_frame(1, f % 4, $urandom_range(60, 100));
+    wait_dma_idle();
+    wait_line(100);
+    discarded_before = dropped_frames;
+    overlap_before = grants_overlap;
+    late_before = grants_late;
+    first = grants.size();
+    setup_good = 1;
+
+    if (!before_fit) begin
+      first_start = time_next + 300;
+      dropped_start = first_start + 1500;
+      offer_grant_at(0, first_start, 1500, 0);
+      offer_grant_at(1, dropped_start, dropped_length, 0);
+      wait_grants_taken();
+      dropped = first + 1;
+      guard = 0;
+      while (grants.size() > dropped && grants[dropped].fit_edge < 0 && guard < 200) begin
+        @(posedge clk_line);
+        guard++;
+      end
+    end
+    else begin
+      dropped_start = time_next + 62;
+      offer_grant_at(1, dropped_start, dropped_length, 0);
+      wait_grants_taken();
+      dropped = first;
+      step_time_to(dropped_start + 32'(step_past));
+    end
+
+    // the next grant and its frames
+    for (int f = 0; f < 3; f++)
+      send_frame(next_llid, f, $urandom_range(60, 250));
+    wait_dma_idle();
+    wait_line(60);
+    offer_grant_at(next_llid, dropped_start + 32'(next_distance), 200, 0);
+    wait_grants_taken();
+    next = grants.size() - 1;
+    if (next != dropped + 1 || dropped >= grants.size()) begin
+      fail($sformatf("%s: %0d of %0d grants accepted", name, grants.size() - first, before_fit ? 2 : 3));
+      setup_good = 0;
+    end
+    else if (!before_fit && grants[first].start_edge >= 0) begin
+      fail($sformatf("%s: the burst started before the next grant was taken", name));
+      setup_good = 0;
+    end
+    else if (!before_fit) begin
+      while (!laser_en)
+        @(posedge clk_line);
+      wait_line(step_offset);
+      step_time_to(dropped_start + 32'(step_past));
+    end
+    if (!setup_good) begin
+      wait_grants_done();
+      drain();
+      return;
+    end
+
+    // a block that holds the next grant back sends its burst once the discards are done
+    wait_grants_done();
+    guard = 0;
+    while (((grants[next].start_edge < 0 && monitor.edge_index < grants[dropped].leave_edge + 200) || laser_en || monitor.state != monitor.IDLE)
+           && guard < 5000) begin
+      @(posedge clk_line);
+      guard++;
+    end
+    wait_line(4);
+
+    // the drop intended
+    discarded = dropped_frames - discarded_before;
+    gap = before_fit ? 0 : grants[next].due_edge - grants[first].start_edge - grants[first].burst_cycles;
+    if (!grants[dropped].dropped) begin
+      fail($sformatf("%s: grant %0d was not dropped", name, dropped));
+      setup_good = 0;
+    end
+    else if (before_fit ? grants_late == late_before : grants_overlap == overlap_before) begin
+      fail($sformatf("%s: grant %0d was dropped, but not %s", name, dropped, before_fit ? "as late" : "for a burst at its start edge"));
+      setup_good = 0;
+    end
+    else if (discarded < 20) begin
+      fail($sformatf("%s: the dropped grant planned only %0d frames", name, discarded));
+      setup_good = 0;
+    end
+    if (!before_fit && gap < 2) begin
+      fail($sformatf("%s: the next grant's start edge came %0d edges after laser_en fell at the end of the burst, too close to tell", name, gap));
+      setup_good = 0;
+    end
+
+    // both edges of laser_en for the next grant
+    phase = int'(grants[next].due_fifths - 5 * longint'(grants[next].start));
+    if (grants[next].due_edge >= 0 && phase >= 0 && phase < 4)
+      drop_ahead_phases[phase] = 1;
+    if (grants[next].start_edge < 0)
+      fail($sformatf("%s: grant %0d, the next grant, had no burst", name, next));
+    else begin
+      passed = laser_in_window(name, next, late, fall_after_end) && setup_good;
+      if (late != 0 && late > drop_ahead_latest)
+        drop_ahead_latest = late;
+      if (late != 0 && late < drop_ahead_least)
+        drop_ahead_least = late;
+      if (fall_after_end <= 0)
+        fall_words = $sformatf("%0.1f ns before", -3.2 * fall_after_end);
+      else
+        fall_words = $sformatf("%0.1f ns after", 3.2 * fall_after_end);
+      if (!before_fit)
+        gap_words = $sformatf(", %0d edges after the burst", gap);
+      $display("%s: %0d frames discarded; the next grant's start edge is %0d fifths of a TQ past its start%s; laser_en rose %0d edges after that edge and fell %s the grant's end",
+               name, discarded, phase, gap_words, late, fall_words);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_drop_ahead();
+    // each case: dropped before its fit was done, the dropped grant's length, step edges into the
+    // burst, TQ past the dropped grant's start that the step reaches, the next grant's start behind
+    // that start, the next grant's LLID index
+    int cases [16][6] = '{
+      '{0, 200, 60, 1, 200, 0}, '{0, 200, 70, 2, 200, 0}, '{0, 200, 80, 3, 200, 0}, '{0, 200, 57, 1, 203, 0},
+      '{0, 200, 40, 2, 240, 0}, '{0, 200, 45, 1, 320, 0}, '{0, 200, 65, 2, 201, 1}, '{0, 600, 40, 1, 600, 0},
+      '{0, 600, 60, 2, 602, 0}, '{0, 600, 80, 3, 640, 0}, '{0, 600, 70, 2, 700, 1}, '{0, 600, 80, 3, 760, 0},
+      '{1, 200, 0, 1, 200, 0}, '{1, 200, 0, 3, 263, 0}, '{1, 200, 0, 2, 230, 1}, '{1, 600, 0, 2, 600, 0}};
+    int failed;
+    bit passed;
+    configure(40, 64);
+    failed = 0;
+    foreach (cases[i]) begin
+      drop_ahead_case(i + 1, cases[i][0], cases[i][1], cases[i][2], cases[i][3], cases[i][4], cases[i][5], passed);
+      if (!passed)
+        failed++;
+    end
+    if (drop_ahead_phases != 4'b1111)
+      fail($sformatf("drop ahead: the next grants' start edges fell at phases %b of the TQ, not at all four", drop_ahead_phases));
+    if (failed > 0 && drop_ahead_least <= drop_ahead_latest)
+      fail($sformatf("drop ahead: %0d of %0d cases failed, laser_en of the next grant rose %0d to %0d edges off its start edge", failed, $size(cases),
+                     drop_ahead_least, drop_ahead_latest));
+    else if (failed > 0)
+      fail($sformatf("drop ahead: %0d of %0d cases failed", failed, $size(cases)));
+    else
+      $display("drop ahead: %0d of %0d cases passed", $size(cases), $size(cases));
   endtask
 
   // drops of every kind in mid-traffic, a quota flood and a full ring
@@ -2799,8 +3011,8 @@ module utx_tb;
 
   bit test_started = 0;
   bit test_finished = 0;
-  string test_names [11] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges",
-                              "resets_alone"};
+  string test_names [12] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges",
+                              "resets_alone", "drop_ahead"};
 
   initial begin
     real period;
@@ -2920,6 +3132,14 @@ module utx_tb;
     wait (test_started);
     if (test_name == "resets_alone") begin
       test_resets_alone();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "drop_ahead") begin
+      test_drop_ahead();
       test_finished = 1;
     end
   end

@@ -111,6 +111,7 @@ module utx_tb_line_monitor
     g.fit_edge = -1;
     g.fit_time = 0;
     g.due_edge = -1;
+    g.due_fifths = 0;
     g.start_edge = -1;
     g.start_time = 0;
     g.data_capacity = grant_data_blocks(dsr_gate_length, sync_cycles());
@@ -435,6 +436,7 @@ module utx_tb_line_monitor
     skip_canceled();
     if (head < grants.size() && grants[head].due_edge < 0 && $signed(now - grants[head].start) >= 0) begin
       grants[head].due_edge = j;
+      grants[head].due_fifths = fifths;
       grants[head].stepped = (j - last_step_edge <= 4);
       grants[head].due_in_burst = (state == IN_BURST) || (j - last_burst_end_edge <= 1 + rise_tolerance(head));
       // only a step of the local time can bring a start edge before the fit is done
@@ -474,12 +476,18 @@ module utx_tb_line_monitor
           burst_flush = 1;
           grants[burst_grant].unchecked_fit = 1;
         end
+        else if (head > 0 && grants[head - 1].empty && grants[head - 1].start_edge < 0 && !grants[head - 1].canceled
+                 && grants[head - 1].due_edge > line_reset_edge) begin
+          // A late burst is taken as the burst of the last grant found empty, so that its frames still
+          // reach the scoreboard and the counters still agree.
+          fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h): grant %0d, start %h, was due at edge %0d and had no burst there",
+                         j, now, head - 1, grants[head - 1].start, grants[head - 1].due_edge));
+          grants[head - 1].empty = 0;
+          grants_empty--;
+          start_burst(j, head - 1);
+        end
         else begin
-          if (head > 0 && grants[head - 1].empty && grants[head - 1].due_edge >= j - 3)
-            fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h): grant %0d, start %h, was due at edge %0d and had no burst there",
-                           j, now, head - 1, grants[head - 1].start, grants[head - 1].due_edge));
-          else
-            fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h)", j, now));
+          fail($sformatf("laser_en rose at edge %0d with no accepted grant starting (time %h)", j, now));
           start_burst(j, -1);
         end
       end

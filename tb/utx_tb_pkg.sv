@@ -70,7 +70,7 @@ package utx_tb_pkg;
     error_count++;
     if (error_count == 1)
       first_error = message;
-    if (error_count <= 30)
+    if (error_count <= 100)
       $display("ERROR %0t ns: %s", $realtime, message);
   endfunction
 
@@ -473,6 +473,7 @@ package utx_tb_pkg;
     int fit_edge;
     realtime fit_time;
     int due_edge;
+    longint due_fifths;
     int start_edge;
     realtime start_time;
     int data_capacity;
