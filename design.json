@@ -45,14 +45,13 @@
       "+test=reset_client",
       "+test=reset_ring",
       "+test=grants",
-      "+test=tq_phase",
+      "+test=start_edges",
       "+test=drops",
       "+test=codewords",
       "+test=ring",
       "+test=fit_edges",
       "+test=resets_alone",
-      "+test=drops +seed=15",
-      "+test=drop_ahead"
+      "+test=drops +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -68,7 +68,8 @@ Bit 6 is 0 for a page release (bits 5:0 page) and 1 for a retirement (bits 4:0 q
 Grant scheduler outputs
 =======================
 
-Plan FIFO head, stable until popped:
+Plan FIFO head, stable until popped. In the cycle of ``burst_start`` the head moves to the burst's
+first entry when entries of dropped grants lie ahead of it; those stay stored until purged:
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,13 @@ Burst control:
        after that
    * - ``plan_purge``
      - 1
-     - the plan head belongs to a dropped grant: the frame reader pops it, releases its pages and
-       retires it without reading rows or pulsing ``frame_sent``
+     - purge of a frame planned for a dropped grant, at most one every 21 cycles and never while a
+       burst is on: the frame reader releases its pages and retires it without reading rows or
+       pulsing ``frame_sent``. The entry is the oldest one that a head move passed over, or else
+       the plan head
+   * - ``purge_report``, ``purge_queue``, ``purge_page``, ``purge_length``
+     - 1, 5, 6, 11
+     - the purged entry's REPORT flag, queue, first page and length, valid with ``plan_purge``
 
 Frame reader
 ============

@@ -397,8 +397,10 @@ A grant whose start edge arrives while a burst is still on, or before its fit is
 dropped and counted in ``GRANTS_OVERLAP`` or ``GRANTS_LATE``. With a steady local time neither can
 happen to a grant that passed the acceptance checks. A forward step of the local time can cause it,
 and then the frames already planned for the grant are discarded: the frame reader releases their
-pages and retires them without sending them, one every 21 cycles. They cannot go back to their
-queues, because later grants may already have planned the frames behind them.
+pages and retires them without sending them, one every 21 cycles while no burst is on. They cannot
+go back to their queues, because later grants may already have planned the frames behind them. The
+discard never holds up a later grant: each grant is decided at its own start edge, and a burst that
+starts before the discard is complete reads its own frames past the ones still to be discarded.
 
 Data path (line domain)
 =======================

@@ -79,11 +79,13 @@ module utx_scheduler_formal (
     elastic_high_water <= free_high_water;
   end
 
-  // The frame reader pops only a valid head.
+  // The MAC framer pops only a valid head, and never in a cycle that purges: it pops only while a
+  // burst runs, and a purge waits for the end of the burst.
   logic plan_valid;
   logic plan_pop;
+  logic plan_purge;
 
-  assign plan_pop = plan_pop_request && plan_valid;
+  assign plan_pop = plan_pop_request && plan_valid && !plan_purge;
 
   logic dsr_gate_ready;
   logic dsr_fit_done;
@@ -102,7 +104,6 @@ module utx_scheduler_formal (
   logic [5:0] plan_page;
   logic [10:0] plan_length;
   logic plan_last;
-  logic plan_purge;
   logic burst_start;
   logic [7:0] burst_sync_cycles;
   logic [15:0] burst_data_blocks;
@@ -151,6 +152,10 @@ module utx_scheduler_formal (
     .plan_last(plan_last),
     .plan_pop(plan_pop),
     .plan_purge(plan_purge),
+    .purge_report(),
+    .purge_queue(),
+    .purge_page(),
+    .purge_length(),
     .burst_start(burst_start),
     .burst_sync_cycles(burst_sync_cycles),
     .burst_data_blocks(burst_data_blocks),
@@ -164,9 +169,12 @@ module utx_scheduler_formal (
 
   // Inner signals, joined by the sby script after flattening (connect -set), since Yosys reads no
   // hierarchical names.
-  logic [5:0] fifo_write_pointer;
-  logic [5:0] fifo_read_pointer;
+  logic [6:0] fifo_write_pointer;
+  logic [6:0] fifo_read_pointer;
+  logic [6:0] fifo_oldest_pointer;
   logic [6:0] fifo_stored_count;
+  logic [6:0] fifo_used_count;
+  logic [6:0] fifo_head_pointer;
   logic fifo_write_first;
   logic fifo_write_second;
   logic [6:0] plan_reserved;
@@ -206,13 +214,13 @@ module utx_scheduler_formal (
   localparam logic [1:0] FIT_RUN = 2'd1;
   localparam logic [1:0] FIT_FINISH = 2'd2;
 
-  // places counted from the FIFO's read pointer and from the grant queue's head
+  // places counted from the FIFO's oldest stored entry and from the grant queue's head
   logic [5:0] entry_42_place;
   logic [5:0] behind_write_place;
   logic [1:0] grant_place [4];
 
-  assign entry_42_place = 6'd42 - fifo_read_pointer;
-  assign behind_write_place = fifo_write_pointer - 6'd1 - fifo_read_pointer;
+  assign entry_42_place = 6'd42 - fifo_oldest_pointer[5:0];
+  assign behind_write_place = fifo_write_pointer[5:0] - 6'd1 - fifo_oldest_pointer[5:0];
 
   for (genvar i = 0; i < 4; i++) begin : g_place
     assign grant_place[i] = i[1:0] - queue_head;
@@ -246,18 +254,22 @@ module utx_scheduler_formal (
 
   // Counts in explicit widths. Yosys evaluated a size cast inside an equality wider than its
   // operands, which broke the wrap of the queue pointers.
-  logic [5:0] fifo_pointer_distance;
-  logic [6:0] fifo_occupancy;
+  logic [6:0] fifo_pointer_distance;
+  logic [6:0] fifo_used_distance;
+  logic [6:0] fifo_boundary;
+  logic [6:0] fifo_behind_count;
   logic [6:0] reserved_expected;
   logic [1:0] fit_pointer_expected;
   logic [2:0] fitted_count;
   logic [3:0] slots_promised;
 
   assign fifo_pointer_distance = fifo_write_pointer - fifo_read_pointer;
-  assign fifo_occupancy = fifo_stored_count + {6'd0, plan_valid};
+  assign fifo_used_distance = fifo_write_pointer - fifo_oldest_pointer;
+  assign fifo_boundary = plan_valid ? fifo_head_pointer : fifo_read_pointer;
+  assign fifo_behind_count = fifo_boundary - fifo_oldest_pointer;
 
   // entries on their way into the FIFO, reserved a cycle earlier
-  assign reserved_expected = fifo_occupancy + {6'd0, write_valid && (write_take_first || write_report)} +
+  assign reserved_expected = fifo_used_count + {6'd0, write_valid && (write_take_first || write_report)} +
                              {6'd0, write_valid && write_take_second};
   assign fit_pointer_expected = queue_tail - unfitted_count[1:0];
   assign fitted_count = queue_count - unfitted_count;
@@ -267,8 +279,12 @@ module utx_scheduler_formal (
     if (reset_n) begin
 
       // plan FIFO bookkeeping
-      assert (fifo_pointer_distance == fifo_stored_count[5:0]);
-      assert (fifo_occupancy <= 7'd64);
+      assert (fifo_pointer_distance == fifo_stored_count);
+      assert (fifo_used_distance == fifo_used_count);
+      // from the oldest entry: those passed over or popped behind it, the head, the rest
+      assert (fifo_behind_count + {6'd0, plan_valid} + fifo_stored_count == fifo_used_count);
+      assert (!plan_valid || (fifo_read_pointer == fifo_head_pointer + 7'd1));
+      assert (fifo_used_count <= 7'd64);
       assert (!fifo_write_second || fifo_write_first);
       if (!line_flush) begin
         assert (plan_reserved == reserved_expected);
@@ -276,15 +292,15 @@ module utx_scheduler_formal (
 
 `ifdef CHECK_ENTRY
       // The survivor writes entry 42 whenever the write pointer stands on it, so that entry must
-      // then hold nothing unread.
-      if (fifo_write_pointer == 6'd42) begin
-        assert ({1'b0, entry_42_place} >= fifo_stored_count);
+      // then hold nothing still stored.
+      if (fifo_write_pointer[5:0] == 6'd42) begin
+        assert ({1'b0, entry_42_place} >= fifo_used_count);
       end
 `endif
 
 `ifdef CHECK_ENTRY_WRONG
-      // wrong on purpose: the entry just behind the write pointer is often unread
-      assert ({1'b0, behind_write_place} >= fifo_stored_count);
+      // wrong on purpose: the entry just behind the write pointer is often still stored
+      assert ({1'b0, behind_write_place} >= fifo_used_count);
 `endif
 
       // grant slots: a grant in the check stage or queued holds a slot, and ready promises one more

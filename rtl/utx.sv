@@ -346,6 +346,10 @@ module utx
   logic         plan_last;
   logic         plan_pop;
   logic         plan_purge;
+  logic         purge_report;
+  logic [4:0]   purge_queue;
+  logic [5:0]   purge_page;
+  logic [10:0]  purge_length;
   logic         burst_start;
   logic [7:0]   burst_sync_cycles;
   logic [15:0]  burst_data_blocks;
@@ -410,6 +414,10 @@ module utx
     .plan_last               (plan_last),
     .plan_pop                (plan_pop),
     .plan_purge              (plan_purge),
+    .purge_report            (purge_report),
+    .purge_queue             (purge_queue),
+    .purge_page              (purge_page),
+    .purge_length            (purge_length),
     .burst_start             (burst_start),
     .burst_sync_cycles       (burst_sync_cycles),
     .burst_data_blocks       (burst_data_blocks),
@@ -431,6 +439,10 @@ module utx
     .plan_length          (plan_length),
     .plan_pop             (plan_pop),
     .plan_purge           (plan_purge),
+    .purge_report         (purge_report),
+    .purge_queue          (purge_queue),
+    .purge_page           (purge_page),
+    .purge_length         (purge_length),
     .link_write           (link_write),
     .link_page            (link_page),
     .link_next            (link_next),

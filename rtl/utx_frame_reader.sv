@@ -17,7 +17,13 @@ module utx_frame_reader
   input  logic [5:0] plan_page,
   input  logic [10:0] plan_length,
   input  logic plan_pop,
+
+  // purge of a dropped grant's planned frame
   input  logic plan_purge,
+  input  logic purge_report,
+  input  logic [4:0] purge_queue,
+  input  logic [5:0] purge_page,
+  input  logic [10:0] purge_length,
 
   // page links
   input  logic link_write,
@@ -75,7 +81,10 @@ module utx_frame_reader
   logic request_valid;
   logic request_last;
 
-  assign take = plan_valid && (plan_pop || plan_purge) && !line_flush;
+  logic purge_take;
+
+  assign take = plan_valid && plan_pop && !line_flush;
+  assign purge_take = plan_purge && !line_flush;
   assign request_valid = read_active;
   assign request_last = read_rows_left == 7'd0;
 
@@ -87,12 +96,12 @@ module utx_frame_reader
       read_active <= 1'b0;
       staging_read_enable <= 1'b0;
     end else begin
-      if (take && plan_pop) begin
+      if (take) begin
         read_active <= 1'b1;
       end else if (read_active && request_last) begin
         read_active <= 1'b0;
       end
-      staging_read_enable <= take && plan_pop && !plan_report;
+      staging_read_enable <= take && !plan_report;
       if (read_active && !request_last && !read_report) begin
         staging_read_enable <= 1'b1;
       end
@@ -220,12 +229,12 @@ module utx_frame_reader
   logic [2:0] job_count;
 
   // a purged entry is released at once, a read frame after its last row
-  assign job_push = (take && plan_purge && !plan_report) ||
+  assign job_push = (purge_take && !purge_report) ||
                     (stage_valid[1] && stage_last[1] && !stage_report[1] && !line_flush);
-  assign job_push_page = (take && plan_purge) ? plan_page : stage_page[1];
-  assign job_push_pages = (take && plan_purge) ? 5'((12'(plan_length) + 12'd127) >> 7) : stage_pages[1];
-  assign job_push_queue = (take && plan_purge) ? plan_queue : stage_queue[1];
-  assign job_push_sent = !(take && plan_purge);
+  assign job_push_page = purge_take ? purge_page : stage_page[1];
+  assign job_push_pages = purge_take ? 5'((12'(purge_length) + 12'd127) >> 7) : stage_pages[1];
+  assign job_push_queue = purge_take ? purge_queue : stage_queue[1];
+  assign job_push_sent = !purge_take;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -311,6 +320,7 @@ module utx_frame_reader
     if (reset_n && !line_flush) begin
       assert (!(job_push && (job_count == 3'(JOB_DEPTH)) && !job_pop));
       assert (!(take && plan_pop && read_active && !request_last));
+      assert (!(purge_take && !purge_report && stage_valid[1] && stage_last[1] && !stage_report[1]));
     end
   end
 

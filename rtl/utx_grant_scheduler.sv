@@ -4,7 +4,10 @@
 // each queued grant in turn the fit turns the length into a block budget and walks the granted
 // LLID's descriptor rings, two descriptors per cycle, planning frames into the plan FIFO. When the
 // local time reaches the start of the oldest fitted grant the burst is started two cycles ahead,
-// and the REPORT values are taken from the line copy of the queues at that edge.
+// and the REPORT values are taken from the line copy of the queues at that edge. A grant dropped
+// at its start edge leaves the grant queue once its fit is complete, so that the next grant is
+// decided at its own start edge; its planned frames are purged from the plan FIFO later, and a
+// burst that starts meanwhile reads its own frames past them.
 module utx_grant_scheduler
   import utx_pkg::*;
 #(
@@ -63,6 +66,10 @@ module utx_grant_scheduler
   output logic plan_last,
   input  logic plan_pop,
   output logic plan_purge,
+  output logic purge_report,
+  output logic [4:0] purge_queue,
+  output logic [5:0] purge_page,
+  output logic [10:0] purge_length,
 
   // burst control
   output logic burst_start,
@@ -86,6 +93,7 @@ module utx_grant_scheduler
   localparam int QUEUE_BITS = $clog2(QUEUE_COUNT);
   localparam int PLAN_WIDTH = 23;
   localparam int PURGE_GAP = 20;
+  localparam int PLAN_BITS = $clog2(PLAN_DEPTH);
 
   localparam logic [1:0] FIT_IDLE = 2'd0;
   localparam logic [1:0] FIT_RUN = 2'd1;
@@ -179,8 +187,21 @@ module utx_grant_scheduler
   logic [3:0] entry_fitted;
   logic [3:0] entry_dropped;
 
+  logic [PLAN_BITS:0] entry_plan_first [4];
+
   logic burst_on;
   logic retire_head;
+
+  // plan FIFO: write index, skip to a started grant's first entry, purge and free
+  logic [PLAN_BITS:0] plan_write_index;
+  logic plan_skip;
+  logic [PLAN_BITS:0] plan_skip_index;
+  logic plan_oldest_valid;
+  logic [PLAN_WIDTH-1:0] plan_oldest;
+  logic plan_behind;
+  logic purge_oldest;
+  logic purge_head;
+  logic plan_free;
 
   // Acceptance, stage 1
 
@@ -773,6 +794,13 @@ module utx_grant_scheduler
     end
   end
 
+  // the plan FIFO index of a grant's first entry, where its burst starts reading
+  always_ff @(posedge clock) begin
+    if ((fit_state == FIT_IDLE) && (unfitted_count != 3'd0)) begin
+      entry_plan_first[fit_pointer] <= plan_write_index;
+    end
+  end
+
   always_ff @(posedge clock) begin
     write_queue <= 5'({fit_llid, cost_priority});
     write_half <= decide_second ? cost_half_pair : 8'(cost_half_first);
@@ -788,7 +816,7 @@ module utx_grant_scheduler
   logic plan_fifo_pop;
   logic [PLAN_WIDTH-1:0] plan_head;
 
-  assign plan_fifo_pop = plan_pop || plan_purge;
+  assign plan_fifo_pop = plan_pop || purge_head;
 
   utx_plan_fifo #(
     .WIDTH(PLAN_WIDTH),
@@ -803,10 +831,18 @@ module utx_grant_scheduler
     .write_second(write_valid && write_take_second),
     .write_second_data(write_second_data),
     .mark_last(fit_finish && (fit_blocks != 15'd0)),
+    .write_index(plan_write_index),
     .head_valid(plan_valid),
     .head_data(plan_head),
     .head_last(plan_last),
-    .pop(plan_fifo_pop)
+    .pop(plan_fifo_pop),
+    .skip(plan_skip),
+    .skip_index(plan_skip_index),
+    .oldest_valid(plan_oldest_valid),
+    .oldest_data(plan_oldest),
+    .behind(plan_behind),
+    .purge_oldest(purge_oldest),
+    .free(plan_free)
   );
 
   assign plan_report = plan_head[22];
@@ -815,7 +851,7 @@ module utx_grant_scheduler
   assign plan_page = plan_head[16:11];
   assign plan_length = plan_head[10:0];
 
-  // room is reserved at the decision and given back at the pop
+  // room is reserved at the decision and given back when the entry is freed
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       plan_reserved <= '0;
@@ -823,7 +859,7 @@ module utx_grant_scheduler
       plan_reserved <= '0;
     end else begin
       plan_reserved <= plan_reserved + 7'(decide_count) + 7'(load_budget && report_take) -
-                       7'(plan_fifo_pop);
+                       7'(plan_free);
     end
   end
 
@@ -840,11 +876,13 @@ module utx_grant_scheduler
   logic [14:0] head_blocks;
   logic burst_ends_in_time;
   logic start_burst;
-  logic retire_empty;
   logic drop_overlap;
-  logic purge_allowed;
+  logic purge_token;
+  logic purge_ready;
+  logic [6:0] purge_segments;
   logic [4:0] purge_wait;
   logic [2:0] burst_llid;
+  logic [PLAN_BITS:0] burst_plan_first;
 
   assign due_difference_one = time_now - head_start_less_one;
   assign due_difference_two = time_now - head_start_less_two;
@@ -856,12 +894,26 @@ module utx_grant_scheduler
 
   assign start_burst = head_due && !head_dropped && head_fitted && (head_blocks != 15'd0) && burst_ends_in_time;
   assign drop_overlap = head_due && !head_dropped && head_fitted && (head_blocks != 15'd0) && !burst_ends_in_time;
-  assign mark_dropped = (head_due && !head_dropped && !head_fitted) || drop_overlap;
-  assign retire_empty = head_compare_valid && head_fitted && (head_blocks == 15'd0) && (head_due || head_dropped);
-  assign purge_allowed = head_compare_valid && head_dropped && head_fitted && (head_blocks != 15'd0) && !burst_on &&
-                         !burst_start && (purge_wait == 5'd0);
-  assign plan_purge = purge_allowed && plan_valid;
-  assign retire_head = !line_flush && (start_burst || retire_empty || (plan_purge && plan_last));
+  assign mark_dropped = head_due && !head_dropped && !head_fitted;
+
+  // A grant leaves the queue once it is decided and its fit is complete: started, dropped or empty.
+  // A dropped grant with planned frames leaves a segment in the plan FIFO to be purged.
+  assign retire_head = !line_flush && head_compare_valid && head_fitted && (head_due || head_dropped);
+  assign purge_token = retire_head && !start_burst && (head_blocks != 15'd0);
+
+  // Purge, one entry every PURGE_GAP + 1 cycles and never while a burst is on: first the entries
+  // that a burst's skip passed over, then the segments of dropped grants at the head. A burst
+  // that starts skips the head past every segment still counted, so the count starts again.
+  assign purge_ready = !line_flush && !burst_on && !burst_start && !start_burst && (purge_wait == 5'd0);
+  assign purge_oldest = purge_ready && plan_oldest_valid;
+  assign purge_head = purge_ready && !plan_behind && (purge_segments != 7'd0) && plan_valid;
+  assign plan_purge = purge_oldest || purge_head;
+  assign purge_report = purge_oldest ? plan_oldest[22] : plan_report;
+  assign purge_queue = purge_oldest ? plan_oldest[21:17] : plan_queue;
+  assign purge_page = purge_oldest ? plan_oldest[16:11] : plan_page;
+  assign purge_length = purge_oldest ? plan_oldest[10:0] : plan_length;
+  assign plan_skip = burst_start;
+  assign plan_skip_index = burst_plan_first;
 
   // The compare follows the head as it advances, so that a grant that starts right after a retired
   // one is decided in the next cycle. A grant taken in the retiring cycle is not written yet and
@@ -892,7 +944,15 @@ module utx_grant_scheduler
       burst_start <= 1'b0;
       burst_on <= 1'b0;
       purge_wait <= '0;
+      purge_segments <= '0;
     end else begin
+      if (line_flush) begin
+        purge_segments <= '0;
+      end else if (burst_start) begin
+        purge_segments <= 7'(purge_token);
+      end else begin
+        purge_segments <= purge_segments + 7'(purge_token) - 7'(purge_head && plan_last);
+      end
       burst_start <= start_burst && !line_flush;
       if (burst_start) begin
         burst_on <= 1'b1;
@@ -913,7 +973,9 @@ module utx_grant_scheduler
       burst_data_blocks <= '0;
       report_timestamp <= '0;
       burst_llid <= '0;
+      burst_plan_first <= '0;
     end else if (start_burst) begin
+      burst_plan_first <= entry_plan_first[queue_head];
       burst_sync_cycles <= entry_sync[queue_head];
       burst_data_blocks <= 16'(head_blocks);
       report_timestamp <= entry_start[queue_head];
@@ -1073,6 +1135,7 @@ module utx_grant_scheduler
       assert (!(cost_valid && !budget_loaded));
       assert (queue_count <= 3'(GRANT_QUEUE_DEPTH));
       assert (!(accept && (queue_count == 3'(GRANT_QUEUE_DEPTH)) && !retire_head));
+      assert (!(purge_head && plan_pop));
     end
   end
 

@@ -3,6 +3,12 @@
 // Holds the planned frames in transmission order. Up to two entries are written per cycle, and
 // the head is kept in an output register so that it is stable until popped. The last-frame flag
 // is set on the newest entry when a fit ends, which may be the cycle that writes that entry.
+//
+// The head can skip ahead: at the start of a burst whose first entry lies behind the frames of
+// dropped grants, the head is loaded from that entry, and the entries passed over stay stored
+// until they are purged. An entry is freed when it is the oldest stored one and has been popped
+// or purged, so entries popped behind unpurged ones are marked and freed once the purge reaches
+// them, one per cycle.
 module utx_plan_fifo #(
   parameter int WIDTH = 23,
   parameter int DEPTH = 64
@@ -17,38 +23,82 @@ module utx_plan_fifo #(
   input  logic write_second,
   input  logic [WIDTH-1:0] write_second_data,
   input  logic mark_last,
+  output logic [$clog2(DEPTH):0] write_index,
 
   output logic head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic head_last,
-  input  logic pop
+  input  logic pop,
+
+  // skip: the head moves to skip_index, which must hold a stored entry
+  input  logic skip,
+  input  logic [$clog2(DEPTH):0] skip_index,
+
+  // the oldest stored entry when it was passed over by a skip and not yet popped
+  output logic oldest_valid,
+  output logic [WIDTH-1:0] oldest_data,
+  output logic behind,
+  input  logic purge_oldest,
+  output logic free
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  // pointers carry one bit more than the index, so that a full FIFO differs from an empty one
+  logic [POINTER_BITS:0] write_pointer;
+  logic [POINTER_BITS:0] read_pointer;
+  logic [POINTER_BITS:0] oldest_pointer;
+  logic [POINTER_BITS:0] head_pointer;
   logic [POINTER_BITS:0] stored_count;
-  logic [POINTER_BITS-1:0] head_index;
+  logic [POINTER_BITS:0] used_count;
+  logic [POINTER_BITS:0] boundary;
   logic [DEPTH-1:0] last_flags;
+  logic [DEPTH-1:0] popped_flags;
   logic [WIDTH-1:0] entries [DEPTH];
 
-  logic [POINTER_BITS-1:0] second_pointer;
-  logic [POINTER_BITS-1:0] newest_pointer;
+  logic [POINTER_BITS-1:0] write_slot;
+  logic [POINTER_BITS-1:0] second_slot;
+  logic [POINTER_BITS-1:0] newest_slot;
+  logic [POINTER_BITS-1:0] oldest_slot;
+  logic [POINTER_BITS-1:0] head_slot;
+  logic [POINTER_BITS:0] load_pointer;
+  logic [POINTER_BITS-1:0] load_slot;
+  logic skip_move;
   logic load_head;
   logic [1:0] write_count;
+  logic pop_oldest;
+  logic free_popped;
 
-  assign second_pointer = write_pointer + 1'b1;
-  assign newest_pointer = write_pointer + POINTER_BITS'(write_count) - 1'b1;
-  assign load_head = (!head_valid || pop) && (stored_count != 0);
+  assign write_index = write_pointer;
+  assign write_slot = write_pointer[POINTER_BITS-1:0];
+  assign second_slot = write_slot + 1'b1;
+  assign newest_slot = write_slot + POINTER_BITS'(write_count) - 1'b1;
+  assign oldest_slot = oldest_pointer[POINTER_BITS-1:0];
+  assign head_slot = head_pointer[POINTER_BITS-1:0];
   assign write_count = {1'b0, write_first} + {1'b0, write_second};
+  assign stored_count = write_pointer - read_pointer;
+  assign used_count = write_pointer - oldest_pointer;
+
+  // entries from the oldest up to the boundary were passed over by a skip, or popped after one
+  assign boundary = head_valid ? head_pointer : read_pointer;
+  assign behind = oldest_pointer != boundary;
+  assign oldest_valid = behind && !popped_flags[oldest_slot];
+  assign free_popped = behind && popped_flags[oldest_slot];
+  assign pop_oldest = pop && (head_pointer == oldest_pointer);
+  assign free = pop_oldest || free_popped || (purge_oldest && oldest_valid);
+  assign oldest_data = entries[oldest_slot];
+
+  assign skip_move = skip && (boundary != skip_index);
+  assign load_pointer = skip_move ? skip_index : read_pointer;
+  assign load_slot = load_pointer[POINTER_BITS-1:0];
+  assign load_head = skip_move || ((!head_valid || pop) && (stored_count != 0));
 
   // Entries alternate between an even and an odd bank, so that the two writes of a cycle always
   // go to different banks and each bank needs one data multiplexer instead of one per entry.
   logic [WIDTH-1:0] bank_data [2];
 
-  assign bank_data[0] = write_pointer[0] ? write_second_data : write_first_data;
-  assign bank_data[1] = write_pointer[0] ? write_first_data : write_second_data;
+  assign bank_data[0] = write_slot[0] ? write_second_data : write_first_data;
+  assign bank_data[1] = write_slot[0] ? write_first_data : write_second_data;
 
   // entry storage, one clock gate per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -56,8 +106,8 @@ module utx_plan_fifo #(
     logic second_hit;
     logic entry_clock;
 
-    assign first_hit = write_first && (write_pointer == POINTER_BITS'(i));
-    assign second_hit = write_second && (second_pointer == POINTER_BITS'(i));
+    assign first_hit = write_first && (write_slot == POINTER_BITS'(i));
+    assign second_hit = write_second && (second_slot == POINTER_BITS'(i));
 
     utx_clock_gate u_gate (
       .clock(clock),
@@ -75,17 +125,24 @@ module utx_plan_fifo #(
     assign entries[i] = value;
   end
 
-  // last flags
+  // last flags, and the flags of entries popped while older ones were still stored
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       last_flags <= '0;
+      popped_flags <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if ((write_first && (write_pointer == POINTER_BITS'(i))) ||
-            (write_second && (second_pointer == POINTER_BITS'(i)))) begin
-          last_flags[i] <= mark_last && (newest_pointer == POINTER_BITS'(i));
-        end else if (mark_last && (newest_pointer == POINTER_BITS'(i))) begin
-          last_flags[i] <= 1'b1;
+        if ((write_first && (write_slot == POINTER_BITS'(i))) ||
+            (write_second && (second_slot == POINTER_BITS'(i)))) begin
+          last_flags[i] <= mark_last && (newest_slot == POINTER_BITS'(i));
+          popped_flags[i] <= 1'b0;
+        end else begin
+          if (mark_last && (newest_slot == POINTER_BITS'(i))) begin
+            last_flags[i] <= 1'b1;
+          end
+          if (pop && !pop_oldest && (head_slot == POINTER_BITS'(i))) begin
+            popped_flags[i] <= 1'b1;
+          end
         end
       end
     end
@@ -96,17 +153,19 @@ module utx_plan_fifo #(
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored_count <= '0;
+      oldest_pointer <= '0;
     end else if (clear) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored_count <= '0;
+      oldest_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(write_count);
+      write_pointer <= write_pointer + (POINTER_BITS + 1)'(write_count);
       if (load_head) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= load_pointer + 1'b1;
       end
-      stored_count <= stored_count + (POINTER_BITS + 1)'(write_count) - (POINTER_BITS + 1)'(load_head);
+      if (free) begin
+        oldest_pointer <= oldest_pointer + 1'b1;
+      end
     end
   end
 
@@ -115,19 +174,20 @@ module utx_plan_fifo #(
     if (!reset_n) begin
       head_valid <= 1'b0;
       head_last <= 1'b0;
-      head_index <= '0;
+      head_pointer <= '0;
     end else if (clear) begin
       head_valid <= 1'b0;
       head_last <= 1'b0;
+      head_pointer <= '0;
     end else if (load_head) begin
       head_valid <= 1'b1;
-      head_last <= last_flags[read_pointer] || (mark_last && (read_pointer == newest_pointer));
-      head_index <= read_pointer;
+      head_last <= last_flags[load_slot] || (mark_last && (load_slot == newest_slot));
+      head_pointer <= load_pointer;
     end else begin
       if (pop) begin
         head_valid <= 1'b0;
       end
-      if (mark_last && head_valid && (head_index == newest_pointer)) begin
+      if (mark_last && head_valid && (head_slot == newest_slot)) begin
         head_last <= 1'b1;
       end
     end
@@ -135,15 +195,19 @@ module utx_plan_fifo #(
 
   always_ff @(posedge clock) begin
     if (load_head) begin
-      head_data <= entries[read_pointer];
+      head_data <= entries[load_slot];
     end
   end
 
-  // The scheduler reserves room before it writes, so an overflow is a design fault.
+  // The scheduler reserves room before it writes, so an overflow is a design fault. A skip goes
+  // to a stored entry ahead of the head, and a purge takes only an entry that was passed over.
   always_ff @(posedge clock) begin
     if (reset_n && !clear) begin
-      assert (32'(stored_count) + 32'(head_valid) + 32'(write_count) <= DEPTH + 32'(pop));
+      assert (32'(used_count) + 32'(write_count) <= DEPTH + 32'(free));
       assert (!(pop && !head_valid));
+      assert (!(skip_move && pop));
+      assert (!(skip_move && ((skip_index - boundary) >= (write_pointer - boundary))));
+      assert (!(purge_oldest && !oldest_valid));
     end
   end
 

@@ -2259,6 +2259,9 @@ module utx_tb;
                name, discarded, phase, gap_words, late, fall_words);
     end
     drain();
+    // The discards go on after the last burst, one every 21 cycles while no burst is on, and at
+    // most 64 frames are planned, so they are complete 64 x 21 cycles after it.
+    wait_line(64 * 21 + 20);
     check_counters();
   endtask
 
@@ -3011,8 +3014,9 @@ module utx_tb;
 
   bit test_started = 0;
   bit test_finished = 0;
-  string test_names [12] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges",
-                              "resets_alone", "drop_ahead"};
+  // start_edges is drop_ahead and then tq_phase in one run, since sign-off takes twelve runs at most
+  string test_names [13] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges",
+                              "resets_alone", "drop_ahead", "start_edges"};
 
   initial begin
     real period;
@@ -3140,6 +3144,12 @@ module utx_tb;
     wait (test_started);
     if (test_name == "drop_ahead") begin
       test_drop_ahead();
+      test_finished = 1;
+    end
+    if (test_name == "start_edges") begin
+      // drop_ahead first: its cases start from empty queues, and tq_phase leaves frames queued
+      test_drop_ahead();
+      test_tq_phase();
       test_finished = 1;
     end
   end
