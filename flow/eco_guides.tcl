@@ -20,9 +20,14 @@ proc eco_route_unrouted {tag} {
 }
 
 # The SRAMs close met1 to met4 over their cores to wires from outside: met3 and met4 are partly
-# open inside, but their edges are closed except at the pins. The cores are taken 10 um inside
-# each outline, so that the gcells of the edge pins are not counted.
-set eco_macro_inset 10.0
+# open inside, but their edges are closed except at the pins. The check is for a guide that crosses
+# a core, such as run R7's met4 guide over u_staging_1 with 61 gcells of overflow, on which the
+# detailed router stalled. A guide that only cuts a corner of an outline is routed round it: in
+# run R9 the flow's global route guided clknet_4_1_0_clk_client_regs 16 um into u_staging_0 on
+# met3 and met4, and the kit-update ECO's global route on R9's first final database guided two nets
+# 16 and 22.9 um into it on met1 and met2, and both detailed routes ended with 0 violations. The
+# cores are therefore taken 25 um inside each outline, about three gcells of 6.9 um.
+set eco_macro_inset 25.0
 proc eco_macro_cores {} {
   set cores {}
   foreach inst [[ord::get_db_block] getInsts] {
