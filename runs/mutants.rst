@@ -1,15 +1,26 @@
 Mutant survivors
 ================
 
-The function sign-off's mutant check, run twice on the frozen RTL (0ddade7)::
+The function sign-off's mutant check on the RTL of commit 8477c41, which made the grant scheduler
+decide each grant at its own start edge and gave the plan FIFO a skip to a burst's first entry::
+
+    signoff run signoff/utx.toml -j 3 --only lock,design,bench,goals,mutants,coverage --out ...
+    PASS  mutants      2 of 2 items passed, 720 s      (27 of 30, 90%; 19 of 20 in control logic)
+
+(The goals item of that run failed only because it was given no placed database for the die area.)
+Three mutants survive over all modules, and one in control logic. The check draws its mutants
+from the RTL, so this draw is not release 1.1's: the plan FIFO's entry 42 write enable is not in
+it. The three survivors are the other three sites of the table below (mutants 9, 26 and 27), and
+the control-logic survivor is the site of the last paragraph (mutant 95). On the RTL of commit
+0ddade7, the frozen RTL of release 1.1, the check gave::
 
     signoff run signoff/utx.toml --only mutants --out build/signoff/mutants_a -j 2
     PASS  26 of 30 over all modules (86.7%), 19 of 20 in control logic (95%)
 
-Four mutants survive. Each was read against the RTL to find an input that exposes it, and none was
+Each survivor was read against the RTL to find an input that exposes it, and none was
 found: in each case the mutated logic only ever repeats a value that the design already holds, or
 differs only in state that no output reads before it is cleared. No test was added, because no
-test can catch them. The four are listed with what was run for each.
+test can catch them. The four of commit 0ddade7 are listed with what was run for each.
 
 ===========================================  =====================================================
 mutant                                       outcome
@@ -38,6 +49,14 @@ without reset                                reset and the next client edge, and
                                              hit a pending publication in 12 of 72 client resets
                                              and passed with and without the mutant.
 ===========================================  =====================================================
+
+The proofs below are those of the RTL of commit 0ddade7. On the RTL of commit 8477c41 neither
+closes: ``formal/run.sh`` passes 3 of 5 tasks (the two wrong invariants fail as required and the
+cover is reached), and ``entry_42`` and ``fit_llid`` end UNKNOWN, since k-induction fails on the
+plan FIFO's new assertion that a skip goes to a stored entry ahead of the head. The harness does
+not follow a grant's first plan index from its fit to its burst, so that assertion is not
+inductive there, and no invariant that makes it so has been written. The ``fit_llid`` survivor is
+therefore reasoned, not proved, on this RTL.
 
 The two proofs live in ``formal/`` and run outside CI with ``formal/run.sh`` (SymbiYosys with Yosys,
 the slang front end and Yices), which prints PASS or FAIL for each task and counts them. The harness

@@ -1,11 +1,11 @@
-Three RTL defects of release 1.1 and the SRAM input slew
-========================================================
+Four RTL defects of release 1.1 and the SRAM input slew
+=======================================================
 
-Release 1.1's RTL had three faults, and its constraints held the SRAM address and mask inputs to
+Release 1.1's RTL had four faults, and its constraints held the SRAM address and mask inputs to
 1.5 ns of slew while the sign-off waiver named 0.75 ns. Each RTL fault got a test in the project's
-bench first. Each test was run on release 1.1's RTL, where it fails, and on the mended RTL, where it
-passes with the other runs. The mends are in commit 5c67f6a, and the slew limit's final form in
-commit 3db5b5a.
+bench first. Each test was run on the RTL before its mend, where it fails, and on the mended RTL,
+where it passes with the other runs. The mends of the first three are in commit 5c67f6a, the fourth's in
+commit 8477c41, and the slew limit's final form in commit 3db5b5a.
 
 THRESHOLD at LLID_COUNT 8
 -------------------------
@@ -81,6 +81,31 @@ With the reset and the clock in one step and nothing between them, every registe
 values and release 1.1's RTL passes, so the test shows the fault only in the order above. The
 pending commit's start edge cannot be seen at the ports; the trials sweep 2 to 5 edges after the
 automatic start, and a lost pending commit would not be caught, since it carries the same values.
+
+Burst behind a dropped grant
+----------------------------
+
+A grant dropped at its start edge (a burst still on, or its fit not complete) stayed at the head of
+the grant queue while its planned frames were purged, one every 21 cycles and not while a burst was
+on, and the start decision looked only at the head. The grant behind it was decided only once the
+last purge had retired the dropped grant, and then at once, however late. In commit 8477c41 a
+grant leaves the queue as soon as it is decided and its fit is complete; the dropped grant's
+frames stay in the plan FIFO, a burst that starts behind them moves the FIFO's head to its own
+first entry, and the entries passed over are purged later at the same pace.
+
+The ``drop_ahead`` cases, written from the specification, drop a grant with 25 to 30 planned
+frames by a forward step of the local time, 12 of them during a 303-cycle burst (the dropped grant
+200 or 600 TQ long, the step 40 to 80 edges into the burst, the next grant 200 to 760 TQ behind the
+dropped one's start, for either LLID) and 4 before the dropped grant's fit is complete. Each checks
+both edges of ``laser_en`` for the next grant, the counters and every frame. The sign-off list runs
+them with ``tq_phase`` as the run ``start_edges``. On the RTL before commit 8477c41::
+
+    ERROR ...: drop ahead: 13 of 16 cases failed, laser_en of the next grant rose 36 to 540 edges off its start edge
+    BENCH FAIL laser_en rose at edge 2442 with no accepted grant starting ...
+
+The three passing cases are those whose next grant starts after the last discard. On the mended
+RTL all 16 cases pass, and so do the twelve listed runs. The cases read the counters 64 x 21 line
+cycles after the last burst, since the discards now go on after the next grant's burst.
 
 SRAM address and mask slew
 --------------------------
