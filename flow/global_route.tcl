@@ -52,7 +52,10 @@ estimate_parasitics -global_routing
 source [file join [file dirname [info script]] mux4_margin.tcl]
 set_mux4_margins slow
 set_fec_margins
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -max_passes 4 -verbose
+# No gate cloning, as in the post-route stage. On run R10 a clone move put clone27894 1,370 um from
+# its driver, an xnor2_4 that then drove 0.51 pF with 5.4 ns of slew, and took clk_client from
+# -0.893 ns to -5.312 ns in the second repair below; the post-route repair left -2.842 ns.
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -skip_gate_cloning -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_repair_timing.rpt]
@@ -70,7 +73,7 @@ check_antennas -report_file [file join $build logs global_route_antennas.rpt]
 # -0.972 ns and left 298 slew misses, so the repair runs once more after them.
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -max_passes 4 -verbose
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -skip_gate_cloning -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs global_route_final.rpt]
