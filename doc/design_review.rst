@@ -89,8 +89,9 @@ covers the fix. Bench runs are named by their plusargs (``test=NAME``).
      - moderate
      - Decision two cycles ahead from the captured time and a TQ phase counter; the laser rises at
        the first edge at or after the start.
-     - ``test=tq_phase``: every TQ phase; bench check that ``laser_en`` rises 0 to 12.8 ns after
-       the start time
+     - ``test=start_edges`` (the ``tq_phase`` and ``drop_ahead`` runs): every TQ phase, and the
+       grant behind a dropped one; bench check that ``laser_en`` rises 0 to 12.8 ns after the
+       start time
    * - R10
      - The ``laser_en`` flop in a scan chain toggles with shifted data, so a board test with the
        fiber attached transmits outside any grant.
