@@ -73,9 +73,8 @@ The post-route stage's latency trim barely moved the line clock's registers: 4.5
 before it and 4.558 to 5.306 ns after it (new nets unextracted), a spread of 0.748 ns against our
 own limit of 0.640 ns. R9's spread after the trim was 0.563 ns.
 
-The antenna ECO stage found slew or capacitance violators on the post-route database's own
-extraction, repaired them to 0 at either corner, put one buffer before ``u_staging_0``
-``addr0[6]`` for the antenna rule, and left 0 antenna nets. The final database was written at
-21:58 on commit 668c815's flow.
+The antenna ECO stage found 57 slew and 1 capacitance violators at ss (none at ff) on the
+post-route database's own extraction, repaired them to 0 at either corner, put one buffer before
+``u_staging_0`` ``addr0[6]`` for the antenna rule, and left 0 antenna nets.
 
 ``runs/utx_routed_r10.png`` is R10's final database, met1 to met5 (``scripts/layout_png.py``).
