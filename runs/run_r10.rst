@@ -78,3 +78,26 @@ post-route database's own extraction, repaired them to 0 at either corner, put o
 ``u_staging_0`` ``addr0[6]`` for the antenna rule, and left 0 antenna nets.
 
 ``runs/utx_routed_r10.png`` is R10's final database, met1 to met5 (``scripts/layout_png.py``).
+
+Sign-off
+--------
+
+``scripts/signoff_all.sh frozen`` at 14 cores with ``SIGNOFF_RECORD=1`` on R10's final database
+ended **SIGNOFF FAIL utx, 26 passed** (excerpt in ``runs/run_r10_signoff.txt``, figures in
+``runs/signoff.csv``). Three checks failed:
+
+* slack: setup -0.611 ns at ss, ``u_axis_ingress.skid_read`` to ``beat_byte_count[2]``, 30 of
+  17,389 endpoints short by 2.864 ns in all. The post-route stage had read +0.790 ns on that path
+  with its new nets estimated, not extracted;
+* electrical: at ss in both modes 12 pins over the slew limit (worst 1.826 ns at the diodes
+  ``ANTENNA_13013`` and ``ANTENNA_13011``, against 1.5 ns) and one over capacitance
+  (``wire28997`` at 213.1 fF against 181.3 fF);
+* crossings: scan chain 7 now ends on ``u_ring_node.u_client_snapshot.data_out[1]`` (clk_ring),
+  which the configurations' scan output entry, naming ``u_ring_node.ring_out_data`` from R9's
+  placement, does not cover.
+
+Everything else passed, among it size, equivalence, the bench (17 of 17), the gate-level bench
+(24 of 24), coverage, mutants, routing, DRC, LVS, antennas, IR drop and power. R10 is not a
+candidate as it stands; the next build of this RTL needs the REPORT-value and ingress paths
+closed on the routed extraction, the diode nets' slew repaired, and the scan output entry
+matched to the chain's end.
