@@ -17,9 +17,11 @@ could tear a commit, and a burst that started late, outside its grant, behind a 
 its start edge (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are held to 0.75 ns of
 slew, where release 1.1 held them to 1.5 ns.
 
-**This RTL's frozen layout is run R10 (`runs/run_r10.rst`), and it is not signed off.** After the
-post-route repair the line clock is 0.127 ns short at ss on the REPORT values, and the line
-clock's register spread is 0.748 ns against our own 0.640 ns; R10 has no kit-update ECO database.
+**This RTL's frozen layout is run R10 (`runs/run_r10.rst`), and it is not signed off.** Its
+sign-off ended **SIGNOFF FAIL utx, 26 passed** (`scripts/signoff_all.sh frozen`): setup -0.611 ns
+at ss on `u_axis_ingress.beat_byte_count`, 12 antenna-diode pins over the slew limit and one net
+over capacitance, and scan chain 7's new end outside the scan output crossing entry. R10 has no
+kit-update ECO database.
 Run R9 (`runs/run_r9.rst`) is the frozen layout of the RTL before the fourth repair (commit
 afecedc); its sign-off ended **SIGNOFF PASS utx, 29 passed**, and it has no ECO database either.
 Runs R7 and R8 each failed sign-off's crossing check on a reset synchronizer (`runs/run_r7.rst`,
@@ -84,13 +86,14 @@ to 1.5 ns.
 
 `signoff/pending` has no row. What is open:
 
-- Sign-off of this RTL's layout, R10, and its kit-update ECO. After the post-route repair R10's
-  line clock is -0.127 ns at ss on 33 endpoints of `u_grant_scheduler.report_values`: the 16-bit
-  threshold compare is a ripple of twelve maj3_4 cells (8.3 ns), and the capture registers' clock
-  arrives 0.555 ns before the launch registers'. The line clock's register spread is 0.748 ns
-  after the post-route trim, against our own 0.640 ns. `make eco` has not run on R10, and
-  nothing of this RTL is signed off as a pair (`runs/run_r10.rst`). Release 1.1 stays the last
-  signed-off pair.
+- Sign-off of this RTL's layout, R10, and its kit-update ECO. R10's frozen sign-off failed on
+  setup (-0.611 ns at ss, 30 endpoints on `u_axis_ingress.beat_byte_count`), on slew at 12
+  antenna-diode pins and capacitance on one net, and on the scan output crossing entry, which
+  names R9's chain end (`runs/run_r10.rst`). After its post-route repair the line clock also read
+  -0.127 ns on `u_grant_scheduler.report_values`, whose 16-bit threshold compare is a ripple of
+  twelve maj3_4 cells (8.3 ns), and the line clock's register spread read 0.748 ns after the
+  trim, against our own 0.640 ns. `make eco` has not run on R10, and nothing of this RTL is
+  signed off. Release 1.1 stays the last signed-off pair.
 - The kit-update ECO of R9. `make eco` on R9's first final database stopped in the ECO's global
   route on the check of guides over SRAM cores: two nets in the 46 um channel beside
   `u_staging_0` had met1 and met2 guides 16 and 22.9 um into its outline. A probe of the ECO's
