@@ -69,6 +69,9 @@ R8, antenna ECO, sign-off          974d753   final         +0.127    0         +
 R9, repaired RTL (afecedc)         a03c695   global route  +0.053    n/a       n/a    749       n/a  n/a        run_r9.rst
 R9, first sign-off, slew miss      a03c695   final         +0.141    0         +0.05  749       0    36.5%      run_r9.rst
 R9, slew repair on extraction      ee5533c   final         +0.141    0         +0.05  749       0    36.5%      run_r9.rst
+R10, first attempt, gate clones    8477c41   global route  -4.525    n/a       n/a    733       n/a  n/a        run_r10.rst
+R10, no cloning at global route    668c815   global route  -0.396    n/a       n/a    733       n/a  n/a        run_r10.rst
+R10, sign-off                      668c815   final         -0.611    -2.864    n/a    733       0    n/a        run_r10.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
