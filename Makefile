@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
        WORK_HOME=$(UTX_BUILD)/orfs FLOW_VARIANT=base
 ORFS_RESULTS = $(UTX_BUILD)/orfs/results/sky130hd/utx/base
 
-.PHONY: bench-llid8 synth floorplan place cts route post-route antenna-eco eco eco-timing eco-checks signoff-eco signoff-frozen final views signoff count clock-tree-bad pin-order pin-order-bad kit-update kit-update-bad formal scan-chains-bad scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
+.PHONY: bench-llid8 synth floorplan place cts route post-route antenna-eco closing-eco eco eco-timing eco-checks signoff-eco signoff-frozen final views signoff count clock-tree-bad pin-order pin-order-bad kit-update kit-update-bad formal scan-chains-bad scan-placed scan-placed-bad xprop xprop-bad early check check-bad ci-flow clean-flow ci
 .DELETE_ON_ERROR:
 
 # Sources enter the stages through content stamps: a stage is redone when a source's content changes,
@@ -129,7 +129,20 @@ $(BUILD)/5_5_antenna_eco.odb: $(BUILD)/5_4_post_route.odb $(BUILD)/eco_5_4_post_
     $(call STAMP,flow/antenna_eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl constraints/utx_func_scan_inputs.sdc $(FLOW_TCL))
 	$(call STAGE,antenna_eco)
 antenna-eco: $(BUILD)/5_5_antenna_eco.odb
-FINAL_FROM ?= 5_5_antenna_eco
+# The closing ECO (flow/closing_eco.tcl) repairs setup, slew and capacitance on the antenna ECO's
+# own extraction, routes what changed and mends what the new wires leave over an antenna rule.
+CLOSING_EXTRACT = ECO_STAGE=5_5_antenna_eco ECO_CORNER=$(1) $(OPENROAD) flow/eco_extract.tcl > $(BUILD)/logs/eco_extract_5_5_$(1).log 2>&1
+$(BUILD)/eco_5_5_antenna_eco_slow.spef: $(BUILD)/5_5_antenna_eco.odb $(call STAMP,flow/eco_extract.tcl flow/cut_resistance.tcl $(FLOW_TCL))
+	mkdir -p $(BUILD)/logs && $(call CLOSING_EXTRACT,slow)
+$(BUILD)/eco_5_5_antenna_eco_fast.spef: $(BUILD)/5_5_antenna_eco.odb $(call STAMP,flow/eco_extract.tcl flow/cut_resistance.tcl $(FLOW_TCL))
+	mkdir -p $(BUILD)/logs && $(call CLOSING_EXTRACT,fast)
+$(BUILD)/5_6_closing_eco.odb: export CLOSING_INPUT = 5_5_antenna_eco
+$(BUILD)/5_6_closing_eco.odb: export CLOSING_OUTPUT = 5_6_closing_eco
+$(BUILD)/5_6_closing_eco.odb: $(BUILD)/5_5_antenna_eco.odb $(BUILD)/eco_5_5_antenna_eco_slow.spef $(BUILD)/eco_5_5_antenna_eco_fast.spef \
+    $(call STAMP,flow/closing_eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl flow/mux4_margin.tcl constraints/utx_shift.sdc constraints/utx_func_scan_inputs.sdc $(FLOW_TCL))
+	$(call STAGE,closing_eco)
+closing-eco: $(BUILD)/5_6_closing_eco.odb
+FINAL_FROM ?= 5_6_closing_eco
 export FINAL_FROM
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(call STAMP,flow/final.tcl flow/cut_resistance.tcl $(FLOW_TCL))
 	$(call STAGE,final)
