@@ -72,6 +72,8 @@ R9, slew repair on extraction      ee5533c   final         +0.141    0         +
 R10, first attempt, gate clones    8477c41   global route  -4.525    n/a       n/a    733       n/a  n/a        run_r10.rst
 R10, no cloning at global route    668c815   global route  -0.396    n/a       n/a    733       n/a  n/a        run_r10.rst
 R10, sign-off                      668c815   final         -0.611    -2.864    n/a    733       0    n/a        run_r10.rst
+R11, closing ECO, sign-off         fb2d661   final         +0.107    0         +0.04  733       0    36.9%      run_r11.rst
+R11, kit ECO                       fb2d661   ECO glob. rt  n/a       n/a       n/a    n/a       n/a  n/a        run_r11.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

@@ -3,19 +3,19 @@ utx,bench_burst_bubbles,0
 utx,bench_burst_cycles,7233
 utx,bench_grant_fit_cycles,14
 utx,bench_laser_to_sync_cycles,0
-utx,cell_area_um2,990653
+utx,cell_area_um2,990833
 utx,core_area_um2,6.95621e+06
 utx,die_area_um2,7.01565e+06
 utx,excepted_endpoints,1650
 utx,exceptions,9
-utx,hold_slack_ns,0.042362
+utx,hold_slack_ns,0.042494
 utx,max_delays_ns,12
 utx,period_ns,12.8
-utx,power_mw,157.09
-utx,setup_slack_ns,-0.610618
+utx,power_mw,157.089
+utx,setup_slack_ns,0.106503
 utx,synth_cells,49481
 utx,timed_endpoints,58561
-utx,wire_length_um,7.20486e+06
+utx,wire_length_um,7.20178e+06
 utx_eco,bench_burst_bubbles,0
 utx_eco,bench_burst_cycles,7233
 utx_eco,bench_grant_fit_cycles,14
