@@ -58,6 +58,24 @@ not follow a grant's first plan index from its fit to its burst, so that asserti
 inductive there, and no invariant that makes it so has been written. The ``fit_llid`` survivor is
 therefore reasoned, not proved, on this RTL.
 
+On the RTL of commit 8477c41 the claim of ``entry_42`` is false, not only unproved. A burst now pops
+the entries of its own grant while the entries of a dropped grant before them wait for the purge,
+so a slot stays in use until it is freed, and the fit may reserve all 64 entries. A directed Icarus
+run of the grant scheduler at LLID_COUNT 2, from a scratch testbench that is not in the tree (one
+grant planned 41 frames and a REPORT, its burst popped all 42 entries, a second grant planned 63
+frames and a REPORT), stopped on the property with the write pointer at 106, the oldest pointer and
+the head on entry 42, 64 entries in use and the head valid. The entry-42 mutant is not in this
+RTL's draw, so no survivor rests on the claim here; ``entry_42`` stays the proof about release 1.1's
+RTL. A further attempt at invariants for ``fit_llid`` on this RTL (entries in use against pending
+writes, popped flags against the boundary, one last flag per fitted grant, purges against the
+queued grants' entries) held in bounded model checks to 36 steps, but the induction step did not
+end in 15 minutes with Yices or Z3, and abc's PDR proved 53 of about 100 outputs before its time
+limit. That harness also let the frame reader pop a head outside a burst, which the real framer
+never does; a framer model in the harness pops only from the cycle after ``burst_start`` to the
+entry marked last. Whether a one-cycle line flush on a ``burst_start`` edge lets the framer pop the
+next grant's entries, since it blocks pops after a flush only through ``flush_latched``, was raised
+by that reading and has not been checked.
+
 The two proofs live in ``formal/`` and run outside CI with ``formal/run.sh`` (SymbiYosys with Yosys,
 the slang front end and Yices), which prints PASS or FAIL for each task and counts them. The harness
 reads the grant scheduler and the plan FIFO from ``rtl/`` unchanged, at LLID_COUNT 2, and drives
