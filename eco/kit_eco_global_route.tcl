@@ -69,7 +69,15 @@ report_frozen_moves $frozen "after repair_design"
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] .. flow mux4_margin.tcl]
 set_fec_margins
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -max_passes 4 -verbose
+# No buffer removal and no gate clones in either repair_timing here. Its changes come before the
+# incremental global route starts, and on run R11's kit ECO this repair removed two buffers; the
+# antenna repair's first diode round then stopped on a segmentation fault in
+# grt::RepairAntennas::setDiodeLoc, at dbInst::getBBox. The removed buffers are the likely cause:
+# the global router's pins of their nets were read before they went. That is a reading of the
+# stack, not a proven cause.
+# A clone of the flow's own global route stage went 1,370 um from its driver on run R10's first
+# attempt (flow/global_route.tcl).
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 legalize_changed $frozen
 global_route -end_incremental -congestion_iterations 2 -allow_congestion \
@@ -96,7 +104,7 @@ report_frozen_moves $frozen "after antenna repair"
 # The diodes load their nets, so the repair runs once more after them.
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -max_passes 4 -verbose
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 legalize_changed $frozen
 global_route -end_incremental -congestion_iterations 2 -allow_congestion \
