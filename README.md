@@ -17,14 +17,21 @@ could tear a commit, and a burst that started late, outside its grant, behind a 
 its start edge (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are held to 0.75 ns of
 slew, where release 1.1 held them to 1.5 ns.
 
-**This RTL's frozen layout is run R10 (`runs/run_r10.rst`), and it is not signed off.** Its
-sign-off ended **SIGNOFF FAIL utx, 26 passed** (`scripts/signoff_all.sh frozen`): setup -0.611 ns
-at ss on `u_axis_ingress.beat_byte_count`, 12 antenna-diode pins over the slew limit and one net
-over capacitance, and scan chain 7's new end outside the scan output crossing entry. R10 has no
-kit-update ECO database.
-Run R9 (`runs/run_r9.rst`) is the frozen layout of the RTL before the fourth repair (commit
-afecedc); its sign-off ended **SIGNOFF PASS utx, 29 passed**, and it has no ECO database either.
-Runs R7 and R8 each failed sign-off's crossing check on a reset synchronizer (`runs/run_r7.rst`,
+**This RTL's frozen layout is run R11 (`runs/run_r11.rst`), and it is signed off: SIGNOFF PASS
+utx, 29 passed** (`scripts/signoff_all.sh frozen` on the final database of commit fb2d661; its
+layout picture is `runs/utx_routed_r11.png`). R11 is run R10 (`runs/run_r10.rst`) up to its antenna ECO, followed
+by the closing ECO (`make closing-eco`, `flow/closing_eco.tcl`), a scripted stage on the routed
+block that sizes cells, bypasses one clock trim stage and removes buffers that drive only antenna
+diodes, timing each change on the block's own extraction. Of our own checks in the same script, 8
+pass and the floorplan check fails on utilization of the final database (49.4% against 46% +- 3;
+45.9% after detailed placement, where the specification measures it). **R11 has no kit-update ECO
+database:** `make eco` crashed in its global route's diode repair (`runs/run_r11.rst`); commit
+4b33b48 changes that stage's repair, and its run had not ended when this was written. So no pair
+of this RTL's databases is signed off.
+Run R10's own final database failed sign-off (setup, slew and the scan output crossing entry). Run
+R9 (`runs/run_r9.rst`) is the frozen layout of the RTL before the fourth repair (commit afecedc);
+its sign-off ended **SIGNOFF PASS utx, 29 passed**, and it has no ECO database either. Runs R7 and
+R8 each failed sign-off's crossing check on a reset synchronizer (`runs/run_r7.rst`,
 `runs/run_r8.rst`) and are not carried further.
 
 No ECO script or metal patch of release 1.1 is left out of the new builds: each is a new frozen
@@ -39,69 +46,76 @@ inner blocks do not arise.
 
 ## Targets and results
 
-The table gives run R9's frozen database, built from the RTL of commit afecedc (the first three
-repairs, not the fourth), and release 1.1's two databases, built from the RTL before the repairs.
-Run R10, this commit's RTL, is not in the table; its figures are in `runs/run_r10.rst`. Slack is at ss_100C_1v60 with the setup
-uncertainty and 5% derates unless another corner is named. Figures marked *estimate* rest on the
-SRAMs' typical-only views. R9's column comes from `scripts/signoff_all.sh frozen` at 14 cores with
-`SIGNOFF_RECORD=1` on the final database of commit ee5533c, which ended **SIGNOFF PASS utx, 29
-passed** (`runs/run_r9.rst`, excerpt in `runs/run_r9_signoff.txt`), and our own checks in the same
-script. R9 has no ECO database. Every figure of the
-release 1.1 columns is from the release 1.1 run, `make signoff` with `SIGNOFF_RECORD=1` at commit
-c280e7a (`runs/signoff.csv`), unless the row says otherwise. Its frozen database
-is run R6's final database, and its ECO the kit-update ECO database made from it, judged with the
-kit update's extraction rules at every corner. Release 1.1 held the SRAM address and mask inputs
-to 1.5 ns.
+The table gives run R11's frozen database, built from the RTL of commit 8477c41 (all four repairs),
+and release 1.1's two databases, built from the RTL before the repairs. Slack is at ss_100C_1v60
+with the setup uncertainty and 5% derates unless another corner is named. Figures marked
+*estimate* rest on the SRAMs' typical-only views. R11's column comes from
+`scripts/signoff_all.sh frozen` at seven cores with `SIGNOFF_RECORD=1` on the final database of
+commit fb2d661, which ended **SIGNOFF PASS utx, 29 passed** (`runs/run_r11.rst`, excerpt in
+`runs/run_r11_signoff.txt`, figures in `runs/signoff.csv`), and our own checks in the same script;
+its per-clock setup and per-corner figures are read from sign-off's own path tables, and the SRAM
+pins' slew at ss from a session of our own on sign-off's extraction. R11 has no ECO database.
+Every figure of the release 1.1 columns is from the release 1.1 run, `make signoff` with
+`SIGNOFF_RECORD=1` at commit c280e7a, unless the row says otherwise. Its frozen database is run
+R6's final database, and its ECO the kit-update ECO database made from it, judged with the kit
+update's extraction rules at every corner. Release 1.1 held the SRAM address and mask inputs to
+1.5 ns.
 
-| Target | Specification | R9 frozen (ee5533c, SIGNOFF PASS) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
+| Target | Specification | R11 frozen (fb2d661, SIGNOFF PASS) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.141 ns at ss (`u_fec.parity_state[189]` to `parity_state[248]`); +3.340 ns at tt | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
-| Client and ring clock setup (12.0 ns, 40 ns) | as above | sign-off gives one figure over all clocks (above) | sign-off gives one figure over all clocks (above) | as frozen |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.674 ns at ss; passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
-| Hold, 50 ps | no negative slack | func +0.205 ns (ss), +0.121 ns (tt), +0.052 ns (ff); shift +0.205 ns (ss), +0.086 ns (tt), +0.050 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
-| Scan shift at 20 MHz | no negative slack | recovery +17.383 ns at ss (from `rst_line_n`), setup +17.417 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
-| Standard cells | about 36,000 | 46,631 synthesized (44,227 without buffers and ties); 68,257 in the final netlist (45,012 without buffers and ties) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
-| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.107 ns at ss (`u_fec.parity_state[163]` to `parity_state[77]`); +4.148 ns at tt | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
+| Client and ring clock setup (12.0 ns, 40 ns) | as above | `clk_client` +0.136 ns at ss (`u_axis_ingress.skid_count[0]` to `beat_byte_count[3]`), `clk_ring` +10.156 ns, from sign-off's own path table | sign-off gives one figure over all clocks (above) | as frozen |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.156 ns at ss (`serdes_txd[104]`); passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | func +0.129 ns (ss), +0.067 ns (tt), +0.043 ns (ff); shift +0.221 ns (ss), +0.086 ns (tt), +0.042 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | recovery +15.658 ns at ss (from `rst_line_n`), setup +17.740 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
+| Standard cells | about 36,000 | 49,481 synthesized (46,799 without buffers and ties); 71,749 in the final netlist (47,547 without buffers and ties) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
+| Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, the same outline (goals pass) | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
+| Utilization of the L core | 46% at RTL freeze, after detailed placement | 45.9% after detailed placement; 49.4% on the final database, where our floorplan check's 46% +- 3 fails | within 46% +- 3 on the final database (our floorplan check passed) | the ECO's acceptance checks the outline, not utilization |
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
 | First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | 0 cycles | the same bench |
-| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most | 14 cycles in the workload, 36 at most | the same bench |
-| Coverage | 90% of lines and branches | 99.06% of lines, 98.39% of branches, no exclusion | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
-| Mutants | sign-off's bars (85% all, 70% control) | 26 of 30 (86.7%), control 19 of 20; the same survivors | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
+| Grant fit | within 78 cycles | 14 cycles in the workload | 14 cycles in the workload, 36 at most | the same bench |
+| Coverage | 90% of lines and branches | 99.08% of lines, 98.44% of branches, no exclusion | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
+| Mutants | sign-off's bars (85% all, 70% control) | 27 of 30 (90%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
 | Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 | 24 of 24 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (318 of 15,724 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (318 of 15,833 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
 | Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
 | Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
 | No unknown output after reset | every control output known | 8 of 8 on the final netlist | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
 | Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
-| mux4 paths, 8% margin for the kit update (R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.824 ns (0 of 1,962 endpoints below 5%); two levels worst +1.151 ns (0 of 191 below 8%); 29 of 29 cluster bins with 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
-| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.566 ns at ss (limit 0.640 ns), 0.268 ns at ff; `clk_client` 0.591 ns (0.600 ns); `clk_ring` 0.476 ns (2.000 ns); 33 of 33 items pass | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.240 ns (`clk_line`) at ss; clock-pin slew 135.4 ps at tt, 0 of 15,255 pins over 150 ps | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
-| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `u_staging_2` `addr0[4]` 0.728 ns at ss against 0.75 ns; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
-| Power | reported | 155.5 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
-| Static IR drop | 3% per rail | VDD 1.25% (22.4 mV), VSS 1.35% (24.3 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
-| DRC, LVS, antennas | clean | DRC clean (236 rules); LVS passes; antennas: 0 nets | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not built: `make eco` stopped in its global route (Open) | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
+| mux4 paths, 8% margin for the kit update (design review R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.955 ns (0 of 1,883 endpoints below 5%); two levels worst +1.256 ns (0 of 337 below 8%); 36 of 36 cluster bins with 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
+| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.621 ns at ss (limit 0.640 ns), 0.274 ns at ff; `clk_client` 0.493 ns (0.600 ns); `clk_ring` 0.497 ns (2.000 ns); 33 of 33 items pass | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.187 ns (`clk_line`, functional mode) at ss; clock-pin slew 133.4 ps at tt, 0 of 15,364 pins over 150 ps | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `_55520_/A` 1.410 ns at ss against 1.5 ns; SRAM address and mask inputs at most 0.656 ns at ss (`u_staging_0` `addr0[7]`) against 0.75 ns; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
+| Power | reported | 157.1 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
+| Static IR drop | 3% per rail | VDD 1.25% (22.5 mV), VSS 1.35% (24.4 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
+| DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not built: `make eco` crashed in its global route's diode repair (Open) | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
 `signoff/pending` has no row. What is open:
 
-- Sign-off of this RTL's layout, R10, and its kit-update ECO. R10's frozen sign-off failed on
-  setup (-0.611 ns at ss, 30 endpoints on `u_axis_ingress.beat_byte_count`), on slew at 12
-  antenna-diode pins and capacitance on one net, and on the scan output crossing entry, which
-  names R9's chain end (`runs/run_r10.rst`). After its post-route repair the line clock also read
-  -0.127 ns on `u_grant_scheduler.report_values`, whose 16-bit threshold compare is a ripple of
-  twelve maj3_4 cells (8.3 ns), and the line clock's register spread read 0.748 ns after the
-  trim, against our own 0.640 ns. `make eco` has not run on R10, and nothing of this RTL is
-  signed off. Release 1.1 stays the last signed-off pair.
-- The kit-update ECO of R9. `make eco` on R9's first final database stopped in the ECO's global
-  route on the check of guides over SRAM cores: two nets in the 46 um channel beside
-  `u_staging_0` had met1 and met2 guides 16 and 22.9 um into its outline. A probe of the ECO's
-  detailed route on that database, at four threads, ended with 0 violations, so the check now
-  takes the cores 25 um inside each outline (commit 8f1589d). R9 has no ECO database.
+- The kit-update ECO of this RTL's layout, R11. `make eco` on R11's final database stopped on a
+  segmentation fault in the global route stage's first diode round
+  (`grt::RepairAntennas::setDiodeLoc`, at `dbInst::getBBox`), after that stage's repair_timing had
+  removed two buffers before its incremental global route started. Commit 4b33b48 turns buffer
+  removal and gate cloning off in that stage's repair_timing; that the removed buffers caused the
+  crash is a reading of the stack, not proven. R11 has no ECO database and no ECO sign-off, so no
+  pair of this RTL's databases is signed off, and release 1.1 stays the last signed-off pair. R9
+  has no ECO database either. The integration notes (`doc/integration.rst`) still give release
+  1.1's figures.
+- Our floorplan check on R11's final database fails on utilization: 49.4% of the L core against
+  46% +- 3. The specification measures utilization after detailed placement, where R11 reads
+  45.9%; the final database adds the clock trees, the repairs' buffers and the diodes. This RTL
+  synthesizes to 49,481 cells, 2,850 more than R9's RTL, mostly the plan FIFO's purge read port,
+  popped flags and pointer.
 - `make formal` passes 3 of 5 tasks: on the new plan FIFO the `entry_42` and `fit_llid` proofs
   end UNKNOWN (k-induction fails on the FIFO's skip assertion, which the harness does not make
-  inductive); the `fit_llid` survivor rests on reasoning until they close (`runs/mutants.rst`).
+  inductive); the `fit_llid` survivor rests on reasoning until they close. On this RTL the
+  `entry_42` claim is false: a directed run reached 64 entries in use with the write pointer on
+  entry 42 (the entry-42 mutant is not in this RTL's draw). Whether a one-cycle line flush on a
+  `burst_start` edge lets the framer pop the next grant's entries has not been checked
+  (`runs/mutants.rst`).
 - Our clock-tree report on the ECO database. `make signoff` runs our scan shift simulation,
   four-state reset simulation and clock-tree report on the frozen database only. Run by hand on
   the ECO database (`make eco-own-checks`), the simulations pass (12 of 12, 8 of 8), and the
@@ -109,7 +123,7 @@ to 1.5 ns.
   ECO; 0.785 ns on R4's). The kit update's extra wire capacitance slows the trees unevenly, and
   the ECO has no latency trim. A probe of the frozen flow's trim on the ECO database reached
   0.640 ns before any route, at the limit (`runs/kit_eco.rst`). Sign-off's port skew passes.
-- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took), 749 on R9 and 733 on R10, where the PCS pair and plan FIFO
+- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took), 749 on R9 and 733 on R10 (and R11, which keeps R10's route), where the PCS pair and plan FIFO
   clock trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends
   with 0 violations.
 - On this commit's RTL three mutants survive, and one in control logic (27 of 30, 19 of 20); on
