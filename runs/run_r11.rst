@@ -127,6 +127,11 @@ cells moved and 887 resized by it), the antenna repair inserted 1,212 jumpers fo
      4# grt::RepairAntennas::insertDiode(...)
      5# grt::RepairAntennas::repairAntennas(odb::dbMTerm*)
 
-The cause is not found. A scan of the final and closing ECO databases found no pin without an
-instance, no instance without a bounding box and no empty net. R9's first final database passed
-this stage. R11 has no ECO database, and no ECO sign-off ran.
+That repair_timing had removed two buffers before the stage's incremental global route started,
+so a second run turned buffer removal and gate cloning off there (commit 4b33b48). It removed no
+buffer, and the stage crashed at the same place (1,212 jumpers for 1,039 nets, 1,007 violations
+left, the same stack), so the change was reverted (commit 80a09bc). The cause is not found. A scan
+of the final and closing ECO databases found no pin without an instance, no instance without a
+bounding box and no empty net; the final database has five unused net numbers (the closing ECO's
+destroyed nets), R9's none. R9's first final database passed this stage. R11 has no ECO database,
+and no ECO sign-off ran.

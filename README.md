@@ -25,9 +25,8 @@ block that sizes cells, bypasses one clock trim stage and removes buffers that d
 diodes, timing each change on the block's own extraction. Of our own checks in the same script, 8
 pass and the floorplan check fails on utilization of the final database (49.4% against 46% +- 3;
 45.9% after detailed placement, where the specification measures it). **R11 has no kit-update ECO
-database:** `make eco` crashed in its global route's diode repair (`runs/run_r11.rst`); commit
-4b33b48 changes that stage's repair, and its run had not ended when this was written. So no pair
-of this RTL's databases is signed off.
+database:** `make eco` crashed twice in its global route's diode repair, and the cause is not
+found (`runs/run_r11.rst`). So no pair of this RTL's databases is signed off.
 Run R10's own final database failed sign-off (setup, slew and the scan output crossing entry). Run
 R9 (`runs/run_r9.rst`) is the frozen layout of the RTL before the fourth repair (commit afecedc);
 its sign-off ended **SIGNOFF PASS utx, 29 passed**, and it has no ECO database either. Runs R7 and
@@ -97,10 +96,9 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
 
 - The kit-update ECO of this RTL's layout, R11. `make eco` on R11's final database stopped on a
   segmentation fault in the global route stage's first diode round
-  (`grt::RepairAntennas::setDiodeLoc`, at `dbInst::getBBox`), after that stage's repair_timing had
-  removed two buffers before its incremental global route started. Commit 4b33b48 turns buffer
-  removal and gate cloning off in that stage's repair_timing; that the removed buffers caused the
-  crash is a reading of the stack, not proven. R11 has no ECO database and no ECO sign-off, so no
+  (`grt::RepairAntennas::setDiodeLoc`, at `dbInst::getBBox`). A second run with that stage's
+  repair_timing removing no buffer crashed at the same place, and the cause is not found
+  (`runs/run_r11.rst`). R11 has no ECO database and no ECO sign-off, so no
   pair of this RTL's databases is signed off, and release 1.1 stays the last signed-off pair. R9
   has no ECO database either. The integration notes (`doc/integration.rst`) still give release
   1.1's figures.
