@@ -8,6 +8,15 @@ and their failing cases. Run R6 below is the ECO of release 1.1 and run R4 the E
 Run R2 is ``make eco`` on run R2's frozen database (``runs/run_r2.rst``), and the earlier trial ran
 on the database of commit 78259b3.
 
+Run R11
+-------
+
+``make eco`` on run R11's final database, the frozen layout of the repaired RTL, ran the swap and
+both repair stages and stopped twice in the global route stage, in the antenna repair's first diode
+round after 1,212 jumpers, on a segmentation fault in ``grt::RepairAntennas::setDiodeLoc``. The
+second run had that stage's repair_timing remove no buffer, and changed nothing at the crash. R11
+has no ECO database; ``runs/run_r11.rst`` has the details.
+
 Run R6
 ------
 
