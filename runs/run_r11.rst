@@ -133,5 +133,12 @@ buffer, and the stage crashed at the same place (1,212 jumpers for 1,039 nets, 1
 left, the same stack), so the change was reverted (commit 80a09bc). The cause is not found. A scan
 of the final and closing ECO databases found no pin without an instance, no instance without a
 bounding box and no empty net; the final database has five unused net numbers (the closing ECO's
-destroyed nets), R9's none. R9's first final database passed this stage. R11 has no ECO database,
-and no ECO sign-off ran.
+destroyed nets), R9's none. R9's first final database passed this stage.
+
+A probe then ran the same ECO stages, at the flow of commit 4b33b48 and eight threads in a scratch
+build folder, on a final database made from R10's antenna ECO database (``FINAL_FROM=5_5_antenna_eco``),
+that is R11 without the closing ECO. Its global route stage passed the point of the crash: 1,161
+jumpers for 999 nets, 1,001 violations, then 231 after the first diode round. The probe was stopped
+there. So the crash follows what the closing ECO changed (46 resized cells, one trim stage taken
+out and its leaf buffer moved to the trim's input net, 30 instances and five nets destroyed, one
+diode added); which of these it is was not found. R11 has no ECO database, and no ECO sign-off ran.
