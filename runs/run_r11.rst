@@ -140,5 +140,5 @@ build folder, on a final database made from R10's antenna ECO database (``FINAL_
 that is R11 without the closing ECO. Its global route stage passed the point of the crash: 1,161
 jumpers for 999 nets, 1,001 violations, then 231 after the first diode round. The probe was stopped
 there. So the crash follows what the closing ECO changed (46 resized cells, one trim stage taken
-out and its leaf buffer moved to the trim's input net, 30 instances and five nets destroyed, one
+out and its leaf buffer moved to the trim's input net, 31 instances and five nets destroyed, one
 diode added); which of these it is was not found. R11 has no ECO database, and no ECO sign-off ran.
