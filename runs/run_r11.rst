@@ -141,4 +141,11 @@ that is R11 without the closing ECO. Its global route stage passed the point of 
 jumpers for 999 nets, 1,001 violations, then 231 after the first diode round. The probe was stopped
 there. So the crash follows what the closing ECO changed (46 resized cells, one trim stage taken
 out and its leaf buffer moved to the trim's input net, 31 instances and five nets destroyed, one
-diode added); which of these it is was not found. R11 has no ECO database, and no ECO sign-off ran.
+diode added). A second probe, in the same scratch folder, ran a variant of the closing ECO that
+destroys nothing: the same sizing and trim bypass, the bypassed trim stage left in place driving its
+own, now empty, output net, and the diode-only buffers left as they were. On its final database the
+kit ECO's global route stage passed the point of the crash as well (1,188 jumpers for 1,025 nets,
+1,003 violations, then 247 after the first diode round), and that probe was stopped there. So the
+crash comes with the instances and nets that the closing ECO destroys. The variant was not
+committed: it leaves the diodes' slew miss that sign-off failed on R10, and the flow that built R11
+is the committed one. R11 has no ECO database, and no ECO sign-off ran.

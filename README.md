@@ -99,8 +99,9 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
   (`grt::RepairAntennas::setDiodeLoc`, at `dbInst::getBBox`). A second run with that stage's
   repair_timing removing no buffer crashed at the same place. A probe of the same stages on R10's
   final database, R11 without the closing ECO, passed that point, so the crash follows what the
-  closing ECO changed (resized cells, a removed trim stage, destroyed instances and nets); which
-  change it is was not found (`runs/run_r11.rst`). R11 has no ECO database and no ECO sign-off, so no
+  closing ECO changed, and a second probe, with a closing ECO that destroys no instance or net,
+  passed it too: the crash comes with the 31 instances and five nets that the closing ECO destroys
+  (`runs/run_r11.rst`). R11 has no ECO database and no ECO sign-off, so no
   pair of this RTL's databases is signed off, and release 1.1 stays the last signed-off pair. R9
   has no ECO database either. The integration notes (`doc/integration.rst`) still give release
   1.1's figures.
