@@ -281,7 +281,7 @@ module utx_scheduler_formal (
       // plan FIFO bookkeeping
       assert (fifo_pointer_distance == fifo_stored_count);
       assert (fifo_used_distance == fifo_used_count);
-      // from the oldest entry: those passed over or popped behind it, the head, the rest
+      // from the oldest entry: those passed over, the head, the rest
       assert (fifo_behind_count + {6'd0, plan_valid} + fifo_stored_count == fifo_used_count);
       assert (!plan_valid || (fifo_read_pointer == fifo_head_pointer + 7'd1));
       assert (fifo_used_count <= 7'd64);

@@ -851,7 +851,8 @@ module utx_grant_scheduler
   assign plan_page = plan_head[16:11];
   assign plan_length = plan_head[10:0];
 
-  // room is reserved at the decision and given back when the entry is freed
+  // room is reserved at the decision and given back when the entry is popped or purged, which frees
+  // an entry of the plan FIFO at once
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       plan_reserved <= '0;

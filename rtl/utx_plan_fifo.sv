@@ -6,9 +6,11 @@
 //
 // The head can skip ahead: at the start of a burst whose first entry lies behind the frames of
 // dropped grants, the head is loaded from that entry, and the entries passed over stay stored
-// until they are purged. An entry is freed when it is the oldest stored one and has been popped
-// or purged, so entries popped behind unpurged ones are marked and freed once the purge reaches
-// them, one per cycle.
+// until they are purged. They always lie between the oldest stored entry and the head. An entry
+// popped while such entries are stored frees the oldest one's place: the oldest entry is copied
+// into the popped entry's place, which then ends the passed-over run, and the oldest place is
+// freed. So every pop and every purge frees an entry at once, and the stored entries are exactly
+// the planned frames that are neither sent nor discarded.
 module utx_plan_fifo #(
   parameter int WIDTH = 23,
   parameter int DEPTH = 64
@@ -34,7 +36,7 @@ module utx_plan_fifo #(
   input  logic skip,
   input  logic [$clog2(DEPTH):0] skip_index,
 
-  // the oldest stored entry when it was passed over by a skip and not yet popped
+  // the oldest stored entry when it was passed over by a skip
   output logic oldest_valid,
   output logic [WIDTH-1:0] oldest_data,
   output logic behind,
@@ -53,7 +55,6 @@ module utx_plan_fifo #(
   logic [POINTER_BITS:0] used_count;
   logic [POINTER_BITS:0] boundary;
   logic [DEPTH-1:0] last_flags;
-  logic [DEPTH-1:0] popped_flags;
   logic [WIDTH-1:0] entries [DEPTH];
 
   logic [POINTER_BITS-1:0] write_slot;
@@ -67,7 +68,7 @@ module utx_plan_fifo #(
   logic load_head;
   logic [1:0] write_count;
   logic pop_oldest;
-  logic free_popped;
+  logic pop_behind;
 
   assign write_index = write_pointer;
   assign write_slot = write_pointer[POINTER_BITS-1:0];
@@ -79,13 +80,13 @@ module utx_plan_fifo #(
   assign stored_count = write_pointer - read_pointer;
   assign used_count = write_pointer - oldest_pointer;
 
-  // entries from the oldest up to the boundary were passed over by a skip, or popped after one
+  // entries from the oldest up to the boundary were passed over by a skip and wait to be purged
   assign boundary = head_valid ? head_pointer : read_pointer;
   assign behind = oldest_pointer != boundary;
-  assign oldest_valid = behind && !popped_flags[oldest_slot];
-  assign free_popped = behind && popped_flags[oldest_slot];
+  assign oldest_valid = behind;
   assign pop_oldest = pop && (head_pointer == oldest_pointer);
-  assign free = pop_oldest || free_popped || (purge_oldest && oldest_valid);
+  assign pop_behind = pop && (head_pointer != oldest_pointer);
+  assign free = pop || (purge_oldest && oldest_valid);
   assign oldest_data = entries[oldest_slot];
 
   assign skip_move = skip && (boundary != skip_index);
@@ -100,18 +101,20 @@ module utx_plan_fifo #(
   assign bank_data[0] = write_slot[0] ? write_second_data : write_first_data;
   assign bank_data[1] = write_slot[0] ? write_first_data : write_second_data;
 
-  // entry storage, one clock gate per entry
+  // entry storage, one clock gate per entry; a popped entry behind passed-over ones takes the oldest
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic first_hit;
     logic second_hit;
+    logic copy_hit;
     logic entry_clock;
 
     assign first_hit = write_first && (write_slot == POINTER_BITS'(i));
     assign second_hit = write_second && (second_slot == POINTER_BITS'(i));
+    assign copy_hit = pop_behind && (head_slot == POINTER_BITS'(i));
 
     utx_clock_gate u_gate (
       .clock(clock),
-      .enable(first_hit || second_hit),
+      .enable(first_hit || second_hit || copy_hit),
       .scan_enable(scan_enable),
       .gated_clock(entry_clock)
     );
@@ -119,30 +122,23 @@ module utx_plan_fifo #(
     logic [WIDTH-1:0] value;
 
     always_ff @(posedge entry_clock) begin
-      value <= bank_data[i % 2];
+      value <= copy_hit ? oldest_data : bank_data[i % 2];
     end
 
     assign entries[i] = value;
   end
 
-  // last flags, and the flags of entries popped while older ones were still stored
+  // last flags; a purge reads no flag, so a copied entry keeps the flag of its place
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       last_flags <= '0;
-      popped_flags <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if ((write_first && (write_slot == POINTER_BITS'(i))) ||
             (write_second && (second_slot == POINTER_BITS'(i)))) begin
           last_flags[i] <= mark_last && (newest_slot == POINTER_BITS'(i));
-          popped_flags[i] <= 1'b0;
-        end else begin
-          if (mark_last && (newest_slot == POINTER_BITS'(i))) begin
-            last_flags[i] <= 1'b1;
-          end
-          if (pop && !pop_oldest && (head_slot == POINTER_BITS'(i))) begin
-            popped_flags[i] <= 1'b1;
-          end
+        end else if (mark_last && (newest_slot == POINTER_BITS'(i))) begin
+          last_flags[i] <= 1'b1;
         end
       end
     end
@@ -200,7 +196,8 @@ module utx_plan_fifo #(
   end
 
   // The scheduler reserves room before it writes, so an overflow is a design fault. A skip goes
-  // to a stored entry ahead of the head, and a purge takes only an entry that was passed over.
+  // to a stored entry ahead of the head, a purge takes only an entry that was passed over and never
+  // comes with a pop, and a write never goes to a stored entry, so never to a copy's place.
   always_ff @(posedge clock) begin
     if (reset_n && !clear) begin
       assert (32'(used_count) + 32'(write_count) <= DEPTH + 32'(free));
@@ -208,6 +205,7 @@ module utx_plan_fifo #(
       assert (!(skip_move && pop));
       assert (!(skip_move && ((skip_index - boundary) >= (write_pointer - boundary))));
       assert (!(purge_oldest && !oldest_valid));
+      assert (!(purge_oldest && pop));
     end
   end
 
