@@ -2294,6 +2294,279 @@ module utx_tb;
       $display("drop ahead: %0d of %0d cases passed", $size(cases), $size(cases));
   endtask
 
+  // At most 64 frames are planned at a time, and a frame that has been sent or discarded no longer
+  // counts. Grant B's 31 frames are dropped when a step of the time brings its start edge into A's
+  // burst, and C then sends its 32 frames past those still to be discarded. D, taken while most of
+  // B's frames still wait, must plan its REPORT and all 30 frames queued behind C, and E its REPORT.
+  localparam int PLAN_ROOM_DROPPED = 31;
+  localparam int PLAN_ROOM_SENT = 32;
+  localparam int PLAN_ROOM_BEHIND = 30;
+
+  // frames in a LLID's rings, from a snapshot taken now; in_burst tells whether the burst of grant g
+  // was still on when the snapshot was complete
+  task automatic queued_in_burst(int llid, int g, output int count, output bit in_burst);
+    bit [31:0] status;
+    bit [31:0] depth;
+    int polls;
+    register_write('h00C, 1);
+    polls = 0;
+    do begin
+      register_read('h00C, status);
+      polls++;
+    end while ((status & 3) != 0 && polls < 20);
+    if (polls >= 20)
+      fail($sformatf("SNAPSHOT stays busy: %h", status));
+    in_burst = monitor.state == monitor.IN_BURST && monitor.burst_grant == g;
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      register_read('h300 + 4 * (4 * llid + p), depth);
+      count += int'(depth);
+    end
+  endtask
+
+  task automatic plan_room_case(int index, int step_offset, int step_past, int phase, output bit passed);
+    string name;
+    string c_words;
+    string d_words;
+    string time_words;
+    string report_words;
+    string e_words;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int guard;
+    int overlap_before;
+    int discarded_before;
+    int planned_for_b;
+    int waiting_at_c;
+    int waiting_at_d;
+    int c_end_edge;
+    int first_behind;
+    realtime last_settled;
+    int late;
+    bit setup_good;
+    bit c_on_time;
+    bit c_snapshot_in_burst;
+    bit d_snapshot_in_burst;
+    longint fall_after_end;
+    logic [31:0] start_a;
+    logic [31:0] start_b;
+    passed = 0;
+    setup_good = 1;
+    name = $sformatf("plan room %0d (time stepped %0d edges into A's burst to B's start + %0d, D taken at phase %0d)", index, step_offset, step_past, phase);
+
+    // A's frame and B's frames
+    register_write('h010, 255);
+    commit(1);
+    send_frame(0, 3, $urandom_range(60, 80));
+    for (int f = 0; f < PLAN_ROOM_DROPPED; f++)
+      send_frame(1, f % 4, $urandom_range(60, 80));
+    wait_dma_idle();
+    wait_line(60);
+    overlap_before = grants_overlap;
+    discarded_before = dropped_frames;
+    a = grants.size();
+    b = a + 1;
+    c = a + 2;
+    d = a + 3;
+    e = a + 4;
+
+    // A at SYNC_CYCLES 255, B at 32
+    start_a = time_next + 700;
+    start_b = start_a + 400;
+    offer_grant_at(0, start_a, 400, 0);
+    wait_grants_taken();
+    register_write('h010, 32);
+    commit(1);
+    offer_grant_at(1, start_b, 230, 0);
+    wait_grants_taken();
+
+    // C's frames come after A's fit, so that A plans only its own
+    guard = 0;
+    while (grants.size() > a && grants[a].fit_edge < 0 && guard < 200) begin
+      @(posedge clk_line);
+      guard++;
+    end
+    for (int f = 0; f < PLAN_ROOM_SENT; f++)
+      send_frame(0, f % 4, $urandom_range(60, 80));
+    wait_dma_idle();
+    wait_line(60);
+    offer_grant_at(0, start_b + 230, 280, 0);
+    wait_grants_taken();
+    if (grants.size() != a + 3 || grants[a].start_edge >= 0) begin
+      fail($sformatf("%s: %0d of 3 grants accepted before A's burst", name, grants.size() - a));
+      wait_grants_done();
+      drain();
+      return;
+    end
+
+    // B's start edge brought into A's burst
+    while (!laser_en)
+      @(posedge clk_line);
+    wait_line(step_offset);
+    step_time_to(start_b + 32'(step_past));
+
+    // frames for D while C's burst is on
+    guard = 0;
+    while (grants[c].start_edge < 0 && !grants[c].empty && !grants[c].dropped && guard < 2000) begin
+      @(posedge clk_line);
+      guard++;
+    end
+    first_behind = frames.size();
+    for (int f = 0; f < PLAN_ROOM_BEHIND; f++)
+      send_frame(0, 3 - f % 4, $urandom_range(60, 80));
+    waiting_at_c = -1;
+    c_snapshot_in_burst = 0;
+    if (grants[c].start_edge >= 0)
+      queued_in_burst(1, c, waiting_at_c, c_snapshot_in_burst);
+    guard = 0;
+    while (grants[c].start_edge >= 0 && grants[c].burst_blocks < 0 && guard < 2000) begin
+      @(posedge clk_line);
+      guard++;
+    end
+    c_end_edge = monitor.edge_index;
+    wait_line(4);
+    c_on_time = 0;
+    if (grants[c].start_edge >= 0)
+      c_on_time = laser_in_window($sformatf("%s, grant C", name), c, late, fall_after_end);
+    wait_dma_idle();
+
+    // D about 65 cycles after C's burst, once its frames are surely published, at the chosen
+    // phase; E four cycles behind it
+    last_settled = 0;
+    for (int i = first_behind; i < frames.size(); i++)
+      if (frames[i].settled_time > last_settled)
+        last_settled = frames[i].settled_time;
+    while (monitor.edge_index < c_end_edge + 60 || $realtime < last_settled + PUBLISH_MARGIN)
+      @(posedge clk_line);
+    do begin
+      @(posedge clk_line);
+      #0.1;
+    end while ((mpcp_fifths + 4) % 5 != phase);
+    offer_grant(0, 80, 500, 1);
+    wait_grants_taken();
+    wait_line(3);
+    offer_grant_at(1, last_taken_start + 510, 100, 1);
+    wait_grants_taken();
+    if (grants.size() != a + 5) begin
+      fail($sformatf("%s: %0d of 5 grants accepted", name, grants.size() - a));
+      wait_grants_done();
+      drain();
+      return;
+    end
+
+    // B's frames still waiting, counted while D's burst is on and the discard is held
+    guard = 0;
+    while (grants[d].start_edge < 0 && !grants[d].empty && guard < 400) begin
+      @(posedge clk_line);
+      guard++;
+    end
+    waiting_at_d = -1;
+    d_snapshot_in_burst = 0;
+    if (grants[d].start_edge >= 0)
+      queued_in_burst(1, d, waiting_at_d, d_snapshot_in_burst);
+    wait_grants_done();
+
+    // the setup intended
+    planned_for_b = dropped_frames - discarded_before;
+    if (grants[a].frame_ids.size() != 1) begin
+      fail($sformatf("%s: A's burst carried %0d frames, expected 1", name, grants[a].frame_ids.size()));
+      setup_good = 0;
+    end
+    if (!grants[b].dropped || grants_overlap != overlap_before + 1) begin
+      fail($sformatf("%s: B was not dropped for A's burst at its start edge (GRANTS_OVERLAP up by %0d)", name, grants_overlap - overlap_before));
+      setup_good = 0;
+    end
+    else if (planned_for_b != PLAN_ROOM_DROPPED) begin
+      fail($sformatf("%s: B planned %0d frames, expected %0d", name, planned_for_b, PLAN_ROOM_DROPPED));
+      setup_good = 0;
+    end
+    if (grants[c].start_edge < 0) begin
+      fail($sformatf("%s: C had no burst", name));
+      setup_good = 0;
+    end
+    else if (!c_on_time)
+      setup_good = 0;
+    else if (grants[c].frame_ids.size() != PLAN_ROOM_SENT) begin
+      fail($sformatf("%s: C's burst carried %0d frames, expected %0d", name, grants[c].frame_ids.size(), PLAN_ROOM_SENT));
+      setup_good = 0;
+    end
+    if (grants[d].taken_edge - c_end_edge > 80) begin
+      fail($sformatf("%s: D was taken %0d edges after C's burst, expected about 65", name, grants[d].taken_edge - c_end_edge));
+      setup_good = 0;
+    end
+    // too few of B's frames left to show whether C's sent frames still hold entries
+    if (grants[d].start_edge < 0 || waiting_at_d + PLAN_ROOM_SENT + PLAN_ROOM_BEHIND + 1 <= 64) begin
+      fail($sformatf("%s: only %0d of B's frames were still to be discarded at D's start edge", name, waiting_at_d));
+      setup_good = 0;
+    end
+
+    // the room that D and E find
+    passed = setup_good;
+    report_words = "and a REPORT";
+    if (!grants[d].has_report)
+      report_words = "and no REPORT";
+    if (grants[d].start_edge < 0 || !grants[d].has_report || grants[d].frame_ids.size() != PLAN_ROOM_BEHIND) begin
+      fail($sformatf("%s: D's burst carried %0d of %0d frames %s, with %0d of B's frames still to be discarded at its start (%0d planned with D's, at most 64)",
+                     name, grants[d].frame_ids.size(), PLAN_ROOM_BEHIND, report_words, waiting_at_d, waiting_at_d + PLAN_ROOM_BEHIND + 1));
+      passed = 0;
+    end
+    if (grants[e].start_edge < 0)
+      e_words = "no burst";
+    else if (!grants[e].has_report)
+      e_words = "a burst without it";
+    else
+      e_words = "its REPORT";
+    if (grants[e].start_edge < 0 || !grants[e].has_report) begin
+      fail($sformatf("%s: E asked for a REPORT and had %s", name, e_words));
+      passed = 0;
+    end
+
+    // The snapshots are taken once C's and D's bursts have started, when no discard runs. One
+    // that is complete only after the burst may have missed a later discard.
+    c_words = "";
+    if (!c_snapshot_in_burst)
+      c_words = " or fewer";
+    time_words = "on time";
+    if (!c_on_time)
+      time_words = "late";
+    d_words = "";
+    if (!d_snapshot_in_burst)
+      d_words = " or more";
+    $display("%s: B dropped with %0d frames, %0d%s discarded before C's start, C sent %0d %s; D taken %0d edges after C's burst with %0d%s of B's frames still to be discarded; D sent %0d frames %s, E %s",
+             name, planned_for_b, PLAN_ROOM_DROPPED - waiting_at_c, c_words, grants[c].frame_ids.size(), time_words,
+             grants[d].taken_edge - c_end_edge, waiting_at_d, d_words, grants[d].frame_ids.size(), report_words, e_words);
+    drain();
+    // the discards go on after the last burst, one every 21 cycles while no burst is on
+    wait_line(64 * 21 + 20);
+    check_counters();
+  endtask
+
+  task automatic test_plan_room();
+    // each case: step edges into A's burst, TQ past B's start that the step reaches, phase of D's take
+    int cases [4][3] = '{'{40, 1, 0}, '{55, 2, 2}, '{70, 3, 4}, '{80, 1, 1}};
+    int failed;
+    bit passed;
+
+    // empty queues, with any earlier discard complete
+    wait_grants_done();
+    drain();
+    wait_line(64 * 21 + 20);
+    configure(255, 64);
+    failed = 0;
+    foreach (cases[i]) begin
+      plan_room_case(i + 1, cases[i][0], cases[i][1], cases[i][2], passed);
+      if (!passed)
+        failed++;
+    end
+    if (failed > 0)
+      fail($sformatf("plan room: %0d of %0d cases failed", failed, $size(cases)));
+    else
+      $display("plan room: %0d of %0d cases passed", $size(cases), $size(cases));
+  endtask
+
   // drops of every kind in mid-traffic, a quota flood and a full ring
   int longest_stall = 0;
   int longest_release_wait = 0;
@@ -3014,9 +3287,9 @@ module utx_tb;
 
   bit test_started = 0;
   bit test_finished = 0;
-  // start_edges is drop_ahead and then tq_phase in one run, since sign-off takes twelve runs at most
-  string test_names [13] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges",
-                              "resets_alone", "drop_ahead", "start_edges"};
+  // start_edges is drop_ahead, tq_phase and plan_room in one run, since sign-off takes twelve runs at most
+  string test_names [14] = '{"workload", "reset_line", "reset_client", "reset_ring", "grants", "tq_phase", "drops", "codewords", "ring", "fit_edges",
+                              "resets_alone", "drop_ahead", "plan_room", "start_edges"};
 
   initial begin
     real period;
@@ -3147,9 +3420,19 @@ module utx_tb;
       test_finished = 1;
     end
     if (test_name == "start_edges") begin
-      // drop_ahead first: its cases start from empty queues, and tq_phase leaves frames queued
+      // drop_ahead first: its cases start from empty queues, and tq_phase leaves frames queued,
+      // which plan_room drains before its own
       test_drop_ahead();
       test_tq_phase();
+      test_plan_room();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "plan_room") begin
+      test_plan_room();
       test_finished = 1;
     end
   end

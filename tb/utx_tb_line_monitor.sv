@@ -105,6 +105,7 @@ module utx_tb_line_monitor
     g.length = dsr_gate_length;
     g.llid = dsr_gate_llid;
     g.force_report = dsr_gate_force_report;
+    g.sync = sync_cycles();
     g.start_fifths = 5 * ((fifths / 5) + distance);
     g.taken_edge = k;
     g.taken_time = $realtime;
@@ -176,6 +177,8 @@ module utx_tb_line_monitor
     burst_seed = scrambler_seed;
     burst_limit = 100000;
     if (g >= 0) begin
+      // the sync pattern committed when the grant was taken, which its fit used
+      burst_sync = grants[g].sync;
       grants[g].start_edge = j;
       grants[g].start_time = last_edge_time;
       grants[g].edge_fifths = mpcp_fifths_at_start;

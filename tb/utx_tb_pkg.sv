@@ -467,6 +467,7 @@ package utx_tb_pkg;
     int length;
     int llid;
     bit force_report;
+    int sync;
     longint start_fifths;
     int taken_edge;
     realtime taken_time;
