@@ -301,7 +301,9 @@ the 70 cycles of the smallest accepted lead. The bench reports the worst case as
 The line domain keeps, for each queue, the ring slots that were published, planned and retired,
 and the sum of N over the published frames not yet planned (in blocks). The planned frames go into
 the plan FIFO (64 entries) in transmission order, each with its queue, first page, length and a
-flag on the last frame of the burst.
+flag on the last frame of the burst. A frame is planned from its fit until it is sent or discarded;
+its entry is then free for the next fit, also when it was sent past frames of a dropped grant that
+still wait to be discarded.
 
 REPORT
 ------

@@ -1,11 +1,12 @@
-Four RTL defects of release 1.1 and the SRAM input slew
-=======================================================
+RTL defects since release 1.1 and the SRAM input slew
+=====================================================
 
 Release 1.1's RTL had four faults, and its constraints held the SRAM address and mask inputs to
-1.5 ns of slew while the sign-off waiver named 0.75 ns. Each RTL fault got a test in the project's
-bench first. Each test was run on the RTL before its mend, where it fails, and on the mended RTL,
-where it passes with the other runs. The mends of the first three are in commit 5c67f6a, the fourth's in
-commit 8477c41, and the slew limit's final form in commit 3db5b5a.
+1.5 ns of slew while the sign-off waiver named 0.75 ns. The mend of the fourth brought a fifth
+fault. Each RTL fault got a test in the project's bench. Each test was run on the RTL before its
+mend, where it fails, and on the mended RTL, where it passes with the other runs. The mends of the
+first three are in commit 5c67f6a, the fourth's in commit 8477c41, the fifth's in commit 7ac2110,
+and the slew limit's final form in commit 3db5b5a.
 
 THRESHOLD at LLID_COUNT 8
 -------------------------
@@ -106,6 +107,37 @@ them with ``tq_phase`` as the run ``start_edges``. On the RTL before commit 8477
 The three passing cases are those whose next grant starts after the last discard. On the mended
 RTL all 16 cases pass, and so do the twelve listed runs. The cases read the counters 64 x 21 line
 cycles after the last burst, since the discards now go on after the next grant's burst.
+
+Plan room behind a dropped grant
+--------------------------------
+
+Commit 8477c41 let a burst start behind a dropped grant's frames that still wait to be discarded.
+The plan FIFO then freed an entry only when it was the oldest stored one: an entry that such a burst
+popped was only flagged and kept its place until the discard had reached it, one entry every 21
+cycles and never during a burst, and the scheduler gave the entry's room back only then. Fits made
+meanwhile saw the plan fuller than it was, against the specification's Fit, step 7, and a forced
+REPORT could find no entry free (step 6). Giving the room back at the pop alone would not do, since
+the popped entries still held the FIFO's places. In commit 7ac2110 a pop behind passed-over
+entries copies the oldest of them into the popped entry's place and frees the oldest place, so
+the passed-over entries always lie between the oldest entry and the head, every pop and purge
+frees an entry at once, and the stored entries are the planned frames. The discard takes the
+dropped frames in another order, which changes nothing at the ports. Synthesis gives 50,082 cells
+(49,481 before): each entry's register takes the copy through its bank's data select.
+
+The ``plan_room`` run, written from the specification, drops grant B with 31 planned frames by a
+forward step during A's burst, sends C's 32 frames on time past B's frames, and takes grant D with
+a REPORT and 30 frames about 65 cycles after C's burst, while 18 to 20 of B's frames still wait to
+be discarded, then grant E with a REPORT for a LLID with nothing queued. Four cases vary the step
+and D's phase. The sign-off list runs it in ``start_edges`` after ``drop_ahead`` and ``tq_phase``.
+On the RTL of commit 8477c41::
+
+    ERROR ...: plan room 1 (...): D's burst carried 8 of 30 frames and a REPORT, with 20 of B's frames still to be discarded at its start (51 planned with D's, at most 64)
+    ERROR ...: plan room 1 (...): E asked for a REPORT and had no burst
+    ERROR ...: plan room: 4 of 4 cases failed
+
+D carried 8 to 10 frames, and E no burst in two cases; at LLID_COUNT 8, 7 to 10 frames. On the
+mended RTL all four cases pass at the delivered LLID_COUNT and at 8 (D 30 frames and a REPORT, E
+its REPORT), and so do the twelve listed runs, with the RTL's assertions enabled.
 
 SRAM address and mask slew
 --------------------------
