@@ -7,10 +7,12 @@
 // The head can skip ahead: at the start of a burst whose first entry lies behind the frames of
 // dropped grants, the head is loaded from that entry, and the entries passed over stay stored
 // until they are purged. They always lie between the oldest stored entry and the head. An entry
-// popped while such entries are stored frees the oldest one's place: the oldest entry is copied
-// into the popped entry's place, which then ends the passed-over run, and the oldest place is
-// freed. So every pop and every purge frees an entry at once, and the stored entries are exactly
-// the planned frames that are neither sent nor discarded.
+// popped while such entries are stored frees the oldest one's place: the oldest entry is taken
+// into a register and its place freed at the pop, and in the next cycle the register is written
+// into the popped entry's place, which then ends the passed-over run. So every pop and every purge
+// frees an entry at once, and the stored entries are exactly the planned frames that are neither
+// sent nor discarded. The copy comes a cycle after the pop so that the entries' clock gates are
+// enabled from registers; no purge reads an entry during a burst, so none reads it before it lands.
 module utx_plan_fifo #(
   parameter int WIDTH = 23,
   parameter int DEPTH = 64
@@ -69,6 +71,9 @@ module utx_plan_fifo #(
   logic [1:0] write_count;
   logic pop_oldest;
   logic pop_behind;
+  logic copy_pending;
+  logic [POINTER_BITS-1:0] copy_target;
+  logic [WIDTH-1:0] copy_data;
 
   assign write_index = write_pointer;
   assign write_slot = write_pointer[POINTER_BITS-1:0];
@@ -101,6 +106,20 @@ module utx_plan_fifo #(
   assign bank_data[0] = write_slot[0] ? write_second_data : write_first_data;
   assign bank_data[1] = write_slot[0] ? write_first_data : write_second_data;
 
+  // the copy of the oldest passed-over entry into the place of an entry popped behind it
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_pending <= 1'b0;
+    end else begin
+      copy_pending <= pop_behind && !clear;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    copy_target <= head_slot;
+    copy_data <= oldest_data;
+  end
+
   // entry storage, one clock gate per entry; a popped entry behind passed-over ones takes the oldest
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic first_hit;
@@ -110,7 +129,7 @@ module utx_plan_fifo #(
 
     assign first_hit = write_first && (write_slot == POINTER_BITS'(i));
     assign second_hit = write_second && (second_slot == POINTER_BITS'(i));
-    assign copy_hit = pop_behind && (head_slot == POINTER_BITS'(i));
+    assign copy_hit = copy_pending && (copy_target == POINTER_BITS'(i));
 
     utx_clock_gate u_gate (
       .clock(clock),
@@ -122,7 +141,7 @@ module utx_plan_fifo #(
     logic [WIDTH-1:0] value;
 
     always_ff @(posedge entry_clock) begin
-      value <= copy_hit ? oldest_data : bank_data[i % 2];
+      value <= copy_hit ? copy_data : bank_data[i % 2];
     end
 
     assign entries[i] = value;
@@ -197,7 +216,8 @@ module utx_plan_fifo #(
 
   // The scheduler reserves room before it writes, so an overflow is a design fault. A skip goes
   // to a stored entry ahead of the head, a purge takes only an entry that was passed over and never
-  // comes with a pop, and a write never goes to a stored entry, so never to a copy's place.
+  // comes with a pop or a copy, and a write never goes to a stored entry, so never to a copy's place.
+  // The framer takes a frame at most every other cycle, so a copy has landed before the next pop.
   always_ff @(posedge clock) begin
     if (reset_n && !clear) begin
       assert (32'(used_count) + 32'(write_count) <= DEPTH + 32'(free));
@@ -206,6 +226,8 @@ module utx_plan_fifo #(
       assert (!(skip_move && ((skip_index - boundary) >= (write_pointer - boundary))));
       assert (!(purge_oldest && !oldest_valid));
       assert (!(purge_oldest && pop));
+      assert (!(purge_oldest && copy_pending));
+      assert (!(pop && copy_pending));
     end
   end
 
