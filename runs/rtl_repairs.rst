@@ -5,8 +5,8 @@ Release 1.1's RTL had four faults, and its constraints held the SRAM address and
 1.5 ns of slew while the sign-off waiver named 0.75 ns. The mend of the fourth brought a fifth
 fault. Each RTL fault got a test in the project's bench. Each test was run on the RTL before its
 mend, where it fails, and on the mended RTL, where it passes with the other runs. The mends of the
-first three are in commit 5c67f6a, the fourth's in commit 8477c41, the fifth's in commit 7ac2110,
-and the slew limit's final form in commit 3db5b5a.
+first three are in commit 5c67f6a, the fourth's in commit 8477c41, the fifth's in commits 7ac2110
+and 90938fc, and the slew limit's final form in commit 3db5b5a.
 
 THRESHOLD at LLID_COUNT 8
 -------------------------
@@ -118,11 +118,17 @@ cycles and never during a burst, and the scheduler gave the entry's room back on
 meanwhile saw the plan fuller than it was, against the specification's Fit, step 7, and a forced
 REPORT could find no entry free (step 6). Giving the room back at the pop alone would not do, since
 the popped entries still held the FIFO's places. In commit 7ac2110 a pop behind passed-over
-entries copies the oldest of them into the popped entry's place and frees the oldest place, so
+entries frees the oldest place and copies the oldest entry into the popped entry's place, so
 the passed-over entries always lie between the oldest entry and the head, every pop and purge
 frees an entry at once, and the stored entries are the planned frames. The discard takes the
-dropped frames in another order, which changes nothing at the ports. Synthesis gives 50,082 cells
-(49,481 before): each entry's register takes the copy through its bank's data select.
+dropped frames in another order, which changes nothing at the ports. That form enabled the
+entries' clock gates from the pop, which depends on the start decision through the purge; on the
+first placement of run R12 the path from ``time_now`` to those gates read -0.35 ns at ss and
+-1.38 ns on the global route, and the global route stage's repair stopped converging. In commit
+90938fc the oldest entry is taken into a register at the pop and written a cycle later, so the
+gates are enabled from registers. Synthesis gives 53,509 cells (49,481 before): each entry's
+register takes the copy through a select of its own, 1,472 bits, which synthesis maps to a
+nor2 and an a21oi each.
 
 The ``plan_room`` run, written from the specification, drops grant B with 31 planned frames by a
 forward step during A's burst, sends C's 32 frames on time past B's frames, and takes grant D with
@@ -137,7 +143,11 @@ On the RTL of commit 8477c41::
 
 D carried 8 to 10 frames, and E no burst in two cases; at LLID_COUNT 8, 7 to 10 frames. On the
 mended RTL all four cases pass at the delivered LLID_COUNT and at 8 (D 30 frames and a REPORT, E
-its REPORT), and so do the twelve listed runs, with the RTL's assertions enabled.
+its REPORT), and so do the twelve listed runs, with the RTL's assertions enabled. On commit
+90938fc sign-off's function checks (``signoff run signoff/utx.toml --only
+lock,design,bench,goals,mutants,coverage,placement`` on run R12's detailed placement) pass: bench 17
+of 17, lines 99.08% and branches 98.44%, mutants 27 of 30 and control 19 of 20, with the survivors
+of commit 8477c41 (``runs/mutants.rst``).
 
 SRAM address and mask slew
 --------------------------
