@@ -1,6 +1,6 @@
 # Closing ECO on the routed block after the antenna ECO: the last setup misses closed by sizing and
-# clock skew, and antenna diodes that protect no gate taken off, on the block's own extraction at
-# both corners with the rules that sign-off uses; then a route of what changed and an antenna check.
+# clock skew, and the slew of diodes that have a buffer of their own, on the block's own extraction
+# at both corners with the rules that sign-off uses; then a route of what changed and an antenna check.
 #
 # On run R10 sign-off's extraction of the final block read two groups of setup misses at ss:
 #   * u_axis_ingress.skid_read to beat_byte_count[2..4], -0.611 ns. The byte-count logic sits at the
@@ -20,7 +20,8 @@
 #   * Clock skew. A launch register whose endpoint still misses gets its leaf buffer's trim stage
 #     (a clkbuf_1 that the clock stage put ahead of the leaf for the register spread) bypassed:
 #     the leaf buffer takes the trim's input net, and every register of the leaf clocks one stage
-#     earlier. The REPORT compare's launch registers, divide4_quotient and report_thresholds, share
+#     earlier. The trim stage stays placed on its input net, driving its own net with no load.
+#     The REPORT compare's launch registers, divide4_quotient and report_thresholds, share
 #     one leaf behind one trim stage, and have setup slack to spare on the paths into them (3.486 ns
 #     for divide4_quotient[0]) and hold slack on the paths out (0.487 ns at ff). A capture register
 #     that still misses takes clkbuf_1 stages ahead of its clock pin. Each change keeps the clock's
@@ -29,9 +30,18 @@
 #     output instead loaded that clkbuf_1 to 0.342 ns of slew at them and gained 0.19 ns, not 0.30.
 #
 # The post-route stage's slew repair had also given groups of antenna diodes a buffer of their own
-# (repair_design counts diodes as loads): wire28997 drove eleven diodes 1.27 mm away, and sign-off
-# read 1.826 ns of slew at them and 213.1 fF on the buffer. Such a buffer protects no gate; it goes
-# with its diodes, and the gate's own net keeps the diodes that it has.
+# (repair_design counts diodes as loads): wire28997, a clkbuf_2, drove eleven diodes 1.27 mm away,
+# and sign-off read 1.826 ns of slew at them and 213.1 fF on the buffer. Such a buffer whose slew or
+# capacitance at ss is not at least 30% below the limit takes the smallest larger drive of its own
+# function that brings both there. The margin is wide because the route below redraws the whole
+# net: on R10's antenna ECO database the new route of wire28997's net carried 286 fF of wire, the
+# old one 202 fF.
+#
+# The stage destroys no instance and no net. repair_antennas names each new diode ANTENNA_<n> from
+# a counter that starts at the lowest free number and then counts up without looking, and
+# dbInst::create returns null on a name in use. Diodes taken out of the middle of that sequence
+# therefore crash the next diode round that needs more names than the gap holds, such as the
+# kit-update ECO's global route (SIGSEGV in setDiodeLoc at dbInst::getBBox).
 #
 # CLOSING_INPUT names the stage that this one mends, CLOSING_OUTPUT the stage that it writes.
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -53,6 +63,85 @@ eco_report_timing "${tag} before"
 eco_report_electrical "${tag}_before"
 set snapshot [eco_snapshot]
 set clock_nets [eco_clock_nets]
+
+dont_use_cells
+set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
+proc larger_masters {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} { return {} }
+  set found {}
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || $other <= $drive || [get_property $cell dont_use]} { continue }
+    lappend found [list $other $name]
+  }
+  return [lmap item [lsort -unique -integer -index 0 $found] { lindex $item 1 }]
+}
+
+# worst slew and capacitance check on a net at ss: {check pin value limit} of each kind
+proc net_limits {net} {
+  set found {}
+  foreach check {max_slew max_capacitance} {
+    set text [sta::redirect_string_begin; report_check_types -$check -scenes slow -net [get_nets [$net getName]] -max_count 1 -digits 3; sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+} $line -> pin limit value]} { lappend found [list $check $pin $value $limit] }
+    }
+  }
+  if {[llength $found] != 2} { error "closing ECO: no slew or capacitance check found on [$net getName]" }
+  return $found
+}
+proc within_limits {checks margin} {
+  foreach check $checks {
+    lassign $check kind pin value limit
+    if {$value > (1.0 - $margin) * $limit} { return 0 }
+  }
+  return 1
+}
+proc limits_text {checks} {
+  join [lmap check $checks { lassign $check kind pin value limit; format "%s %s %s (limit %s)" $kind $pin $value $limit }] ", "
+}
+
+# Diode buffers near the slew or capacitance limit. They are sized first, so that the setup moves
+# time their new input pins.
+set closing_electrical_margin 0.30
+set diode_sized [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} { continue }
+  set driver ""
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sky130_fd_sc_hd__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads || !$diodes} { continue }
+  set buffer [$driver getInst]
+  set original [[$buffer getMaster] getName]
+  if {![regexp {__(clk)?buf_} $original] || [dict exists $clock_nets [$net getName]]} { continue }
+  set checks [net_limits $net]
+  if {[within_limits $checks $closing_electrical_margin]} {
+    puts "closing ECO: [$buffer getName] ($original) drives $diodes diodes and nothing else, within the limits: [limits_text $checks]"
+    continue
+  }
+  set best ""
+  foreach master [larger_masters $original] {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set checks [net_limits $net]
+    if {[within_limits $checks $closing_electrical_margin]} { set best $master; break }
+  }
+  if {$best eq ""} {
+    $buffer swapMaster [[ord::get_db] findMaster $original]
+    puts "closing ECO: [$buffer getName] ($original) drives $diodes diodes and nothing else, and no larger drive keeps them within the limits"
+    continue
+  }
+  dict set diode_sized [$buffer getName] [list $original $best]
+  puts "closing ECO: [$buffer getName] drives $diodes diodes and nothing else: $original -> $best, [limits_text $checks]"
+}
+puts "closing ECO: [dict size $diode_sized] diode buffers sized up"
 
 # setup margin at ss that the moves aim for; hold margin at ff that they keep
 set closing_setup_margin 0.10
@@ -147,18 +236,6 @@ foreach clock {clk_line clk_client clk_ring} {
 }
 
 # Sizing, worst endpoint first. Swapping a master keeps the extraction of the cell's nets.
-dont_use_cells
-set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
-proc larger_masters {master} {
-  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} { return {} }
-  set found {}
-  foreach cell [get_lib_cells -quiet */${base}_*] {
-    set name [get_name $cell]
-    if {![regexp {_([0-9]+)$} $name -> other] || $other <= $drive || [get_property $cell dont_use]} { continue }
-    lappend found [list $other $name]
-  }
-  return [lmap item [lsort -unique -integer -index 0 $found] { lindex $item 1 }]
-}
 set design_worst [worst_slack -path_delay max -scenes slow]
 set sized [dict create]
 set tried [dict create]
@@ -321,58 +398,23 @@ if {[info exists ::env(CLOSING_PLAN_ONLY)] && $::env(CLOSING_PLAN_ONLY)} { exit 
 # The changes go in under an incremental global route, which records them, as in the antenna ECO:
 # without it the global route of the nets without wires left wire28894/X outside its net's guides
 # (DRT-0222). The sizes are taken back first and made again inside it.
-dict for {name sizes} $sized {
+set resized [dict merge $diode_sized $sized]
+dict for {name sizes} $resized {
   [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
 }
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
-dict for {name sizes} $sized {
+dict for {name sizes} $resized {
   [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster [lindex $sizes 1]]
 }
 
-# Diodes with a buffer of their own. Their net stays, empty and without wires, until the incremental
-# global route ends: destroyed under it, it left the global route of the nets without wires to stop
-# on an index out of range.
-set emptied {}
-set diode_only 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} { continue }
-  set driver ""
-  set loads 0
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[string match sky130_fd_sc_hd__diode_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend diodes [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$driver eq "" || $loads || ![llength $diodes]} { continue }
-  set buffer [$driver getInst]
-  if {![regexp {__(clk)?buf_} [[$buffer getMaster] getName]] || [dict exists $clock_nets [$net getName]]} { continue }
-  puts "closing ECO: [$buffer getName] ([[$buffer getMaster] getName]) drives [llength $diodes] diodes and nothing else; removed with them"
-  foreach diode $diodes { odb::dbInst_destroy $diode }
-  odb::dbInst_destroy $buffer
-  lappend emptied [$net getName]
-  incr diode_only
-}
-puts "closing ECO: $diode_only diode-only buffers removed"
-
-
 # the moves
 set closing_count 0
-set bypass_nets {}
 dict for {trim_name leaf_name} $bypasses {
   set trim [$block findInst $trim_name]
   set leaf [$block findInst $leaf_name]
   set up_net [[$trim findITerm A] getNet]
-  set trim_net [[$trim findITerm X] getNet]
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $up_net
-  odb::dbInst_destroy $trim
-  lappend emptied [$trim_net getName]
-  lappend bypass_nets [$up_net getName]
 }
 set trim_master_db [[ord::get_db] findMaster $::trim_master]
 dict for {name stages} $capture_stages {
@@ -398,17 +440,8 @@ puts "closing ECO: [dict size $bypasses] trim stages bypassed, [dict size $captu
 eco_legalize $snapshot
 eco_report_changes $snapshot
 set reroute [eco_changed_nets $snapshot]
-# a net whose trim stage gave its pin to the leaf buffer keeps its pin count
-foreach name $bypass_nets { dict set reroute $name [$block findNet $name] }
 puts "closing ECO: [eco_destroy_wires $reroute] of [dict size $reroute] changed nets lose their wires: [join [lsort [dict keys $reroute]] {, }]"
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs ${tag}_congestion.rpt]
-# The emptied nets go once the incremental route has ended: the global route below stopped on an index
-# out of range with them in the block.
-foreach name $emptied {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] || [$net getWire] ne "NULL"} { error "closing ECO: net $name of removed diodes is not empty" }
-  odb::dbNet_destroy $net
-}
 # The guides are the incremental route's. The global route of the nets without wires that the antenna
 # ECO runs after it, to clear its overflow, stopped here on an index out of range in its extra
 # iterations, so the detailed router takes these guides, once none crosses a macro core.
