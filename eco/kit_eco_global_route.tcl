@@ -69,14 +69,12 @@ report_frozen_moves $frozen "after repair_design"
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] .. flow mux4_margin.tcl]
 set_fec_margins
-# No buffer removal and no gate clones in either repair_timing here. Its changes come before the
-# incremental global route starts, and on run R11's kit ECO this repair removed two buffers; the
-# antenna repair's first diode round then stopped on a segmentation fault in
-# grt::RepairAntennas::setDiodeLoc, at dbInst::getBBox. The removed buffers are the likely cause:
-# the global router's pins of their nets were read before they went. That is a reading of the
-# stack, not a proven cause.
-# A clone of the flow's own global route stage went 1,370 um from its driver on run R10's first
-# attempt (flow/global_route.tcl).
+# No gate clones in either repair_timing here: a clone of the flow's own global route stage went
+# 1,370 um from its driver on run R10's first attempt (flow/global_route.tcl). No buffer removal
+# either; the stage has run to the end that way on the closing ECO's database (runs/kit_eco.rst,
+# Run R11), and not otherwise since the closing ECO came in.
+# The antenna repair names its diodes ANTENNA_<n> from the lowest free n up without checking the
+# name, and stops on a null instance at a name in use, so no stage ahead of it removes a diode.
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -max_buffer_percent 10 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -max_passes 4 -verbose
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 legalize_changed $frozen

@@ -17,6 +17,29 @@ round after 1,212 jumpers, on a segmentation fault in ``grt::RepairAntennas::set
 second run had that stage's repair_timing remove no buffer, and changed nothing at the crash. R11
 has no ECO database; ``runs/run_r11.rst`` has the details.
 
+The cause is in OpenROAD's antenna repair, read in its source and checked on R11's final database.
+It names each new diode ``ANTENNA_<n>`` from a counter that starts at the lowest free n and then
+counts up without checking the name; ``dbInst::create`` returns null for a name in use, and
+``setDiodeLoc`` reads that null instance's box. R11's closing ECO had removed 26 diodes with the
+four buffers that drove only them, so its final database had 26 free names below
+``ANTENNA_17995``, the lowest ``ANTENNA_1499`` with ``ANTENNA_1500`` in use, and the second diode of
+the first round collided. In a session on that database, creating ``ANTENNA_1499`` succeeded and
+``ANTENNA_1500`` returned null. R10's antenna ECO database has ``ANTENNA_1`` to ``ANTENNA_17995``
+without a gap. The closing ECO now removes nothing (commit 8d82904): a buffer that drives only
+diodes keeps them and is sized up where it is near a limit, and a bypassed trim stage stays.
+
+With that closing ECO, ``make eco`` ran to the end on a scratch copy of R11's build folder (stages
+up to the antenna ECO R10's, eight threads, the ECO stages of commit 8d82904). The global route
+stage passed its first diode round (1,207 jumpers for 1,032 nets); every route ended with 0
+violations. ``make eco-checks`` passed: no banned instance among 499,294; outline, pins, macros and
+grid as frozen; 134,102 of 134,501 frozen cells in place (99.70%). ``make eco-timing`` failed setup:
+-0.831 ns at ss on ``u_axis_ingress.beat_byte_count[2]`` (clk_client) and -0.138 ns on
+``u_frame_reader.staging_captured[104]`` (clk_line); hold +0.193 ns (ss) and +0.050 ns (ff), and in
+the shift mode setup +15.854 ns and hold +0.048 ns (ff). The ECO database also had 8 slew and 1
+capacitance violators at ss, the worst ``split29717``, a buffer that the ECO's own repair put in and
+that drives four diodes at 4.652 ns and 296 fF, and one net over an antenna rule (``u_staging_2``
+``din0[27]``). That database is not kept, and no sign-off ran on it.
+
 Run R6
 ------
 

@@ -130,7 +130,8 @@ cells moved and 887 resized by it), the antenna repair inserted 1,212 jumpers fo
 That repair_timing had removed two buffers before the stage's incremental global route started,
 so a second run turned buffer removal and gate cloning off there (commit 4b33b48). It removed no
 buffer, and the stage crashed at the same place (1,212 jumpers for 1,039 nets, 1,007 violations
-left, the same stack), so the change was reverted (commit 80a09bc). The cause is not found. A scan
+left, the same stack). Commit 80a09bc meant to revert that change but reverted only the records;
+the stage has kept it. A scan
 of the final and closing ECO databases found no pin without an instance, no instance without a
 bounding box and no empty net; the final database has five unused net numbers (the closing ECO's
 destroyed nets), R9's none. R9's first final database passed this stage.
@@ -149,3 +150,8 @@ kit ECO's global route stage passed the point of the crash as well (1,188 jumper
 crash comes with the instances and nets that the closing ECO destroys. The variant was not
 committed: it leaves the diodes' slew miss that sign-off failed on R10, and the flow that built R11
 is the committed one. R11 has no ECO database, and no ECO sign-off ran.
+
+The cause was found later, in the antenna repair's naming of new diodes: the 26 diodes that the
+closing ECO removed left free names below the highest, and the repair's second new diode took a
+name in use and got a null instance (``runs/kit_eco.rst``, Run R11). The closing ECO has destroyed
+nothing since commit 8d82904.
