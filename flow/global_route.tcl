@@ -24,6 +24,20 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.1
 
+# No guide over an SRAM's core. On run R12 the global route guided 18 nets over the cores of the
+# descriptor and staging RAMs (73 guides on met1 to met4), and the detailed router, held to
+# net27753's met1 and met2 guides 140 um into u_descriptor_0, ended with 4 shorts against the
+# macro's obstruction after 64 iterations. Each core, taken 25 um inside the outline as the ECO
+# stages take it (flow/eco_guides.tcl), has no capacity on met1 to met4, and a guide there anyway
+# stops the stage before the detailed route.
+source [file join [file dirname [info script]] eco_guides.tcl]
+foreach {name core} [eco_macro_cores] {
+  set region [lmap value $core {ord::dbu_to_microns $value}]
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Fifteen rounds at most; what overflow is left is reported here.
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file [file join $build logs global_route_congestion.rpt] -verbose
@@ -110,5 +124,6 @@ foreach corner {slow fast} {
 }
 check_placement -verbose
 report_design_area
+eco_check_macro_guides
 
 save_stage 5_1_global_route
