@@ -74,6 +74,10 @@ R10, no cloning at global route    668c815   global route  -0.396    n/a       n
 R10, sign-off                      668c815   final         -0.611    -2.864    n/a    733       0    n/a        run_r10.rst
 R11, closing ECO, sign-off         fb2d661   final         +0.107    0         +0.04  733       0    36.9%      run_r11.rst
 R11, kit ECO                       fb2d661   ECO glob. rt  n/a       n/a       n/a    n/a       n/a  n/a        run_r11.rst
+R11 scratch, closing ECO keeps     8d82904   ECO           -0.831    n/a       +0.05  n/a       0    n/a        kit_eco.rst
+R12, first attempt, copy at pop    7ac2110   global route  -1.513    n/a       n/a    956       n/a  n/a        run_r12.rst
+R12, copy from registers           90938fc   global route  -1.564    n/a       n/a    1,194     4    n/a        run_r12.rst
+R13, ingress count (trial)         8d82904*  global route  -8.636    n/a       n/a    12,380    n/a  n/a        run_r12.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were
