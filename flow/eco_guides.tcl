@@ -41,6 +41,25 @@ proc eco_macro_cores {} {
   return $cores
 }
 
+# Guides over a macro core, as "net layer macro" entries, over every net that has guides.
+proc macro_core_guides {} {
+  set cores [eco_macro_cores]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach {name core} $cores {
+        lassign $core x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          lappend found [list [$net getName] [[$guide getLayer] getName] $name]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Nets with guides and no wires, that is those that the next detailed route takes, must have no
 # guide over a macro core. Returns the number of nets checked; stops on the first offender.
 proc eco_check_macro_guides {} {
