@@ -59,7 +59,9 @@ edge channel above it; the global route guided it on met1 and met2 140 um into t
 of the global route database found 73 guides of 18 nets over the cores of the descriptor and
 staging RAMs (taken 25 um inside the outline, as the ECO stages take them), on met1 to met4; the
 detailed router routed the others. Commit 60f6184 gives the global router no capacity over the
-cores and stops the stage on a guide there.
+cores. On R12's tree database, in a session of our own at four threads, the global route then left
+16 guides of 4 nets over the cores, since it allows congestion, and 1,131 overflows against 1,194;
+the stage lists such guides (commit e07b7ad) rather than stopping on them, as 60f6184 did.
 
 ``clk_client`` after the global route stage is the ingress byte count again:
 ``u_axis_ingress.skid_count`` through the skid buffer's select, the tkeep population count and a
@@ -97,5 +99,5 @@ follows it or the placement's own spread has not been shown.
 R14
 ---
 
-Run R14 (the RTL of commit 26d1ad8, the flow of commit 60f6184) started from synthesis in the main
+Run R14 (the RTL of commit 26d1ad8, the flow of commit e07b7ad) started from synthesis in the main
 build folder; its record follows when it ends.
