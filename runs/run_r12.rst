@@ -100,4 +100,8 @@ R14
 ---
 
 Run R14 (the RTL of commit 26d1ad8, the flow of commit e07b7ad) started from synthesis in the main
-build folder; its record follows when it ends.
+build folder; its record follows when it ends. Synthesis gave 52,312 cells, as R13's. On its
+detailed placement, sign-off's function checks (``--only
+lock,design,bench,goals,mutants,coverage,placement``) passed, 7 of 7: bench 17 of 17, lines
+99.08% and branches 98.44%, mutants 27 of 30 and control 19 of 20, the survivors those of commit
+8477c41.
