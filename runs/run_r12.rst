@@ -99,9 +99,30 @@ follows it or the placement's own spread has not been shown.
 R14
 ---
 
-Run R14 (the RTL of commit 26d1ad8, the flow of commit e07b7ad) started from synthesis in the main
-build folder; its record follows when it ends. Synthesis gave 52,312 cells, as R13's. On its
-detailed placement, sign-off's function checks (``--only
-lock,design,bench,goals,mutants,coverage,placement``) passed, 7 of 7: bench 17 of 17, lines
-99.08% and branches 98.44%, mutants 27 of 30 and control 19 of 20, the survivors those of commit
-8477c41.
+Run R14 (the RTL of commit 26d1ad8, that is R13's, and the flow of commit e07b7ad) started from
+synthesis in the main build folder. Synthesis gave 52,312 cells, as R13's. On its detailed
+placement, sign-off's function checks (``--only lock,design,bench,goals,mutants,coverage,placement``)
+passed, 7 of 7: bench 17 of 17, lines 99.08% and branches 98.44%, mutants 27 of 30 and control 19
+of 20, the survivors those of commit 8477c41.
+
+=====================================  ==========================================================
+stage                                  R14
+=====================================  ==========================================================
+after the tree's repair, ss            clk_line +0.043 ns, clk_client +0.101 ns, clk_ring +0.324 ns
+global route overflow                  12,163
+global route, before repair, ss        clk_line -10.858 ns, clk_client -2.639 ns, clk_ring
+                                       -2.532 ns
+=====================================  ==========================================================
+
+It was stopped in the global route stage's repair. With two builds of the ingress change at about
+12,000 overflows and two without it at about 1,000, commit dbf9837 takes the change out again; how
+it moves the congestion into the lower left is not found. The input registers, which synthesis
+names ``input_beat`` with the change, sat at a mean height of 1,237 um on R14's tree database
+against 656 um on R12's, and the 16 tkeep registers in the lower-left corner (x 9 to 130 um, y 27
+to 68 um).
+
+R15
+---
+
+Run R15 (the RTL of commit dbf9837, which is that of commit 90938fc, and the flow of commit
+e07b7ad) started from synthesis in the main build folder; its record follows when it ends.

@@ -78,6 +78,7 @@ R11 scratch, closing ECO keeps     8d82904   ECO           -0.831    n/a       +
 R12, first attempt, copy at pop    7ac2110   global route  -1.513    n/a       n/a    956       n/a  n/a        run_r12.rst
 R12, copy from registers           90938fc   global route  -1.564    n/a       n/a    1,194     4    n/a        run_r12.rst
 R13, ingress count (trial)         8d82904*  global route  -8.636    n/a       n/a    12,380    n/a  n/a        run_r12.rst
+R14, ingress count, core capacity  e07b7ad   global route  -10.858   n/a       n/a    12,163    n/a  n/a        run_r12.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

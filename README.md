@@ -15,19 +15,19 @@ The RTL at this commit carries five repairs of faults found since release 1.1: t
 registers at `LLID_COUNT` 8, a burst that started one cycle late after an empty one-TQ grant, a
 ring reset that could tear a commit, a burst that started late, outside its grant, behind a grant
 dropped at its start edge, and the plan room that frames sent behind such a grant's undiscarded
-frames kept (`runs/rtl_repairs.rst`). The ingress takes each beat's byte count from its input
-register, ahead of the skid buffer's select, which changes no port. The SRAM address and mask
+frames kept (`runs/rtl_repairs.rst`). The SRAM address and mask
 inputs are held to 0.75 ns of slew, where release 1.1 held them to 1.5 ns.
 
 **No layout of this RTL is signed off, and no pair of databases of any RTL after release 1.1
-is.** Run R12 (`runs/run_r12.rst`), the RTL before the ingress change, ended in its detailed route
-with 4 shorts of a net that the global route had guided over `u_descriptor_0`, and its
-`clk_client` read -1.564 ns at ss after the global route stage, on the ingress byte count; a trial
-with the ingress change, R13, left 12,380 global route overflows and was stopped. Run R14 of this
-commit's RTL and flow was started and has no record yet.
+is.** Run R12 (`runs/run_r12.rst`) of this RTL ended in its detailed route with 4 shorts of a net
+that the global route had guided over `u_descriptor_0`, and its `clk_client` read -1.564 ns at ss
+after the global route stage, on the ingress byte count. Two builds with that count taken ahead of
+the skid buffer's select, R13 and R14, left about 12,000 global route overflows each and were
+stopped, and the change is out again. Run R15 of this commit's RTL and flow was started and has no
+record yet.
 
-Run R11 (`runs/run_r11.rst`) is the frozen layout of the RTL before the fifth repair and the
-ingress change (commit 8477c41), and it is signed off: **SIGNOFF PASS utx, 29 passed**
+Run R11 (`runs/run_r11.rst`) is the frozen layout of the RTL before the fifth repair (commit
+8477c41), and it is signed off: **SIGNOFF PASS utx, 29 passed**
 (`scripts/signoff_all.sh frozen` on the final database of commit fb2d661; its layout picture is
 `runs/utx_routed_r11.png`). Of our own checks in the same script, 8 pass and the floorplan check
 fails on utilization of the final database (49.4% against 46% +- 3; 45.9% after detailed
@@ -54,7 +54,7 @@ inner blocks do not arise.
 ## Targets and results
 
 The table gives run R11's frozen database, built from the RTL of commit 8477c41 (four of the five
-repairs, not the ingress change), and release 1.1's two databases, built from the RTL before the
+repairs), and release 1.1's two databases, built from the RTL before the
 repairs. No database of this commit's RTL exists; its synthesis and function figures are in the
 rows that name it. Slack is at ss_100C_1v60
 with the setup uncertainty and 5% derates unless another corner is named. Figures marked
@@ -77,7 +77,7 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
 | SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.156 ns at ss (`serdes_txd[104]`); passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
 | Hold, 50 ps | no negative slack | func +0.129 ns (ss), +0.067 ns (tt), +0.043 ns (ff); shift +0.221 ns (ss), +0.086 ns (tt), +0.042 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
 | Scan shift at 20 MHz | no negative slack | recovery +15.658 ns at ss (from `rst_line_n`), setup +17.740 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
-| Standard cells | about 36,000 | 49,481 synthesized (46,799 without buffers and ties); 71,749 in the final netlist (47,547 without buffers and ties); this commit's RTL synthesizes to 52,312 (run R13's synthesis) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
+| Standard cells | about 36,000 | 49,481 synthesized (46,799 without buffers and ties); 71,749 in the final netlist (47,547 without buffers and ties); this commit's RTL synthesizes to 53,509 (run R12's synthesis) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
 | Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, the same outline (goals pass) | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
 | Utilization of the L core | 46% at RTL freeze, after detailed placement | 45.9% after detailed placement; 49.4% on the final database, where our floorplan check's 46% +- 3 fails | within 46% +- 3 on the final database (our floorplan check passed) | the ECO's acceptance checks the outline, not utilization |
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
@@ -106,10 +106,11 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
 
 - A frozen layout of this commit's RTL and its kit-update ECO, both signed off. R12 ended in its
   detailed route on a net guided over a macro (the global router now has no capacity over the
-  SRAM cores, which left 4 such nets of 18 in a trial, and lists them), R13 on 12,380 overflows whose cause is
-  not found, and R14 has no record (`runs/run_r12.rst`). The ingress byte count, the path that the
-  closing ECO sized on R10 and that held the scratch ECO of R11 at -0.831 ns, is shorter in this
-  RTL; no run has timed it on a routed block. The kit ECO's own post-route repair gives diodes a
+  SRAM cores, which left 4 such nets of 18 in a trial, and lists them), R13 and R14 on about
+  12,000 overflows each, whose cause is not found; R15 has no record (`runs/run_r12.rst`). The ingress byte count,
+  the path that the closing ECO sized on R10, that held the scratch ECO of R11 at -0.831 ns and
+  that read -1.564 ns on R12's global route, has no mend that routes: taken ahead of the skid
+  buffer's select it left the congestion of R13 and R14. The kit ECO's own post-route repair gives diodes a
   buffer of their own as the frozen flow's did (on the scratch ECO, `split29717` drives four
   diodes at 4.652 ns and 296 fF), and the scratch ECO left one net over an antenna rule; the ECO
   scripts do not treat either yet (`runs/kit_eco.rst`). Until a pair is signed off, release 1.1
@@ -118,8 +119,8 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
 - Our floorplan check on R11's final database fails on utilization: 49.4% of the L core against
   46% +- 3. The specification measures utilization after detailed placement, where R11 reads
   45.9%; the final database adds the clock trees, the repairs' buffers and the diodes. R11's RTL
-  synthesizes to 49,481 cells, this commit's to 52,312: the plan FIFO's copy select of each
-  entry bit (1,472 bits) less the skid entries' tkeep bits.
+  synthesizes to 49,481 cells, this commit's to 53,509: the plan FIFO's copy select of each entry
+  bit (1,472 bits) is a nor2 and an a21oi.
 - `make formal` passes 3 of 5 tasks: on the new plan FIFO the `entry_42` and `fit_llid` proofs
   end UNKNOWN (k-induction fails on the FIFO's skip assertion, which the harness does not make
   inductive); the `fit_llid` survivor rests on reasoning until they close. On this RTL the
@@ -136,7 +137,7 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
   0.640 ns before any route, at the limit (`runs/kit_eco.rst`). Sign-off's port skew passes.
 - Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took), 749 on R9 and 733 on R10 (and R11, which keeps R10's route), where the PCS pair and plan FIFO
   clock trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends
-  with 0 violations on those. R12 left 1,194 and R13 12,380 (`runs/run_r12.rst`).
+  with 0 violations on those. R12 left 1,194, R13 12,380 and R14 12,163 (`runs/run_r12.rst`).
 - On this commit's RTL three mutants survive, and one in control logic (27 of 30, 19 of 20); on
   release 1.1's RTL four, two of them proved unreachable by `make formal` (`runs/mutants.rst`). The sync pattern, the delimiters and the FEC pad position have not been
   found in public material on IEEE 802.3 clause 76; the CRC-8 agrees with a public EPON dissector
