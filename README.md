@@ -122,8 +122,9 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
   synthesizes to 49,481 cells, this commit's to 53,509: the plan FIFO's copy select of each entry
   bit (1,472 bits) is a nor2 and an a21oi.
 - `make formal` passes 3 of 5 tasks: on the new plan FIFO the `entry_42` and `fit_llid` proofs
-  end UNKNOWN (k-induction fails on the FIFO's skip assertion, which the harness does not make
-  inductive); the `fit_llid` survivor rests on reasoning until they close. On this RTL the
+  end UNKNOWN (on this commit's RTL k-induction fails on the FIFO's assertions that no purge and no
+  pop come while a copy is pending; they rest on the framer taking a frame at most every other
+  cycle, which the harness, with the pop a free input, does not model); the `fit_llid` survivor rests on reasoning until they close. On this RTL the
   `entry_42` claim is false: a directed run reached 64 entries in use with the write pointer on
   entry 42 (the entry-42 mutant is not in this RTL's draw). Whether a one-cycle line flush on a
   `burst_start` edge lets the framer pop the next grant's entries has not been checked
