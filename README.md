@@ -15,8 +15,8 @@ The RTL at this commit carries five repairs of faults found since release 1.1: t
 registers at `LLID_COUNT` 8, a burst that started one cycle late after an empty one-TQ grant, a
 ring reset that could tear a commit, a burst that started late, outside its grant, behind a grant
 dropped at its start edge, and the plan room that frames sent behind such a grant's undiscarded
-frames kept (`runs/rtl_repairs.rst`). The SRAM address and mask
-inputs are held to 0.75 ns of slew, where release 1.1 held them to 1.5 ns.
+frames kept (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are held to 0.75 ns of
+slew, where release 1.1 held them to 1.5 ns.
 
 **No layout of this RTL is signed off, and no pair of databases of any RTL after release 1.1
 is.** Run R12 (`runs/run_r12.rst`) of this RTL ended in its detailed route with 4 shorts of a net
