@@ -24,20 +24,12 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.1
 
-# No capacity over an SRAM's core. On run R12 the global route guided 18 nets over the cores of
-# the descriptor and staging RAMs (73 guides on met1 to met4), and the detailed router, held to
-# net27753's met1 and met2 guides 140 um into u_descriptor_0, ended with 4 shorts against the
-# macro's obstruction after 64 iterations. Each core, taken 25 um inside the outline as the ECO
-# stages take it (flow/eco_guides.tcl), has no capacity on met1 to met4. The router still crosses
-# a core where it allows congestion: on R12's tree database it left 16 guides of 4 nets there, and
-# 1,131 overflows against 1,194. The guides that cross a core are listed at the end of the stage.
+# Guides over an SRAM's core are listed at the end of the stage. On run R12 the global route guided
+# 18 nets over the cores of the descriptor and staging RAMs (73 guides on met1 to met4), and the
+# detailed router, held to net27753's met1 and met2 guides 140 um into u_descriptor_0, ended with
+# 4 shorts against the macro's obstruction after 64 iterations. The cores are taken 25 um inside
+# the outline, as the ECO stages take them (flow/eco_guides.tcl).
 source [file join [file dirname [info script]] eco_guides.tcl]
-foreach {name core} [eco_macro_cores] {
-  set region [lmap value $core {ord::dbu_to_microns $value}]
-  foreach layer {met1 met2 met3 met4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-  }
-}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Fifteen rounds at most; what overflow is left is reported here.
