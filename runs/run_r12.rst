@@ -58,10 +58,12 @@ The detailed route stage stops on violations left, and it did. ``net27753`` runs
 edge channel above it; the global route guided it on met1 and met2 140 um into the macro. A scan
 of the global route database found 73 guides of 18 nets over the cores of the descriptor and
 staging RAMs (taken 25 um inside the outline, as the ECO stages take them), on met1 to met4; the
-detailed router routed the others. Commit 60f6184 gives the global router no capacity over the
-cores. On R12's tree database, in a session of our own at four threads, the global route then left
-16 guides of 4 nets over the cores, since it allows congestion, and 1,131 overflows against 1,194;
-the stage lists such guides (commit e07b7ad) rather than stopping on them, as 60f6184 did.
+detailed router routed the others. Commit 60f6184 gave the global router no capacity over the
+cores; in a session of our own at four threads on R12's tree database the global route then left
+16 guides of 4 nets over them and 1,131 overflows. R15 showed that the change did nothing: at eight
+threads it reproduced R12's global route exactly, since the cores have no capacity already and the
+router crosses them where it allows congestion, and the four-thread trial differed by its thread
+count alone. The stage now only lists the guides over a core (commits e07b7ad and f03ee5b).
 
 ``clk_client`` after the global route stage is the ingress byte count again:
 ``u_axis_ingress.skid_count`` through the skid buffer's select, the tkeep population count and a
@@ -125,4 +127,9 @@ R15
 ---
 
 Run R15 (the RTL of commit dbf9837, which is that of commit 90938fc, and the flow of commit
-e07b7ad) started from synthesis in the main build folder; its record follows when it ends.
+e07b7ad) ran from synthesis in the main build folder. Every stage up to the tree matched R12's
+(53,509 cells; +0.056 ns and +0.166 ns after the tree's repair), and its global route matched R12's
+exactly: 1,194 overflows, clk_line -7.291 ns, clk_client -4.148 ns and clk_ring -1.507 ns before
+repair, and the same derated routing resources. The capacity adjustment over the SRAM cores had
+changed nothing, and the detailed route would have repeated R12's, so R15 was stopped in the
+global route stage's repair.

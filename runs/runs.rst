@@ -79,6 +79,7 @@ R12, first attempt, copy at pop    7ac2110   global route  -1.513    n/a       n
 R12, copy from registers           90938fc   global route  -1.564    n/a       n/a    1,194     4    n/a        run_r12.rst
 R13, ingress count (trial)         8d82904*  global route  -8.636    n/a       n/a    12,380    n/a  n/a        run_r12.rst
 R14, ingress count, core capacity  e07b7ad   global route  -10.858   n/a       n/a    12,163    n/a  n/a        run_r12.rst
+R15, R12 with core capacity       e07b7ad   global route  -7.291    n/a       n/a    1,194     n/a  n/a        run_r12.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

@@ -23,8 +23,7 @@ is.** Run R12 (`runs/run_r12.rst`) of this RTL ended in its detailed route with 
 that the global route had guided over `u_descriptor_0`, and its `clk_client` read -1.564 ns at ss
 after the global route stage, on the ingress byte count. Two builds with that count taken ahead of
 the skid buffer's select, R13 and R14, left about 12,000 global route overflows each and were
-stopped, and the change is out again. Run R15 of this commit's RTL and flow was started and has no
-record yet.
+stopped, and the change is out again. Run R15 repeated R12 to its global route and was stopped.
 
 Run R11 (`runs/run_r11.rst`) is the frozen layout of the RTL before the fifth repair (commit
 8477c41), and it is signed off: **SIGNOFF PASS utx, 29 passed**
@@ -105,9 +104,10 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
 `signoff/pending` has no row. What is open:
 
 - A frozen layout of this commit's RTL and its kit-update ECO, both signed off. R12 ended in its
-  detailed route on a net guided over a macro (the global router now has no capacity over the
-  SRAM cores, which left 4 such nets of 18 in a trial, and lists them), R13 and R14 on about
-  12,000 overflows each, whose cause is not found; R15 has no record (`runs/run_r12.rst`). The ingress byte count,
+  detailed route on a net that the global route guided over a macro core, where it allows
+  congestion (the stage now lists such guides; taking the capacity there away changed nothing, as
+  R15 showed), and R13 and R14 stopped on about 12,000 overflows each, whose cause is not found
+  (`runs/run_r12.rst`). The ingress byte count,
   the path that the closing ECO sized on R10, that held the scratch ECO of R11 at -0.831 ns and
   that read -1.564 ns on R12's global route, has no mend that routes: taken ahead of the skid
   buffer's select it left the congestion of R13 and R14. The kit ECO's own post-route repair gives diodes a
