@@ -60,10 +60,14 @@ of the global route database found 73 guides of 18 nets over the cores of the de
 staging RAMs (taken 25 um inside the outline, as the ECO stages take them), on met1 to met4; the
 detailed router routed the others. Commit 60f6184 gave the global router no capacity over the
 cores; in a session of our own at four threads on R12's tree database the global route then left
-16 guides of 4 nets over them and 1,131 overflows. R15 showed that the change did nothing: at eight
-threads it reproduced R12's global route exactly, since the cores have no capacity already and the
-router crosses them where it allows congestion, and the four-thread trial differed by its thread
-count alone. The stage now only lists the guides over a core (commits e07b7ad and f03ee5b).
+16 guides of 4 nets over them and 1,131 overflows. R15 showed that the change did nothing: the
+stage reproduced R12's global route exactly, since the cores have no capacity already and the
+router crosses them where it allows congestion. The trial's session was not the stage's: it ran the
+route without the stage's steps before it (among them the release of the scan ports), and a second
+trial like it at eight threads, with routing obstructions over the cores on met1 to met4 in place
+of the adjustment, gave the same 1,131 overflows and the same 16 guides of 4 nets. No trial ran
+without either change, so neither trial shows an effect. The stage now only lists the guides over
+a core (commits e07b7ad and f03ee5b).
 
 ``clk_client`` after the global route stage is the ingress byte count again:
 ``u_axis_ingress.skid_count`` through the skid buffer's select, the tkeep population count and a
