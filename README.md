@@ -187,7 +187,7 @@ since a placement or a route repeats exactly only at one thread count.
 | `make route` | global route (clocks on met3 and met4) with clock buffers and leaf drivers for clock pins over 0.22 ns at ss on its estimate, slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, the mux4 paths' and the FEC's margins as repair targets, hold in the shift mode; detailed route with up to five antenna rounds in the router's session |
 | `make post-route` | a latency trim on the routed block's own extraction (the kit's maximum and minimum rules) for the registers more than 0.35 ns ahead of their clock's latest, kept off the nets within 0.25 ns of it (since v1.0), then repair on that extraction: antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (after the incremental global route, a plain global route of the nets without wires; the whole block with `POST_ROUTE_ALL=1`), a route stopped by `DRT-1231` again in a new session, then diode rounds, with a buffer in place of a diode for a signal pin whose net has four diodes or more. The antenna ECO follows it (`FINAL_FROM=5_2_detail_route` takes the detailed route instead; `runs/route_repair.rst`) |
 | `make antenna-eco` | after the post-route stage: slew and capacitance repair on the post-route database's own extraction (sign-off's rules, both corners), a buffer beside each signal pin that its diode rounds leave over an antenna rule, a diode beside each such clock pin, and a route of what changed |
-| `make closing-eco` | after the antenna ECO, on its own extraction (sign-off's rules, both corners): each cell on the worst path to an endpoint below 0.1 ns of setup slack at ss takes the larger drive of its function that gains most there; a launch register that still misses moves its clock pin up its tree, and a capture register takes clkbuf_1 stages ahead of its clock pin, each within our 5% register skew, 0.1 ns of hold slack at ff and the slack on its other side; a buffer that drives only antenna diodes and comes within 30% of the slew or capacitance limit at ss takes the smallest larger drive of its own function that clears that margin; then a route of what changed and a diode for each pin that the new wires leave over an antenna rule. It removes no instance or net. The final database comes from it (`flow/closing_eco.tcl`) |
+| `make closing-eco` | after the antenna ECO, on its own extraction (sign-off's rules, both corners): each cell on the worst path to an endpoint below 0.1 ns of setup slack at ss takes the larger drive of its function that gains most there; a launch register that still misses has the clkbuf_1 trim stage ahead of its leaf buffer bypassed, so that its whole leaf clocks a stage earlier, and a capture register takes clkbuf_1 stages ahead of its clock pin, each within our 5% register skew, 0.1 ns of hold slack at ff and the slack on its other side; a buffer that drives only antenna diodes and comes within 30% of the slew or capacitance limit at ss takes the smallest larger drive of its own function that clears that margin; then a route of what changed and a diode for each pin that the new wires leave over an antenna rule. It removes no instance or net. The final database comes from it (`flow/closing_eco.tcl`) |
 | `make views` | for the frozen database in `build/flow/views/` and the kit-update ECO database in `build/flow/views_eco/` (`make frozen-views`, `make eco-views` for one of them): GDS, netlist, SPEF (nominal, maximum and minimum), a Liberty view per corner, LEF abstract cut to the L, SDC of each mode, the pin order and the SerDes black box |
 | `make signoff` | both databases and their views, then two parts side by side (`scripts/signoff_all.sh`): `make signoff-frozen` (`signoff run signoff/utx.toml` and our own checks on the frozen database) and `make signoff-eco` (the ECO's acceptance checks, its timing under the new RC and `signoff run signoff/utx_eco.toml`); the last line totals both parts, and a part that did not reach its end counts as failed |
 | `make check` | floorplan and scan targets on the placed database |
