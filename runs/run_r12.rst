@@ -65,8 +65,8 @@ stage reproduced R12's global route exactly, since the cores have no capacity al
 router crosses them where it allows congestion. The trial's session was not the stage's: it ran the
 route without the stage's steps before it (among them the release of the scan ports), and a second
 trial like it at eight threads, with routing obstructions over the cores on met1 to met4 in place
-of the adjustment, gave the same 1,131 overflows and the same 16 guides of 4 nets. No trial ran
-without either change, so neither trial shows an effect. The stage now only lists the guides over
+of the adjustment, gave the same 1,131 overflows and the same 16 guides of 4 nets, and a third,
+without either change, gave them too: neither change has an effect on the global route. The stage now only lists the guides over
 a core (commits e07b7ad and f03ee5b).
 
 ``clk_client`` after the global route stage is the ingress byte count again:
