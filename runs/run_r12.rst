@@ -66,7 +66,9 @@ router crosses them where it allows congestion. The trial's session was not the 
 route without the stage's steps before it (among them the release of the scan ports), and a second
 trial like it at eight threads, with routing obstructions over the cores on met1 to met4 in place
 of the adjustment, gave the same 1,131 overflows and the same 16 guides of 4 nets, and a third,
-without either change, gave them too: neither change has an effect on the global route. The stage now only lists the guides over
+without either change, gave them too: neither change has an effect on the global route. An
+incremental global route of the 18 nets on R12's global route database, each with a load pin taken
+off and on again, left their 73 guides as they were. How to keep these nets off the cores is open. The stage now only lists the guides over
 a core (commits e07b7ad and f03ee5b).
 
 ``clk_client`` after the global route stage is the ingress byte count again:
