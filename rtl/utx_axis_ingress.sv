@@ -35,6 +35,14 @@ module utx_axis_ingress (
     logic [4:0]   user;
   } entry_t;
 
+  // a beat past the input register carries its byte count in place of tkeep
+  typedef struct packed {
+    logic [127:0] data;
+    logic [4:0]   bytes;
+    logic         last;
+    logic [4:0]   user;
+  } beat_t;
+
   function automatic logic [4:0] bit_count(input logic [15:0] bits);
     logic [4:0] count;
     count = '0;
@@ -88,21 +96,28 @@ module utx_axis_ingress (
     end
   end
 
+  // The byte count is taken from the input register, so that it is ready before the skid buffer's
+  // select reaches it; the data bits are spread along the port edge, and that select with them.
+  beat_t input_beat;
+
+  assign input_beat = '{data: input_entry.data, bytes: bit_count(input_entry.keep), last: input_entry.last,
+                        user: input_entry.user};
+
   // skid buffer
-  entry_t [1:0] skid;
+  beat_t [1:0]  skid;
   logic         skid_write;
   logic         skid_read;
   logic [1:0]   skid_count;
   logic [1:0]   skid_count_next;
   logic         skid_push;
   logic         skid_pop;
-  entry_t       head;
+  beat_t        head;
   logic         head_valid;
   logic         output_load;
   logic         consume;
 
   assign head_valid = (skid_count != 2'd0) || keep_beat;
-  assign head = (skid_count != 2'd0) ? skid[skid_read] : input_entry;
+  assign head = (skid_count != 2'd0) ? skid[skid_read] : input_beat;
   assign output_load = !beat_valid || beat_ready;
   assign consume = head_valid && output_load && open;
   assign skid_pop = consume && (skid_count != 2'd0);
@@ -122,10 +137,10 @@ module utx_axis_ingress (
       .gated_clock (entry_clock)
     );
 
-    entry_t value;
+    beat_t value;
 
     always_ff @(posedge entry_clock) begin
-      value <= input_entry;
+      value <= input_beat;
     end
 
     assign skid[i] = value;
@@ -189,7 +204,7 @@ module utx_axis_ingress (
   always_ff @(posedge clock) begin
     if (consume) begin
       beat_data <= head.data;
-      beat_byte_count <= bit_count(head.keep);
+      beat_byte_count <= head.bytes;
       beat_last <= head.last;
       beat_first <= head_first;
       beat_index <= head_first ? 7'd0 : next_index;
