@@ -25,6 +25,21 @@ set blockages [list \
   [create_blockage -region [list [expr {$corner_x - 225}] $corner_y $corner_x [expr {$corner_y + 253}]] -max_density 50] \
   [create_blockage -region [list [expr {$corner_x - 400}] [expr {$core_margin_y}] [expr {$corner_x - 5}] $corner_y] -max_density 25]]
 
+# The edge channel below the lower staging pair, between the macros' write ports and the die edge,
+# is reached from the logic above only round the macros, which leave met1 and met2 no capacity.
+# Global placement sees the cells above the pair as near, and on run R17 it filled the channel with
+# FEC logic from above: nearly all of the global route's 12,301 overflows lay over u_staging_2 and
+# u_staging_3, vertical. A partial blockage keeps the channel nearly free of cells during global
+# placement, as the strips along the notch edges; on run R18 the global route then left 705.
+set lower_pair {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock] && [[$inst getBBox] yMin] < round($notch_height * 1000)} { lappend lower_pair [$inst getBBox] }
+}
+if {[llength $lower_pair] != 2} { error "placement: [llength $lower_pair] macros in the lower leg, expected 2" }
+set channel_top [expr {min([[lindex $lower_pair 0] yMin], [[lindex $lower_pair 1] yMin]) / 1000.0 - $macro_halo}]
+set channel_right [expr {max([[lindex $lower_pair 0] xMax], [[lindex $lower_pair 1] xMax]) / 1000.0 + $macro_halo}]
+lappend blockages [create_blockage -region [list $core_margin_x $core_margin_y $channel_right $channel_top] -max_density 25]
+
 # The SerDes output registers line the notch edges, each beside its pin, so that the strip is
 # crossed by the nets into them and not by the 4.5 ns paths out. They hold still in global placement
 # and are legalized with the rest.
