@@ -390,8 +390,19 @@ $(BUILD)/7_6_kit_post_repair.odb: $(BUILD)/7_5_kit_route.odb $(BUILD)/7_5_kit_ro
 $(BUILD)/7_7_kit_post_route.odb: $(BUILD)/7_6_kit_post_repair.odb $(call STAMP,eco/kit_eco_route.tcl $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_route,KIT_ECO_ROUTE_FROM=7_6_kit_post_repair KIT_ECO_ROUTE_TO=7_7_kit_post_route,_post)
 
+# The closing ECO (flow/closing_eco.tcl) on the routed ECO database, on its own extraction with the
+# kit update's rules: setup by sizing and clock skew, diode-only buffers, antenna diodes.
+$(BUILD)/7_7_kit_post_route.kit_max.spef: $(BUILD)/7_7_kit_post_route.odb $(KIT_EXTRACT_SOURCES)
+	$(call KIT_EXTRACT,7_7_kit_post_route,max)
+$(BUILD)/7_7_kit_post_route.kit_min.spef: $(BUILD)/7_7_kit_post_route.odb $(KIT_EXTRACT_SOURCES)
+	$(call KIT_EXTRACT,7_7_kit_post_route,min)
+$(BUILD)/7_8_kit_closing.odb: $(BUILD)/7_7_kit_post_route.odb $(BUILD)/7_7_kit_post_route.kit_max.spef $(BUILD)/7_7_kit_post_route.kit_min.spef \
+    $(call STAMP,flow/closing_eco.tcl flow/eco_guides.tcl flow/eco_antenna_buffers.tcl flow/clock_gates.tcl constraints/utx_func_scan_inputs.sdc $(KIT_ECO_TCL))
+	mkdir -p $(BUILD)/logs && CLOSING_KIT=1 CLOSING_INPUT=7_7_kit_post_route CLOSING_OUTPUT=7_8_kit_closing \
+	  $(OPENROAD) flow/closing_eco.tcl 2>&1 | tee $(BUILD)/logs/kit_eco_closing.log; test $${PIPESTATUS[0]} -eq 0
+
 # ECO database with its netlist, DEF and SDC, its extractions and its GDS
-KIT_ECO_FROM ?= 7_7_kit_post_route
+KIT_ECO_FROM ?= 7_8_kit_closing
 export KIT_ECO_FROM
 $(BUILD)/7_kit_eco.odb: $(BUILD)/$(KIT_ECO_FROM).odb $(call STAMP,eco/kit_eco_final.tcl $(KIT_ECO_TCL))
 	$(call KIT_ECO_STAGE,kit_eco_final)

@@ -44,6 +44,12 @@
 # kit-update ECO's global route (SIGSEGV in setDiodeLoc at dbInst::getBBox).
 #
 # CLOSING_INPUT names the stage that this one mends, CLOSING_OUTPUT the stage that it writes.
+# CLOSING_KIT=1 runs it on the kit-update ECO's routed database: the kit update's RC and extraction
+# rules, its banned cells kept out of the sizing, and its own names.
+set closing_kit [expr {[info exists ::env(CLOSING_KIT)] && $::env(CLOSING_KIT)}]
+if {$closing_kit} {
+  source [file join [file dirname [info script]] .. eco kit_eco_common.tcl]
+}
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_guides.tcl]
 source [file join [file dirname [info script]] eco_antenna_buffers.tcl]
@@ -52,11 +58,11 @@ set input $::env(CLOSING_INPUT)
 set output $::env(CLOSING_OUTPUT)
 set tag [string map {. _} $output]
 load_stage $input
-set_parasitics
+if {$closing_kit} { kit_parasitics } else { set_parasitics }
 eco_constraints func
 read_constraints [file normalize [file join [file dirname [info script]] .. constraints utx_func_scan_inputs.sdc]]
 set_routing_layers -signal met1-met4 -clock met3-met4
-eco_read_spefs $input
+if {$closing_kit} { read_kit_spefs $input } else { eco_read_spefs $input }
 set block [ord::get_db_block]
 
 eco_report_timing "${tag} before"
@@ -64,8 +70,12 @@ eco_report_electrical "${tag}_before"
 set snapshot [eco_snapshot]
 set clock_nets [eco_clock_nets]
 
-dont_use_cells
-set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
+if {$closing_kit} {
+  kit_dont_use
+} else {
+  dont_use_cells
+  set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlxtn_*]
+}
 proc larger_masters {master} {
   if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} { return {} }
   set found {}
@@ -424,7 +434,7 @@ dict for {name stages} $capture_stages {
   $iterm disconnect
   lassign [$inst getLocation] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set stage_name closing_skew_[incr closing_count]
+    set stage_name [expr {$closing_kit ? "kit_closing_skew" : "closing_skew"}]_[incr closing_count]
     set buffer [odb::dbInst_create $block $trim_master_db ${stage_name}_buffer]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block $stage_name]
