@@ -26,11 +26,11 @@ set blockages [list \
   [create_blockage -region [list [expr {$corner_x - 400}] [expr {$core_margin_y}] [expr {$corner_x - 5}] $corner_y] -max_density 25]]
 
 # The edge channel below the lower staging pair, between the macros' write ports and the die edge,
-# is reached from the logic above only round the macros, which leave met1 and met2 no capacity.
-# Global placement sees the cells above the pair as near, and on run R17 it filled the channel with
-# FEC logic from above: nearly all of the global route's 12,301 overflows lay over u_staging_2 and
-# u_staging_3, vertical. A partial blockage keeps the channel nearly free of cells during global
-# placement, as the strips along the notch edges; on run R18 the global route then left 705.
+# is reached from the logic above only round the macros. With the ingress count of commit 26d1ad8
+# the placer filled it with FEC logic from above the pair, whose nets then crossed the macros: the
+# global route left 11,910 of its 12,301 overflows over u_staging_2 and u_staging_3, vertical,
+# where the macros leave met2 no capacity. A partial blockage keeps that channel nearly free of
+# cells during global placement, as the strips along the notch edges.
 set lower_pair {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isBlock] && [[$inst getBBox] yMin] < round($notch_height * 1000)} { lappend lower_pair [$inst getBBox] }
