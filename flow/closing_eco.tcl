@@ -48,9 +48,11 @@
 # rules, its banned cells kept out of the sizing, and its own names.
 set closing_kit [expr {[info exists ::env(CLOSING_KIT)] && $::env(CLOSING_KIT)}]
 if {$closing_kit} {
+  # it reads the flow's eco_common.tcl itself
   source [file join [file dirname [info script]] .. eco kit_eco_common.tcl]
+} else {
+  source [file join [file dirname [info script]] eco_common.tcl]
 }
-source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_guides.tcl]
 source [file join [file dirname [info script]] eco_antenna_buffers.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
