@@ -456,13 +456,18 @@ puts "closing ECO: [eco_destroy_wires $reroute] of [dict size $reroute] changed 
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file [file join $build logs ${tag}_congestion.rpt]
 # The guides are the incremental route's. The global route of the nets without wires that the antenna
 # ECO runs after it, to clear its overflow, stopped here on an index out of range in its extra
-# iterations, so the detailed router takes these guides, once none crosses a macro core.
-puts "closing ECO: [eco_check_macro_guides] nets to route, none guided over a macro core"
+# iterations, so the detailed router takes these guides, once none crosses a macro core. When the
+# stage changed nothing (run R18's frozen block met every margin), nothing is routed.
 set drc_report [file join $build logs ${tag}_drc.rpt]
-detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 24 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "closing ECO: $violations routing violations"
-if {$violations != 0} { error "closing ECO: $violations routing violations left ($drc_report)" }
+if {[dict size $reroute]} {
+  puts "closing ECO: [eco_check_macro_guides] nets to route, none guided over a macro core"
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 24 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "closing ECO: $violations routing violations"
+  if {$violations != 0} { error "closing ECO: $violations routing violations left ($drc_report)" }
+} else {
+  puts "closing ECO: no net changed, nothing to route"
+}
 
 # New wires over an antenna rule: a diode beside each such pin, and one more route
 set antennas [eco_antennas ${tag}_routed]
