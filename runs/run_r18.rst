@@ -1,0 +1,106 @@
+Run R18: the frozen build with the ingress count ahead of the select and a free channel below the lower staging pair
+=================================================================================================================
+
+Run R18 is a new frozen build of the RTL with all five repairs (``runs/rtl_repairs.rst``) and the
+ingress byte count taken from the input register, ahead of the skid buffer's select (commit
+a2d7274; the RTL of commit 26d1ad8). Its placement keeps the edge channel below the lower staging
+pair nearly free during global placement (commit 823deeb). Three more runs of this session are
+recorded here: R16 and R17, which showed the causes, and R19. Every run ran at eight threads; the
+build folder's stages are keyed to the content of their inputs.
+
+R16: the RTL of commit 90938fc again
+------------------------------------
+
+R16 rebuilt R12 (the RTL of commit 90938fc, the flow of commit 0ff8d88) from synthesis: 53,509
+cells, as R12.
+
+=====================================  ==========================================================
+stage                                  R16
+=====================================  ==========================================================
+global route overflow                  1,214 (met3 440, met2 350, met4 295, met1 129)
+global route, before repair, ss        clk_line -7.103 ns, clk_client -4.673 ns, clk_ring -1.485 ns
+after the global route stage's         clk_line +0.147 ns, clk_client -1.294 ns, clk_ring +0.379 ns
+setup and hold repair, ss
+=====================================  ==========================================================
+
+Its global route differed from R12's (1,194 overflows), though every stage before it gave R12's
+figures. ``clk_client`` is again the ingress byte count (``beat_byte_count[3]`` at -2.481 ns in
+the first repair pass). A session of our own on R16's detailed placement put ``skid_count`` and
+``skid_read`` at (1,503, 1,669) um and (1,495, 1,629) um beside the queue manager, the 302 skid
+entry registers at a mean of (307, 654) um, 142 of them in the edge channel below ``u_staging_2``
+and ``u_staging_3``, and ``beat_byte_count`` at (907, 1,719) um: the select runs 2.2 mm down to
+the tkeep entries and the count 1.7 mm back up. R16 was stopped in its global route stage's
+hold repair.
+
+R17: the ingress count ahead of the select again
+------------------------------------------------
+
+R17 ran the RTL with the count taken from the input register (commit a2d7274) and the flow of
+commit 0ff8d88: 52,312 cells, as R13 and R14. Its first global route left 12,301 overflows (met2
+8,054, met1 2,250, met4 1,168, met3 829); before repair clk_line -9.937 ns, clk_client -2.595 ns.
+Its congestion map (``scripts/plot_congestion.py``) put nearly all of them over ``u_staging_2`` and
+``u_staging_3``, vertical, in routing cells that the macros leave without capacity. On R17's tree
+database the edge channel below the pair held 869 cells (R16: 898), but of another kind: where R16
+had 142 skid entry registers and 58 input registers of the ingress there, R17 had 38 and 12, and
+the unit map showed FEC logic in their place. The skid entries had moved up beside their input
+registers (mean height 1,215 um); the global placement, which sees the cells above the pair as
+near, filled the channel from the FEC above it. Of the 400 nets most often named in the overflow
+over the two macros, 319 ran between two logic cells, 38 were the queue manager's staging write
+data and address registers to the macros, and 9 the client data pins to their input registers.
+R17 was stopped in its global route stage's repair.
+
+R18
+---
+
+R18 adds a partial blockage of 25% over that channel during global placement, as on the strips
+along the notch edges (commit 823deeb). After detailed placement the channel held 46 cells. Up to the
+global route R18 ran in a scratch checkout of the files of commit a667ddd, whose blockage comment
+in ``flow/global_place.tcl`` is the text that R18 read.
+
+=====================================  ==========================================================
+stage                                  R18
+=====================================  ==========================================================
+synthesis                              52,312 cells
+placement repair, ss                   clk_line +0.003 ns, clk_client +0.143 ns
+after detailed placement, ss           clk_line -0.027 ns, clk_client +0.145 ns (placement
+                                       parasitics); utilization 46.1% of the L core, which our
+                                       floorplan check passes
+after the tree's repair, ss            clk_line +0.052 ns, clk_client +0.067 ns, clk_ring +2.004 ns
+global route overflow                  705 (met3 471, met4 183, met2 45, met1 6)
+global route, before repair, ss        clk_line -2.694 ns, clk_client -0.870 ns, clk_ring +0.584 ns
+after the global route stage, ss       clk_line +0.052 ns, clk_client +0.349 ns, clk_ring +1.028 ns
+guides over a macro core               16 guides of 4 nets, all over ``u_staging_0`` (among them
+                                       ``s_axis_tdata[112]`` on met1 and met2)
+detailed route                         0 violations after 10 iterations (22 minutes), so the
+                                       second session of the stage (commit 8e815c5) did not run;
+                                       antenna rounds: 385, 71, 16, 5 and 4 nets, each round routed
+                                       to 0 violations; 3 nets over a rule after the fifth
+=====================================  ==========================================================
+
+Sign-off's function checks on R18's detailed placement, in a scratch checkout of the same files
+(``--only lock,design,bench,goals,mutants,coverage,placement``): 6 passed, the lock not compared
+there; bench 17 of 17.
+Lines 99.08% and branches 98.44%; mutants 27 of 30 (90%) and 19 of 20 in control logic (95%),
+the survivors those of commit 8477c41 (``runs/mutants.rst``).
+
+From the detailed route on, the stages ran from the main checkout on the same build folder, with
+the flow of commit a667ddd up to the closing ECO and that of commit 5c6b1db from it.
+
+=====================================  ==========================================================
+stage                                  R18
+=====================================  ==========================================================
+post-route stage, ss (its own          setup -0.142 ns before (``u_fec.parity_state[191]``),
+extraction)                            +0.073 ns after its repair; clk_client +0.541 ns; 31 diodes
+                                       and one antenna buffer (55 diodes on the input register
+                                       ``input_beat[3]``'s net); 0 antenna nets at its end
+antenna ECO                            0 slew, capacitance and fanout violators at either corner,
+                                       0 antenna nets: nothing to do
+closing ECO, on sign-off's rules       setup +0.129 ns at ss (``u_fec.parity_state[5]``),
+                                       clk_client +0.537 ns (``u_queue_manager.any_free``); hold
+                                       +0.228 ns at ss; 0 violators; no endpoint below its 0.1 ns
+                                       margin, so nothing was sized, moved or routed; 0 antenna
+                                       nets. Its first start stopped on a route with nothing to
+                                       route (commit 5c6b1db mends that)
+=====================================  ==========================================================
+
+``runs/utx_routed_r18.png`` is R18's final database, met1 to met5 (``scripts/layout_png.py``).
