@@ -18,9 +18,9 @@ if {![info exists ::env(KIT_ECO_ROUTE_INPUT)]} {
     set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] [file normalize [info script]] >@ stdout 2>@ stderr} message options]
     if {!$failed} { break }
     set code [dict get $options -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code end] != 3} { error "kit update: route session $session failed" }
-    if {$session == $sessions} { error "kit update: DRT-1231 in each of $sessions route sessions" }
-    set ::env(KIT_ECO_ROUTE_INPUT) ${output}_restart
+    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code end] ni {3 4}} { error "kit update: route session $session failed" }
+    if {$session == $sessions} { error "kit update: no clean route in $sessions route sessions" }
+    set ::env(KIT_ECO_ROUTE_INPUT) ${output}_[expr {[lindex $code end] == 3 ? "restart" : "mend"}]
   }
   exit 0
 }
@@ -30,6 +30,13 @@ kit_parasitics
 kit_dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
 set frozen [frozen_placements]
+# A session after a main route that left violations routes the nets that they named globally again,
+# with every other wire in place, and stops on a guide of theirs over a macro core.
+if {[string match *_mend $::env(KIT_ECO_ROUTE_INPUT)]} {
+  source [file join [file dirname [info script]] .. flow eco_guides.tcl]
+  eco_constraints func
+  eco_route_unrouted kit_eco_${output}_mend
+}
 
 # The router names a block pin PIN/NAME.
 proc pin_net {name} {
@@ -70,9 +77,39 @@ proc route {tag iterations} {
 # the pin crosses a routing window's edge and its access points lie in the next window. The nets
 # that it names lose their wires, and the route starts again in a new session. A main route that
 # fails otherwise is saved for its markers, and the stage fails.
+# signal and clock nets that the markers of a router's report name (as flow/detail_route.tcl)
+proc marker_nets {drc_report} {
+  set block [ord::get_db_block]
+  set text [read_text $drc_report]
+  set nets [dict create]
+  set sources 0
+  foreach {-> names} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    incr sources
+    # names keep their escapes (net:u_unit.bus\[3\]), so they are split as text, not read as a list
+    foreach name [regexp -all -inline {\S+} $names] {
+      regsub {^[a-z]+:} $name {} name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets $name $net }
+    }
+  }
+  if {!$sources} { error "kit update: no marker sources read from $drc_report" }
+  return $nets
+}
+# A main route that leaves violations hands the nets that they name, once, to a mend session: they
+# lose their wires here and are routed globally again there (run R12's flow route ended on shorts
+# of one net that its global route had guided over u_descriptor_0).
 if {[catch {route ${output}_main 64} pins]} {
   save_stage ${output}_failed
   puts $pins
+  set drc_report [file join $build logs kit_eco_${output}_main_drc.rpt]
+  if {![string match *_mend $::env(KIT_ECO_ROUTE_INPUT)] && [drt::detailed_route_num_drvs] > 0 && [file exists $drc_report]} {
+    set nets [marker_nets $drc_report]
+    if {[dict size $nets]} {
+      puts "kit update: [eco_destroy_wires $nets] nets named by the violations lose their wires: [join [dict keys $nets] {, }]"
+      save_stage ${output}_mend
+      exit 4
+    }
+  }
   exit 1
 }
 if {[llength $pins]} {
