@@ -3,19 +3,19 @@ utx,bench_burst_bubbles,0
 utx,bench_burst_cycles,7233
 utx,bench_grant_fit_cycles,14
 utx,bench_laser_to_sync_cycles,0
-utx,cell_area_um2,990833
+utx,cell_area_um2,993319
 utx,core_area_um2,6.95621e+06
 utx,die_area_um2,7.01565e+06
-utx,excepted_endpoints,1650
+utx,excepted_endpoints,1662
 utx,exceptions,9
-utx,hold_slack_ns,0.042494
+utx,hold_slack_ns,0.044046
 utx,max_delays_ns,12
 utx,period_ns,12.8
-utx,power_mw,157.089
-utx,setup_slack_ns,0.106503
-utx,synth_cells,49481
-utx,timed_endpoints,58561
-utx,wire_length_um,7.20178e+06
+utx,power_mw,156.602
+utx,setup_slack_ns,0.129335
+utx,synth_cells,52306
+utx,timed_endpoints,58273
+utx,wire_length_um,7.39297e+06
 utx_eco,bench_burst_bubbles,0
 utx_eco,bench_burst_cycles,7233
 utx_eco,bench_grant_fit_cycles,14
