@@ -14,10 +14,9 @@ database is ``make eco`` on it, and its sign-off ended SIGNOFF PASS as well. The
 come from the release's ``make signoff`` at commit c280e7a, which built the ECO database's views
 and ran both sign-offs over the frozen views that the same flow had built. Release 1.0 (run R4)
 has the same outline, pins, pin order, abstract and grid. The RTL after release 1.1 carries five
-repairs, none of which changes a port. No layout of it is
-signed off yet (run record *Run R12*). Run R11, the frozen layout of the RTL with the first four
-repairs, is signed off (SIGNOFF PASS) and has the same outline, but has no kit-update ECO
-database, so no database after release 1.1 is a release, and every figure here is release 1.1's. What is open is listed at the end. Figures marked *estimate* rest on the SRAMs'
+repairs, none of which changes a port. Its frozen layout, run R18 (run record *Run R18*), is signed
+off (SIGNOFF PASS) and has the same outline; its kit-update ECO database is not signed off yet, so
+no database after release 1.1 is a release, and every figure here is release 1.1's. What is open is listed at the end. Figures marked *estimate* rest on the SRAMs'
 typical-only views.
 
 Databases and views

@@ -104,3 +104,56 @@ closing ECO, on sign-off's rules       setup +0.129 ns at ss (``u_fec.parity_sta
 =====================================  ==========================================================
 
 ``runs/utx_routed_r18.png`` is R18's final database, met1 to met5 (``scripts/layout_png.py``).
+
+Sign-off
+--------
+
+``scripts/signoff_all.sh frozen`` at seven cores with ``SIGNOFF_RECORD=1`` on R18's final database
+(flow of commit 5c6b1db) first ended with crossings failed and 28 passed: scan chain 7 now ends on
+``u_ring_node.ring_out_valid``, and the scan output's crossing entry named the flop at which R11's
+stitching had ended it. Commit 540118c names the new flop in the same entry, with the same reason.
+The second run ended **SIGNOFF PASS utx, 29 passed** (excerpt in ``runs/run_r18_signoff.txt``,
+figures in ``runs/signoff.csv``):
+
+* slack: setup +0.129 ns at ss (``u_fec.parity_state[214]`` to ``parity_state[5]``); ``clk_client``
+  +0.537 ns (``u_queue_manager.ring_full[5]`` to ``any_free``), the ingress byte count +0.676 ns
+  (``u_axis_ingress.input_entry[8]`` to ``beat_byte_count[4]``); hold +0.044 ns at ff (shift mode);
+* electrical: 19 of 19, worst slew the SRAM input ``u_staging_3`` ``addr1[1]`` at 0.728 ns at ss
+  (limit 0.75 ns);
+* clocks: port skew at most 0.280 ns at ss in the functional mode, clock-pin slew 149.09 ps at tt
+  against 150 ps;
+* crossings 8 of 8, bench 17 of 17, gate-level bench 24 of 24, coverage 99.08% of lines and 98.44%
+  of branches, mutants 27 of 30 and 19 of 20 in control logic, equivalence 6 of 6, RTL match 7 of 7
+  (322 of 15,778 registers' next states rest on 64 random runs of 20,000 cycles);
+* routing, antennas (0 nets), DRC (236 rules), LVS (11 of 11), IR drop (VDD 1.24%, VSS 1.35%,
+  *estimate*), power 156.6 mW at tt (*estimate*).
+
+Our own checks in the same script: the IR feed points, scan shift (12 of 12), four-state reset
+(8 of 8) and both cell counts (52,306 synthesized, 73,833 final) passed; the floorplan check failed
+on utilization of the final database, 49.4% of the L core against 46% +- 3 (46.1% after detailed
+placement); our clock-tree and mux4 reports stopped on ``::env(UTX_BUILD)``, which make exports and
+the script was started without. The same two commands, run again by hand on the same database with
+make's environment: the clock-tree report 33 of 33 (``clk_line`` register skew 0.630 ns at ss
+against 0.640 ns, ``clk_client`` 0.511 ns against 0.600 ns); the mux4 report 6 of 7, failing on
+``u_queue_manager.any_free`` at 0.537 ns through one mux4 level against 5% of 12 ns (0.600 ns),
+with 10 endpoints below 8%; two levels +1.181 ns.
+
+R19: the RTL of commit 8477c41 with this flow
+---------------------------------------------
+
+R19 built the RTL of commit 8477c41 (R11's) with the flow of commit b5cb048 in a scratch checkout,
+as a bed for the kit-update ECO's new stages. Its global route left 703 overflows (R10's, which R11
+kept, 733) and 0 guides over a macro core; after the global route stage clk_line read -0.407 ns,
+clk_client +0.036 ns and clk_ring +0.271 ns at ss. It was stopped in its detailed route when R18
+reached its own, so that R18 had the cores.
+
+Kit-update ECO
+--------------
+
+``make eco`` on R18's final database, eight threads. Its global route stage first stopped at its
+end on ``eco_check_macro_guides``: ``net18496`` had a met1 guide over ``u_staging_0``'s core.
+Commit 2d95aa5 makes the stage list such guides, as the flow's global route does (6 guides of
+2 nets, ``net18496`` and ``net18511``, both over ``u_staging_0``), and gives the route stage a mend
+session. The main route then left 2 violations on ``net18496``; the mend session took its wires
+off, routed it globally with every other wire in place and then in detail, and the route left 0
+violations.

@@ -80,6 +80,11 @@ R12, copy from registers           90938fc   global route  -1.564    n/a       n
 R13, ingress count (trial)         8d82904*  global route  -8.636    n/a       n/a    12,380    n/a  n/a        run_r12.rst
 R14, ingress count, core capacity  e07b7ad   global route  -10.858   n/a       n/a    12,163    n/a  n/a        run_r12.rst
 R15, R12 with core capacity       e07b7ad   global route  -7.291    n/a       n/a    1,194     n/a  n/a        run_r12.rst
+R16, R12's RTL rebuilt            0ff8d88   global route  -1.294    n/a       n/a    1,214     n/a  n/a        run_r18.rst
+R17, ingress count again          a2d7274   global route  -9.937    n/a       n/a    12,301    n/a  n/a        run_r18.rst
+R18, lower channel kept free      a667ddd   global route  +0.052    n/a       n/a    705       n/a  n/a        run_r18.rst
+R18, signed off                   5c6b1db   final         +0.129    0         +0.04  705       0    37.0%      run_r18.rst
+R19, R11's RTL, this flow         b5cb048*  global route  -0.407    n/a       n/a    703       n/a  n/a        run_r18.rst
 =================================  ========  ============  ========  ========  =====  ========  ===  =========  ====================
 
 \* The RTL of that commit, with the trial flow settings that the record gives. Those settings were

@@ -7,120 +7,121 @@ coding, scrambling, stream RS(255,223) and the burst delimiters, two 66-bit bloc
 line cycle on a 132-bit bus to the SerDes. It is one flat sky130hd block with six SRAM macros in
 an L-shaped outline around the SerDes PHY.
 
-![Routed layout](runs/utx_routed.png)
+![Routed layout](runs/utx_routed_r18.png)
 
-Release 1.1's routed layout (run R6), met1 to met5.
+Run R18's routed layout, the frozen database of this commit's RTL, met1 to met5.
 
 The RTL at this commit carries five repairs of faults found since release 1.1: the THRESHOLD
 registers at `LLID_COUNT` 8, a burst that started one cycle late after an empty one-TQ grant, a
 ring reset that could tear a commit, a burst that started late, outside its grant, behind a grant
 dropped at its start edge, and the plan room that frames sent behind such a grant's undiscarded
-frames kept (`runs/rtl_repairs.rst`). The SRAM address and mask inputs are held to 0.75 ns of
-slew, where release 1.1 held them to 1.5 ns.
+frames kept (`runs/rtl_repairs.rst`). The ingress takes each beat's byte count from its input
+register, ahead of the skid buffer's select, which changes no port's behaviour. The SRAM address
+and mask inputs are held to 0.75 ns of slew, where release 1.1 held them to 1.5 ns.
 
-**No layout of this RTL is signed off, and no pair of databases of any RTL after release 1.1
-is.** Run R12 (`runs/run_r12.rst`) of this RTL ended in its detailed route with 4 shorts of a net
-that the global route had guided over `u_descriptor_0`, and its `clk_client` read -1.564 ns at ss
-after the global route stage, on the ingress byte count. Two builds with that count taken ahead of
-the skid buffer's select, R13 and R14, left about 12,000 global route overflows each and were
-stopped, and the change is out again. Run R15 repeated R12 to its global route and was stopped.
+Run R18 (`runs/run_r18.rst`) is the frozen layout of this RTL (unchanged since commit a2d7274), and
+it is signed off; no fault of the six that `runs/rtl_repairs.rst` lists is left in it: **SIGNOFF
+PASS utx, 29 passed** (`scripts/signoff_all.sh frozen` at seven cores with `SIGNOFF_RECORD=1` on
+the final database of commit 5c6b1db, with the sign-off configuration of commit 540118c; excerpt
+in `runs/run_r18_signoff.txt`). Of our own checks in the same script, five pass (the IR feed points, scan shift 12 of 12,
+four-state reset 8 of 8, the synthesized and final cell counts) and three do not: the floorplan
+check fails on utilization of the final database (49.4% against 46% +- 3; 46.1% after detailed
+placement, where the specification measures it), and the clock-tree and mux4 reports stopped on a
+missing environment variable. Run again by hand on the same database, the clock-tree report passes
+(33 of 33) and the mux4 report fails on one endpoint (Open). **Its kit-update ECO database is not signed off:**
+`make eco` on it had passed its global route and its main route when this was written, and no
+sign-off has judged an ECO database of it (Open). Until one is signed off, release 1.1 stays the last signed-off pair of databases, and the
+integration notes (`doc/integration.rst`) give release 1.1's figures.
 
-Run R11 (`runs/run_r11.rst`) is the frozen layout of the RTL before the fifth repair (commit
-8477c41), and it is signed off: **SIGNOFF PASS utx, 29 passed**
-(`scripts/signoff_all.sh frozen` on the final database of commit fb2d661; its layout picture is
-`runs/utx_routed_r11.png`). Of our own checks in the same script, 8 pass and the floorplan check
-fails on utilization of the final database (49.4% against 46% +- 3; 45.9% after detailed
-placement, where the specification measures it). R11 has no kit-update ECO database: `make eco`
-crashed in its global route's diode repair. The cause is found: OpenROAD's antenna repair names
-new diodes from the lowest free `ANTENNA_<n>` upwards without checking, and R11's closing ECO had
-removed 26 diodes; the closing ECO now removes nothing, and `make eco` on a scratch copy of R11's
-build ran to the end, with setup at -0.831 ns on the ingress byte count (`runs/kit_eco.rst`). Run
-R9 (`runs/run_r9.rst`) is the frozen layout of the RTL before the fourth repair (commit afecedc);
-its sign-off ended **SIGNOFF PASS utx, 29 passed**, and it has no ECO database either. Runs R7,
-R8 and R10 failed sign-off (`runs/run_r7.rst`, `runs/run_r8.rst`, `runs/run_r10.rst`) and are not
-carried further.
+Older frozen layouts of earlier RTL: run R11 (`runs/run_r11.rst`, the RTL of commit 8477c41, four
+of the five repairs) and run R9 (`runs/run_r9.rst`, commit afecedc, three of them) each ended
+**SIGNOFF PASS utx, 29 passed**, and neither has a kit-update ECO database. Runs R7, R8, R10, R12 to
+R17 and R19 were stopped or failed sign-off and are not carried further (`runs/runs.rst`).
 
 No ECO script or metal patch of release 1.1 is left out of the new builds: each is a new frozen
 run, and `make eco` redoes the kit-update ECO with the same scripts.
 
-The last signed-off databases are release 1.1's (tag `v1.1`, run R6), built from the RTL before
-these repairs by one `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a, whose last line was
-`12 passed, 0 failed`: **SIGNOFF PASS utx, 28 passed** on the frozen database (`runs/run_r6.rst`)
-and **SIGNOFF PASS utx_eco, 29 passed** on its kit-update ECO (`runs/kit_eco.rst`, Run R6). The
-outline is 3,349.72 x 2,094.40 um. The design is flat, so timing across a hierarchy and views of
-inner blocks do not arise.
+The last signed-off pair of databases is release 1.1's (tag `v1.1`, run R6), built from the RTL
+before these repairs by one `make signoff` with `SIGNOFF_RECORD=1` at commit c280e7a, whose last
+line was `12 passed, 0 failed`: **SIGNOFF PASS utx, 28 passed** on the frozen database
+(`runs/run_r6.rst`) and **SIGNOFF PASS utx_eco, 29 passed** on its kit-update ECO
+(`runs/kit_eco.rst`, Run R6). The outline is 3,349.72 x 2,094.40 um. The design is flat, so timing
+across a hierarchy and views of inner blocks do not arise.
 
 ## Targets and results
 
-The table gives run R11's frozen database, built from the RTL of commit 8477c41 (four of the five
-repairs), and release 1.1's two databases, built from the RTL before the
-repairs. No database of this commit's RTL exists; its synthesis and function figures are in the
-rows that name it. Slack is at ss_100C_1v60
-with the setup uncertainty and 5% derates unless another corner is named. Figures marked
-*estimate* rest on the SRAMs' typical-only views. R11's column comes from
+The table gives run R18's frozen database, built from this commit's RTL, and release 1.1's two
+databases, built from the RTL before the repairs. R18's column comes from
 `scripts/signoff_all.sh frozen` at seven cores with `SIGNOFF_RECORD=1` on the final database of
-commit fb2d661, which ended **SIGNOFF PASS utx, 29 passed** (`runs/run_r11.rst`, excerpt in
-`runs/run_r11_signoff.txt`, figures in `runs/signoff.csv`), and our own checks in the same script;
-its per-clock setup and per-corner figures are read from sign-off's own path tables, and the SRAM
-pins' slew at ss from a session of our own on sign-off's extraction. R11 has no ECO database.
-Every figure of the release 1.1 columns is from the release 1.1 run, `make signoff` with
-`SIGNOFF_RECORD=1` at commit c280e7a, unless the row says otherwise. Its frozen database is run
-R6's final database, and its ECO the kit-update ECO database made from it, judged with the kit
-update's extraction rules at every corner. Release 1.1 held the SRAM address and mask inputs to
-1.5 ns.
+commit 5c6b1db, which ended **SIGNOFF PASS utx, 29 passed** (`runs/run_r18.rst`, excerpt in
+`runs/run_r18_signoff.txt`, figures in `runs/signoff.csv`); its per-clock setup and per-corner
+figures are read from sign-off's own path tables. In that run our clock-tree report and mux4
+report stopped on a missing environment variable, and the figures in their rows come from the
+same commands run again by hand on the same database (`runs/run_r18.rst`). R18 has no signed-off
+ECO database. Slack is at ss_100C_1v60 with the setup uncertainty and 5% derates unless another
+corner is named. Figures marked *estimate* rest on the SRAMs' typical-only views. Every figure of
+the release 1.1 columns is from the release 1.1 run, `make signoff` with `SIGNOFF_RECORD=1` at
+commit c280e7a, unless the row says otherwise. Its frozen database is run R6's final database, and
+its ECO the kit-update ECO database made from it, judged with the kit update's extraction rules at
+every corner. Release 1.1 held the SRAM address and mask inputs to 1.5 ns.
 
-| Target | Specification | R11 frozen (fb2d661, SIGNOFF PASS) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
+| Target | Specification | R18 frozen (5c6b1db, SIGNOFF PASS) | Release 1.1 frozen (R6, c280e7a) | Release 1.1 ECO (R6, c280e7a) |
 |---|---|---|---|---|
-| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.107 ns at ss (`u_fec.parity_state[163]` to `parity_state[77]`); +4.148 ns at tt | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
-| Client and ring clock setup (12.0 ns, 40 ns) | as above | `clk_client` +0.136 ns at ss (`u_axis_ingress.skid_count[0]` to `beat_byte_count[3]`), `clk_ring` +10.156 ns, from sign-off's own path table | sign-off gives one figure over all clocks (above) | as frozen |
-| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | +1.156 ns at ss (`serdes_txd[104]`); passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
-| Hold, 50 ps | no negative slack | func +0.129 ns (ss), +0.067 ns (tt), +0.043 ns (ff); shift +0.221 ns (ss), +0.086 ns (tt), +0.042 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
-| Scan shift at 20 MHz | no negative slack | recovery +15.658 ns at ss (from `rst_line_n`), setup +17.740 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
-| Standard cells | about 36,000 | 49,481 synthesized (46,799 without buffers and ties); 71,749 in the final netlist (47,547 without buffers and ties); this commit's RTL synthesizes to 53,509 (run R12's synthesis) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
+| Line clock setup (`clk_line`, 12.8 ns) | no negative slack at sign-off | +0.129 ns at ss (`u_fec.parity_state[214]` to `parity_state[5]`); +4.173 ns at tt (`scan_out[1]`) | +0.265 ns at ss (`u_fec.parity_state[206]` to `parity_state[210]`); +3.278 ns at tt | +0.087 ns at ss (`u_fec.step_input[10]` to `parity_state[203]`); +2.736 ns at tt |
+| Client and ring clock setup (12.0 ns, 40 ns) | as above | `clk_client` +0.537 ns at ss (`u_queue_manager.ring_full[5]` to `any_free`), the ingress byte count +0.676 ns (`u_axis_ingress.input_entry[8]` to `beat_byte_count[4]`); `clk_ring` +19.989 ns (`ring_out_data[0]`), from sign-off's own path table | sign-off gives one figure over all clocks (above) | as frozen |
+| SerDes bus and `laser_en`, 4.5 ns output delay at the pin | no negative slack | every output at least +1.335 ns at ss (the worst, `scan_out[1]`); `serdes_txd[98]` +4.508 ns at tt; passes at every corner | +1.189 ns at ss; passes at every corner | +1.024 ns at ss; passes at every corner |
+| Hold, 50 ps | no negative slack | func +0.228 ns (ss), +0.065 ns (tt), +0.060 ns (ff); shift +0.196 ns (ss), +0.065 ns (tt), +0.044 ns (ff) | func +0.168 ns (ss), +0.052 ns (tt), +0.042 ns (ff); shift +0.147 ns (ss), +0.052 ns (tt), +0.042 ns (ff) | func +0.213 ns (ss), +0.136 ns (tt), +0.057 ns (ff); shift +0.174 ns (ss), +0.072 ns (tt), +0.050 ns (ff) |
+| Scan shift at 20 MHz | no negative slack | recovery +16.701 ns at ss (from `rst_ring_n`), setup +15.805 ns; hold as above | recovery +16.275 ns at ss (from `rst_line_n`), setup +17.969 ns; hold as above | recovery +16.236 ns at ss, setup +17.823 ns; hold as above |
+| Standard cells | about 36,000 | 52,306 synthesized (49,108 without buffers and ties); 73,833 in the final netlist (49,884 without buffers and ties) | 45,817 synthesized (43,505 without buffers and ties); 67,656 in the final netlist (44,227 without buffers and ties) | 73,644 in the ECO netlist (49,478 without buffers and ties) |
 | Die (bounding box) | the outline goal, 7,015,000 to 7,016,300 um2 | 3,349.72 x 2,094.40 um, the same outline (goals pass) | 3,349.72 x 2,094.40 um, `die_area_um2` 7,015,653.568 (goals pass) | the same outline (goals pass) |
-| Utilization of the L core | 46% at RTL freeze, after detailed placement | 45.9% after detailed placement; 49.4% on the final database, where our floorplan check's 46% +- 3 fails | within 46% +- 3 on the final database (our floorplan check passed) | the ECO's acceptance checks the outline, not utilization |
+| Utilization of the L core | 46% at RTL freeze, after detailed placement | 46.1% after detailed placement; 49.4% on the final database, where our floorplan check's 46% +- 3 fails | within 46% +- 3 on the final database (our floorplan check passed) | the ECO's acceptance checks the outline, not utilization |
 | Burst throughput, 27 + 4 blocks per 15.5 cycles | no bubble in a burst | `burst_bubbles` 0 over 7,233 burst cycles | `burst_bubbles` 0 over 7,233 burst cycles | the same bench |
 | First sync-pattern block after `laser_en` | at most 4 cycles | 0 cycles | 0 cycles | the same bench |
-| Grant fit | within 78 cycles | 14 cycles in the workload | 14 cycles in the workload, 36 at most | the same bench |
+| Grant fit | within 78 cycles | 14 cycles in the workload, 36 at most | 14 cycles in the workload, 36 at most | the same bench |
 | Coverage | 90% of lines and branches | 99.08% of lines, 98.44% of branches, no exclusion | 98.98% of lines, 98.17% of branches, no exclusion | the same bench |
 | Mutants | sign-off's bars (85% all, 70% control) | 27 of 30 (90%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30 (86.7%), control 19 of 20; survivors in `runs/mutants.rst` | 26 of 30, control 19 of 20 |
 | Gate-level bench | passes on both netlists | 24 of 24 | 24 of 24 | 24 of 24 |
-| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (318 of 15,833 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
+| Equivalence and RTL match | pass | equiv 6 of 6; rtl 7 of 7 (322 of 15,778 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers' next states rest on 64 random runs of 20,000 cycles) | equiv 6 of 6; rtl 7 of 7 (317 of 15,690 registers on the random runs) |
 | Clock-domain crossings | every crossing listed and structured | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 | 8 of 8; constrained 19 of 19 |
 | Full scan | 8 chains | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low | 8 chains, every flop but `laser_en`, lockup latches where a chain changes clock; 12 of 12 shift simulations with `laser_en` low (R10) | 12 of 12 by hand (`make eco-own-checks`), not in `make signoff` |
 | No unknown output after reset | every control output known | 8 of 8 on the final netlist | 8 of 8 on the final netlist, `scan_out` included | 8 of 8 by hand (`make eco-own-checks`) |
 | Signal layers | met1 to met4 | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; routing check 0 opens, 0 shorts, 0 router violations | met1 to met4; 0 opens, 0 shorts, 0 router violations |
-| mux4 paths, 8% margin for the kit update (design review R11) | 8% slack through two mux4 levels, 10% free sites | one level worst +0.955 ns (0 of 1,883 endpoints below 5%); two levels worst +1.256 ns (0 of 337 below 8%); 36 of 36 cluster bins with 10% free sites | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
-| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.621 ns at ss (limit 0.640 ns), 0.274 ns at ff; `clk_client` 0.493 ns (0.600 ns); `clk_ring` 0.497 ns (2.000 ns); 33 of 33 items pass | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
-| Port skew and clock-pin slew | sign-off's bars | port skew 0.187 ns (`clk_line`, functional mode) at ss; clock-pin slew 133.4 ps at tt, 0 of 15,364 pins over 150 ps | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
-| Slew and capacitance | sign-off's bars | 0 pins over; worst slew `_55520_/A` 1.410 ns at ss against 1.5 ns; SRAM address and mask inputs at most 0.656 ns at ss (`u_staging_0` `addr0[7]`) against 0.75 ns; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
-| Power | reported | 157.1 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
-| Static IR drop | 3% per rail | VDD 1.25% (22.5 mV), VSS 1.35% (24.4 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
+| mux4 paths, 8% margin for the kit update (design review R11) | 8% slack through two mux4 levels, 10% free sites | fails: one level worst +0.537 ns (`u_queue_manager.any_free`), 1 of 1,755 endpoints below 5% and 10 below 8%; two levels worst +1.181 ns (0 of 328 below 8%); 32 of 32 cluster bins with 10% free sites (Open) | one level worst +0.994 ns (0 of 1,990 endpoints below 5%); two levels worst +1.133 ns (0 of 185 below 8%); 34 of 34 cluster bins with 10% free sites | no mux4 left (below) |
+| Clock skew over every register | our own report, 5% of the period | `clk_line` 0.630 ns at ss (limit 0.640 ns), 0.264 ns at ff; `clk_client` 0.511 ns (0.600 ns); `clk_ring` 0.515 ns (2.000 ns); 33 of 33 items pass | `clk_line` 0.581 ns at ss (limit 0.640 ns), 0.251 ns at ff; `clk_client` 0.466 ns (0.600 ns); `clk_ring` 0.442 ns (2.000 ns); 33 of 33 items pass | fails by hand (`make eco-own-checks`): `clk_line` 0.697 ns at ss against 0.640 ns; `clk_client` 0.430 ns, `clk_ring` 0.705 ns pass (Open) |
+| Port skew and clock-pin slew | sign-off's bars | port skew 0.187 ns (`clk_line`, functional mode) at ss, 0.280 ns (`clk_client`); clock-pin slew 149.09 ps at tt, 0 of 15,308 pins over 150 ps | port skew 0.269 ns (`clk_line`) at ss; clock-pin slew 133.1 ps at tt, 0 of 15,221 pins over 150 ps | port skew 0.339 ns (`clk_line`) at ss; clock-pin slew 136.4 ps at tt, 0 of 15,221 pins over 150 ps |
+| Slew and capacitance | sign-off's bars | 0 pins over; worst slew the SRAM input `u_staging_3` `addr1[1]`, 0.728 ns at ss against 0.75 ns; capacitance passes (`_61023_/X` 42.73 fF against 45.79 fF) | 0 pins over; worst slew `u_descriptor_0` `addr1[7]` 1.154 ns at ss; capacitance passes | 0 pins over; worst slew `u_descriptor_0` `addr0[7]` 1.187 ns at ss; capacitance passes |
+| Power | reported | 156.6 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
+| Static IR drop | 3% per rail | VDD 1.24% (22.4 mV), VSS 1.35% (24.3 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
 | DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not built: `make eco` crashed in its global route's diode repair (cause found, Open) | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not judged: no ECO database of R18 is signed off (Open) | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
 `signoff/pending` has no row. What is open:
 
-- A frozen layout of this commit's RTL and its kit-update ECO, both signed off. R12 ended in its
-  detailed route on a net that the global route guided over a macro core, where it allows
-  congestion (the stage now lists such guides; taking the capacity there away changed nothing, as
-  R15 showed), and R13 and R14 stopped on about 12,000 overflows each, whose cause is not found
-  (`runs/run_r12.rst`). The ingress byte count,
-  the path that the closing ECO sized on R10, that held the scratch ECO of R11 at -0.831 ns and
-  that read -1.564 ns on R12's global route, has no mend that routes: taken ahead of the skid
-  buffer's select it left the congestion of R13 and R14. The kit ECO's own post-route repair gives diodes a
-  buffer of their own as the frozen flow's did (on the scratch ECO, `split29717` drives four
-  diodes at 4.652 ns and 296 fF), and the scratch ECO left one net over an antenna rule; the ECO
-  scripts do not treat either yet (`runs/kit_eco.rst`). Until a pair is signed off, release 1.1
+- The kit-update ECO database of R18, signed off. `make eco` on R18's final database was running when this was written: its
+route's main route left 2 violations on `net18496`, which the global route had guided over
+`u_staging_0`'s core, and the route's mend session routed it again to 0 violations
+(`runs/run_r18.rst`). Until it is signed off, release 1.1
   stays the last signed-off pair, and the integration notes (`doc/integration.rst`) give its
   figures.
-- Our floorplan check on R11's final database fails on utilization: 49.4% of the L core against
-  46% +- 3. The specification measures utilization after detailed placement, where R11 reads
-  45.9%; the final database adds the clock trees, the repairs' buffers and the diodes. R11's RTL
-  synthesizes to 49,481 cells, this commit's to 53,509: the plan FIFO's copy select of each entry
-  bit (1,472 bits) is a nor2 and an a21oi.
+- Our mux4 report on R18's final database fails on one endpoint: `u_queue_manager.any_free`
+  (`clk_client`, from `ring_full[5]`) has 0.537 ns of setup slack at ss through one mux4 level,
+  below the 5% of its period (0.600 ns) that design review item R11 keeps for the kit update, which
+  bans mux4; 10 endpoints are below 8%. The global route stage's repair holds mux4 paths to these
+  margins on its estimate, and the routed block's extraction reads less. Sign-off's setup on that
+  path passes (+0.537 ns); the kit-update ECO, which replaces every mux4, is the test of the margin.
+- Our floorplan check on R18's final database fails on utilization: 49.4% of the L core against
+  46% +- 3 (R11's final database read the same). The specification measures utilization after
+  detailed placement, where R18 reads 46.1%; the final database adds the clock trees, the
+  repairs' buffers and the diodes. This commit's RTL synthesizes to 52,306 cells, R11's to 49,481:
+  the plan FIFO's copy select of each entry bit (1,472 bits) is a nor2 and an a21oi.
+- In R18's recorded sign-off run our clock-tree and mux4 reports stopped on a missing environment
+  variable (`scripts/signoff_all.sh` was started outside `make`, which exports it); the figures
+  in their rows come from the same commands run again by hand on the same database.
+- The marker parse of the detailed route's mend session is written twice, in
+  `flow/detail_route.tcl` and `eco/kit_eco_route.tcl`: moving it into a shared script would have
+  redone R18's frozen stages, which read the shared scripts.
 - `make formal` passes 3 of 5 tasks: on the new plan FIFO the `entry_42` and `fit_llid` proofs
   end UNKNOWN (on this commit's RTL k-induction fails on the FIFO's assertions that no purge and no
   pop come while a copy is pending; they rest on the framer taking a frame at most every other
@@ -136,9 +137,11 @@ update's extraction rules at every corner. Release 1.1 held the SRAM address and
   ECO; 0.785 ns on R4's). The kit update's extra wire capacitance slows the trees unevenly, and
   the ECO has no latency trim. A probe of the frozen flow's trim on the ECO database reached
   0.640 ns before any route, at the limit (`runs/kit_eco.rst`). Sign-off's port skew passes.
-- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took), 749 on R9 and 733 on R10 (and R11, which keeps R10's route), where the PCS pair and plan FIFO
-  clock trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends
-  with 0 violations on those. R12 left 1,194, R13 12,380 and R14 12,163 (`runs/run_r12.rst`).
+- Global route leaves 925 overflows on release 1.1 (R4, whose route R6 took), 749 on R9, 733 on
+  R10 (and R11, which keeps R10's route) and 705 on R18, where the PCS pair and plan FIFO clock
+  trees cross on met3 and met4 (`runs/global_route_overflow.rst`); the detailed router ends with 0
+  violations on those. R12 left 1,194, R13 12,380, R14 12,163, R16 1,214 and R17 12,301
+  (`runs/run_r12.rst`, `runs/run_r18.rst`).
 - On this commit's RTL three mutants survive, and one in control logic (27 of 30, 19 of 20); on
   release 1.1's RTL four, two of them proved unreachable by `make formal` (`runs/mutants.rst`). The sync pattern, the delimiters and the FEC pad position have not been
   found in public material on IEEE 802.3 clause 76; the CRC-8 agrees with a public EPON dissector
@@ -182,9 +185,9 @@ since a placement or a route repeats exactly only at one thread count.
 | `make synth` | synthesis in OpenROAD-flow-scripts, to `build/flow/1_synth.v` |
 | `make count` | our own standard-cell count against 36,000 |
 | `make floorplan` | outline, pins, macros, power grid, taps, scan flop swap |
-| `make place` | timing- and routability-driven global placement (the SerDes output registers beside their pins, the notch strips kept free), scan stitching, repair, detailed placement |
+| `make place` | timing- and routability-driven global placement (the SerDes output registers beside their pins, the notch strips and the edge channel below the lower staging pair kept nearly free), scan stitching, repair, detailed placement |
 | `make cts` | leaf buffers below each clock gate with the gate at their centroid, clock trees, the SRAM clock pins on the register tree, a latency trim, repair after the tree, hold repair in the shift mode |
-| `make route` | global route (clocks on met3 and met4) with clock buffers and leaf drivers for clock pins over 0.22 ns at ss on its estimate, slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, the mux4 paths' and the FEC's margins as repair targets, hold in the shift mode; detailed route with up to five antenna rounds in the router's session |
+| `make route` | global route (clocks on met3 and met4) with clock buffers and leaf drivers for clock pins over 0.22 ns at ss on its estimate, slew, setup, hold and antenna repair on layer RC scaled per corner as the kit's maximum and minimum extraction, the mux4 paths' and the FEC's margins as repair targets, hold in the shift mode; detailed route with up to five antenna rounds in the router's session, and when the route leaves violations, a second session that routes the nets that they name globally again with every other wire in place and then in detail |
 | `make post-route` | a latency trim on the routed block's own extraction (the kit's maximum and minimum rules) for the registers more than 0.35 ns ahead of their clock's latest, kept off the nets within 0.25 ns of it (since v1.0), then repair on that extraction: antenna diodes, clock buffers and clock drivers for the clock-pin slew, slew, capacitance, setup, hold in both modes; the changed nets routed again (after the incremental global route, a plain global route of the nets without wires; the whole block with `POST_ROUTE_ALL=1`), a route stopped by `DRT-1231` again in a new session, then diode rounds, with a buffer in place of a diode for a signal pin whose net has four diodes or more. The antenna ECO follows it (`FINAL_FROM=5_2_detail_route` takes the detailed route instead; `runs/route_repair.rst`) |
 | `make antenna-eco` | after the post-route stage: slew and capacitance repair on the post-route database's own extraction (sign-off's rules, both corners), a buffer beside each signal pin that its diode rounds leave over an antenna rule, a diode beside each such clock pin, and a route of what changed |
 | `make closing-eco` | after the antenna ECO, on its own extraction (sign-off's rules, both corners): each cell on the worst path to an endpoint below 0.1 ns of setup slack at ss takes the larger drive of its function that gains most there; a launch register that still misses has the clkbuf_1 trim stage ahead of its leaf buffer bypassed, so that its whole leaf clocks a stage earlier, and a capture register takes clkbuf_1 stages ahead of its clock pin, each within our 5% register skew, 0.1 ns of hold slack at ff and the slack on its other side; a buffer that drives only antenna diodes and comes within 30% of the slew or capacitance limit at ss takes the smallest larger drive of its own function that clears that margin; then a route of what changed and a diode for each pin that the new wires leave over an antenna rule. It removes no instance or net. The final database comes from it (`flow/closing_eco.tcl`) |
@@ -193,7 +196,7 @@ since a placement or a route repeats exactly only at one thread count.
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | early sign-off on the placed database and the netlist |
 | `make scan-placed`, `make xprop` | scan shift and four-state reset simulations on the placed and synthesized netlists |
-| `make eco` | the late kit update as an ECO on the frozen final database: banned cells replaced beside the old ones, repair under the new RC in both modes, the block routed again, then a post-route repair on its own extraction with the scaled rules (antenna diodes, clock buffers, slew, setup, hold in both modes) and a route of the nets that it changed (`KIT_ECO_FROM=7_5_kit_route` leaves it out), the ECO database `7_kit_eco` with its GDS and its SPEF from the scaled rules |
+| `make eco` | the late kit update as an ECO on the frozen final database: banned cells replaced beside the old ones, repair under the new RC in both modes, the block routed again, then a post-route repair on its own extraction with the scaled rules (antenna diodes, clock buffers, slew, setup, hold in both modes) and a route of the nets that it changed, then the closing ECO on that route's own extraction with the scaled rules and the ban in force (`KIT_ECO_FROM` names an earlier stage to end on), the ECO database `7_kit_eco` with its GDS and its SPEF from the scaled rules; its global route lists guides over a macro core, and its route mends a main route that leaves violations as the flow's detailed route does |
 | `make eco-checks` | the ECO's acceptance checks (no banned cell, outline, pins, macros and grid unchanged, 90% of the frozen cells in place), each also run on a bad input that must fail |
 | `make eco-own-checks` | our scan shift simulation, four-state reset simulation and clock-tree report on the ECO database, each run even when one before it fails; not part of `make signoff`, and it fails today on the clock-tree report (Open) |
 | `make kit-update` | the late kit update derived from the installed kit (banned cells, met1 to met4 capacitance times 1.12) and its checks; `make kit-update-bad` shows them failing |
