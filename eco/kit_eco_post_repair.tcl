@@ -53,6 +53,69 @@ dict for {name reason} $macro_drivers {
   replace_cell [sta::find_instance $name] sky130_fd_sc_hd__buf_16
 }
 puts "kit update: [dict size $macro_drivers] drivers of SRAM inputs over $macro_slew_limit ns sized up"
+# An address or mask input whose driver is a buf_16 already gets a buffer of its own beside the
+# macro, which takes the pin and the antenna diodes within 50 um of it off the long net. On run
+# R18's ECO u_staging_0's addr0[3] read 0.77 ns at ss against 0.75 ns after this stage: a buf_16
+# 640 um away drove it through 17 diodes, 6 of them from the ECO's own antenna rounds.
+set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set split_reach [ord::microns_to_dbu 50.0]
+set split_gap [ord::microns_to_dbu 12.0]
+set split_count 0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} { continue }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $clock_nets [$net getName]]} { continue }
+    if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} { continue }
+    set slew [eco_net_worst_slew $net]
+    if {$slew <= $macro_slew_limit} { continue }
+    set driver ""
+    set macro_pins 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+      if {[[$other getInst] isBlock]} { incr macro_pins }
+    }
+    if {$driver eq "" || $macro_pins != 1 || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} { continue }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set moved [list $iterm]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {![string match sky130_fd_sc_hd__diode_* [[$other_inst getMaster] getName]]} { continue }
+      lassign [$other_inst getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $split_reach} { lappend moved $other }
+    }
+    # beside the macro edge that the pin lies on, outside the halo
+    set width [$split_master getWidth]
+    set height [$split_master getHeight]
+    if {abs($pin_x - [$macro_box xMin]) < 2000} {
+      set x [expr {[$macro_box xMin] - $split_gap - $width}]; set y $pin_y
+    } elseif {abs($pin_x - [$macro_box xMax]) < 2000} {
+      set x [expr {[$macro_box xMax] + $split_gap}]; set y $pin_y
+    } elseif {abs($pin_y - [$macro_box yMin]) < 2000} {
+      set x $pin_x; set y [expr {[$macro_box yMin] - $split_gap - $height}]
+    } else {
+      set x $pin_x; set y [expr {[$macro_box yMax] + $split_gap}]
+    }
+    incr split_count
+    set buffer [odb::dbInst_create $block $split_master kit_sram_input_buffer_$split_count]
+    set new_net [odb::dbNet_create $block kit_sram_input_net_$split_count]
+    foreach other $moved {
+      $other disconnect
+      $other connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "kit update: %s/%s %.3f ns, driven by buf_16 %s: kit_sram_input_buffer_%d beside it takes the pin and %d diodes" \
+      [$inst getName] [[$iterm getMTerm] getName] $slew [[$driver getInst] getName] $split_count [expr {[llength $moved] - 1}]]
+  }
+}
+puts "kit update: $split_count SRAM address and mask inputs take a buffer beside the macro"
 
 # Diodes for what the route's antenna rounds left, clock nets included (jumpers can't lift a clock
 # wire above met4).
