@@ -157,3 +157,13 @@ Commit 2d95aa5 makes the stage list such guides, as the flow's global route does
 session. The main route then left 2 violations on ``net18496``; the mend session took its wires
 off, routed it globally with every other wire in place and then in detail, and the route left 0
 violations.
+
+After the route, the post-route repair on the route's own extraction with the kit update's rules
+read setup -0.063 ns at ss before its repair (``u_grant_scheduler.backlog[64]``) and +0.018 ns
+after it, the ingress byte count +0.243 ns, and left one slew violator at ss: ``u_staging_0``
+``addr0[3]`` at 0.77 ns against 0.75 ns, driven by a buf_16 640 um away through 17 antenna
+diodes. Its route after the repair left 0 violations. The run was stopped there, and commit
+3077d1c gives such a pin a buffer of its own beside the macro. The stage then ran again from
+its start: six address inputs between 0.624 and 0.765 ns took a buf_8 beside the macro with the
+diodes within 50 um (11 to 55 of them), and its repair ended with 0 slew, capacitance and fanout
+violators at either corner on its estimates for the new nets.

@@ -101,8 +101,9 @@ every corner. Release 1.1 held the SRAM address and mask inputs to 1.5 ns.
 
 - The kit-update ECO database of R18, signed off. `make eco` on R18's final database was running when this was written: its
 route's main route left 2 violations on `net18496`, which the global route had guided over
-`u_staging_0`'s core, and the route's mend session routed it again to 0 violations
-(`runs/run_r18.rst`). Until it is signed off, release 1.1
+`u_staging_0`'s core, and the route's mend session routed it again to 0 violations; its
+post-route repair left `u_staging_0` `addr0[3]` at 0.77 ns of slew at ss against 0.75 ns, and the
+stage now gives such an input a buffer of its own beside the macro (`runs/run_r18.rst`). Until it is signed off, release 1.1
   stays the last signed-off pair, and the integration notes (`doc/integration.rst`) give its
   figures.
 - Our mux4 report on R18's final database fails on one endpoint: `u_queue_manager.any_free`
