@@ -99,9 +99,9 @@ reason = "FIFO words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.u_client_snapshot.data_out"]
+from = ["u_ring_node.ring_out_valid"]
 to = ["scan_out"]
-reason = "the last flop of scan chain 7, a ring-domain flop of the client snapshot's holding register that the placement-driven stitching puts at its end, drives its scan output, which carries data only in shift mode, where the three clocks share one waveform"
+reason = "the last flop of scan chain 7, the ring-domain flop that the placement-driven stitching puts at its end, drives its scan output, which carries data only in shift mode, where the three clocks share one waveform"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
