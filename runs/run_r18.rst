@@ -167,3 +167,33 @@ diodes. Its route after the repair left 0 violations. The run was stopped there,
 its start: six address inputs between 0.624 and 0.765 ns took a buf_8 beside the macro with the
 diodes within 50 um (11 to 55 of them), and its repair ended with 0 slew, capacitance and fanout
 violators at either corner on its estimates for the new nets.
+
+The route after the repair left 0 violations and, after three antenna rounds, 0 nets over a rule.
+The closing ECO on that route's own extraction with the kit update's rules (``make eco``'s stage
+``7_8_kit_closing``, commit b5cb048 with the mends of 1270508 and 5c6b1db) read setup -0.007 ns at
+ss before it, sized 13 cells on the worst paths of four endpoints (``u_grant_scheduler.backlog[11]``
+and ``[12]``, ``u_fec.parity_state[47]``) to +0.017 ns, and gave ``u_grant_scheduler.backlog[64]``
+one clkbuf_1 stage ahead of its clock pin; no diode-only buffer was near its limits. It routed the
+30 changed nets to 0 violations and left 0 antenna nets.
+
+On the ECO database (``scripts/signoff_all.sh eco`` at 14 cores with ``SIGNOFF_RECORD=1``):
+
+* acceptance: no banned instance among 500,364; outline (1,726 entries), pins (437), macros (6)
+  and grid (166,368) unchanged; 134,538 of 134,934 frozen cells in place (99.71%); each check also
+  fails on its bad input;
+* our timing with the kit update's extraction: functional mode setup +0.115 ns at ss, hold
+  +0.059 ns at ff; shift mode setup +15.641 ns at ss, hold +0.040 ns at ff.
+
+``signoff run signoff/utx_eco.toml`` in the same script: its first run failed crossings on the scan
+output's entry, which commit 540118c had renamed in the frozen configuration only; commit e1b7f65
+renames it in the ECO's. The second run failed **clocks** on the clock-pin slew at tt: 159.16 ps
+at ``u_ring_node.in_data[1]`` ``CLK`` against 150 ps, 6 of 15,308 pins over, in both modes (20 of
+22 items). R18's frozen database read 149.09 ps there (``u_pcs.pair[1].odd_block[55]``). The ECO's
+post-route repair sizes a leaf driver up one step on a clock net over 0.23 ns at ss on its own
+extraction (it sized three, up to 0.243 ns) and ended with 0.257 ns the worst clock pin at ss; the
+routes and the closing ECO after it changed the nets again, and nothing after the repair looks at
+clock-pin slew. Every other check that had ended when this was written passed: lock, size, design,
+structure, bench 17 of 17, coverage, equivalence 6 of 6, crossings 8 of 8, grid, antenna (0 nets),
+gate-level bench 24 of 24, macros, frozen 4 of 4, electrical 19 of 19, parasitics, slack 48 of 48,
+corners 15 of 15, mutants, power, exceptions, constrained, sdc, IR drop, RTL match 7 of 7, routing
+and LVS 11 of 11. So R18 has no signed-off ECO database.

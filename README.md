@@ -28,9 +28,11 @@ four-state reset 8 of 8, the synthesized and final cell counts) and three do not
 check fails on utilization of the final database (49.4% against 46% +- 3; 46.1% after detailed
 placement, where the specification measures it), and the clock-tree and mux4 reports stopped on a
 missing environment variable. Run again by hand on the same database, the clock-tree report passes
-(33 of 33) and the mux4 report fails on one endpoint (Open). **Its kit-update ECO database is not signed off:**
-`make eco` on it had passed its global route and its main route when this was written, and no
-sign-off has judged an ECO database of it (Open). Until one is signed off, release 1.1 stays the last signed-off pair of databases, and the
+(33 of 33) and the mux4 report fails on one endpoint (Open). **Its kit-update ECO database is not signed off:** `make eco` on it
+passed its acceptance checks (99.71% of the frozen cells in place) and our timing with the kit
+update's extraction (setup +0.115 ns at ss, hold +0.040 ns at ff), and `signoff run
+signoff/utx_eco.toml` failed on clock-pin slew at tt, 159.16 ps against 150 ps on 6 of 15,308 pins
+(`u_ring_node.in_data[1]`), with every other check that had ended passing (Open). Until one is signed off, release 1.1 stays the last signed-off pair of databases, and the
 integration notes (`doc/integration.rst`) give release 1.1's figures.
 
 Older frozen layouts of earlier RTL: run R11 (`runs/run_r11.rst`, the RTL of commit 8477c41, four
@@ -93,19 +95,22 @@ every corner. Release 1.1 held the SRAM address and mask inputs to 1.5 ns.
 | Power | reported | 156.6 mW on the workload at tt (*estimate*) | 155.1 mW on the workload at tt (*estimate*, SRAM power as Liberty states it) | 159.4 mW on the workload at tt (*estimate*) |
 | Static IR drop | 3% per rail | VDD 1.24% (22.4 mV), VSS 1.35% (24.3 mV) (*estimate*) | VDD 1.25% (22.5 mV), VSS 1.35% (24.3 mV), fed at the met5 straps' ends on the outline (*estimate*) | VDD 1.26% (22.7 mV), VSS 1.37% (24.7 mV) (*estimate*) |
 | DRC, LVS, antennas | clean | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (KLayout, 236 rules; SRAMs not checked inside, density not checked); LVS passes; antennas: 0 nets | DRC clean (236 rules); LVS passes; antennas: 0 nets |
-| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | not judged: no ECO database of R18 is signed off (Open) | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
+| Late kit update acceptance | no banned cell, 90% of frozen cells in place, outline, pins, macros and grid unchanged | R18's ECO: no banned instance among 500,364; 134,538 of 134,934 frozen cells in place (99.71%); outline, pins, macros and grid unchanged; each check fails on its bad input (the ECO's sign-off fails, Open) | n/a | no banned cell among 495,956 instances; 128,402 of 128,701 frozen cells outside the banned families in place (99.77%); outline (1,726 entries), pins (437), macros (6) and grid (166,368) unchanged; each check fails on its bad input |
 
 ## Open
 
 `signoff/pending` has no row. What is open:
 
-- The kit-update ECO database of R18, signed off. `make eco` on R18's final database was running when this was written: its
-route's main route left 2 violations on `net18496`, which the global route had guided over
-`u_staging_0`'s core, and the route's mend session routed it again to 0 violations; its
-post-route repair left `u_staging_0` `addr0[3]` at 0.77 ns of slew at ss against 0.75 ns, and the
-stage now gives such an input a buffer of its own beside the macro (`runs/run_r18.rst`). Until it is signed off, release 1.1
-  stays the last signed-off pair, and the integration notes (`doc/integration.rst`) give its
-  figures.
+- The kit-update ECO database of R18, signed off. `make eco` on R18's final database ran to its
+  end: its route's main route left 2 violations on `net18496`, which its global route had guided
+  over `u_staging_0`'s core, and the route's mend session routed it again to 0; its post-route
+  repair gave six SRAM address inputs between 0.624 and 0.765 ns a buffer beside the macro; its
+  closing ECO sized 13 cells and delayed one capture register. Its sign-off fails on clock-pin
+  slew at tt: 6 pins over 150 ps, the worst 159.16 ps at `u_ring_node.in_data[1]` (the frozen
+  database reads 149.09 ps). The post-route repair sizes leaf drivers on its own extraction, and
+  no stage after it looks at clock-pin slew (`runs/run_r18.rst`). The ECO's hand-off views were
+  not built. Until a pair is signed off, release 1.1 stays the last signed-off pair, and the
+  integration notes (`doc/integration.rst`) give its figures.
 - Our mux4 report on R18's final database fails on one endpoint: `u_queue_manager.any_free`
   (`clk_client`, from `ring_full[5]`) has 0.537 ns of setup slack at ss through one mux4 level,
   below the 5% of its period (0.600 ns) that design review item R11 keeps for the kit update, which
