@@ -192,8 +192,9 @@ at ``u_ring_node.in_data[1]`` ``CLK`` against 150 ps, 6 of 15,308 pins over, in 
 post-route repair sizes a leaf driver up one step on a clock net over 0.23 ns at ss on its own
 extraction (it sized three, up to 0.243 ns) and ended with 0.257 ns the worst clock pin at ss; the
 routes and the closing ECO after it changed the nets again, and nothing after the repair looks at
-clock-pin slew. Every other check that had ended when this was written passed: lock, size, design,
-structure, bench 17 of 17, coverage, equivalence 6 of 6, crossings 8 of 8, grid, antenna (0 nets),
-gate-level bench 24 of 24, macros, frozen 4 of 4, electrical 19 of 19, parasitics, slack 48 of 48,
-corners 15 of 15, mutants, power, exceptions, constrained, sdc, IR drop, RTL match 7 of 7, routing
-and LVS 11 of 11. So R18 has no signed-off ECO database.
+clock-pin slew. The run ended **SIGNOFF FAIL utx_eco: 29 passed; failed: clocks** (excerpt in
+``runs/run_r18_eco_signoff.txt``): every other check passed, among them bench 17 of 17, gate-level
+bench 24 of 24, equivalence 6 of 6, RTL match 7 of 7, crossings 8 of 8, frozen 4 of 4, electrical
+19 of 19, slack 48 of 48, corners 15 of 15, antenna (0 nets), routing, LVS 11 of 11 and DRC. So R18
+has no signed-off ECO database. Its figures were not kept in ``runs/signoff.csv``, which keeps
+release 1.1's ECO figures.

@@ -32,7 +32,8 @@ missing environment variable. Run again by hand on the same database, the clock-
 passed its acceptance checks (99.71% of the frozen cells in place) and our timing with the kit
 update's extraction (setup +0.115 ns at ss, hold +0.040 ns at ff), and `signoff run
 signoff/utx_eco.toml` failed on clock-pin slew at tt, 159.16 ps against 150 ps on 6 of 15,308 pins
-(`u_ring_node.in_data[1]`), with every other check that had ended passing (Open). Until one is signed off, release 1.1 stays the last signed-off pair of databases, and the
+(`u_ring_node.in_data[1]`): **SIGNOFF FAIL utx_eco, 29 passed, failed: clocks**
+(`runs/run_r18_eco_signoff.txt`; Open). Until one is signed off, release 1.1 stays the last signed-off pair of databases, and the
 integration notes (`doc/integration.rst`) give release 1.1's figures.
 
 Older frozen layouts of earlier RTL: run R11 (`runs/run_r11.rst`, the RTL of commit 8477c41, four
